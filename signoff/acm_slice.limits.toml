@@ -1,0 +1,34 @@
+# Glauconite-ACM slice partition: limits from the specification
+kind = "block"
+kit = "asap7"
+
+# planned 26,000 cells; synthesis settings alone move the count by half
+cells = 52000
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "mbist"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["ring_clk"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# 3% at 1.25 times the peak workload is 2.4% at the workload; the slice's share
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x64 = 3.0
