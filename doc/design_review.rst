@@ -1,0 +1,174 @@
+============================
+Glauconite-ACM design review
+============================
+
+The plan was reviewed before any design work by readers who had no part in
+writing it and were given only the requirements and the plan. They worked
+concrete cases through it step by step, recomputed its budgets, and reported
+only faults that they could show with a failing case. The plan was then
+changed to the fixes below. Every test named here is a run of the top-level
+testbench, and every layout run is recorded in ``runs/``.
+
+Findings on the plan
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Three children of a new chunk start on streams 0, 1 and 2 in one cycle.
+       The third lookup reads the set before the first allocation is written,
+       misses and takes a second way, so the chunk is split over two contexts.
+       Two new chunks of one set in consecutive lookups both take the
+       preferred way. A write also collides with a read on the single-port
+       macro.
+     - high
+     - Every directory and job-table write takes the port and holds stage 1
+       for a cycle. Stage 2 compares set and key with every write since its
+       read, so an equal key is a hit and a written way counts as taken.
+     - ``+test=lookup``, with an assertion that no two valid directory entries
+       hold one key
+   * - R2
+     - A packet that hit context K waits at the crossbar while a port-down
+       prune completes K, K drains and is freed. The late packet reopens the
+       empty K with a stale live mask, and the next chunk given K is dropped.
+     - high
+     - A 4-bit generation per directory slot, kept across frees and advanced
+       at each allocation, travels with every beat. The slice drops other
+       generations and opens an empty context only for the next one.
+     - ``+test=generation``
+   * - R3
+     - Five chunks of one set arrive on one stream ahead of their siblings.
+       The fifth finds all four ways taken and stalls the stream, so the
+       siblings never arrive and timeouts prune healthy children.
+     - high
+     - An eight-entry overflow table maps a key of a full set to any free
+       context. Only with the table full does the stream stall, and the
+       timeout bounds the stall.
+     - ``+test=overflow`` (five and thirteen chunks of one set)
+   * - R4
+     - About 580 wires to each far slice must cross the near slice in a third
+       of a 106 um edge on M6, which holds only 552 tracks.
+     - high
+     - The slices are turned so that their 160 um edge faces the spine,
+       which gives 833 corridor tracks. The die becomes about 254 x 332 um.
+     - Top global route with no M6 overflow over the near slices, and the
+       corridor occupancy from the congestion report
+   * - R5
+     - Every chunk of a job prefers way ``job[1:0]``, so one job keeps one
+       slice busy (25% of the peak). Drains of two-child chunks take bank
+       slots and cap the rate near 85%.
+     - high
+     - The preferred way is ``(job[1:0] + chunk[1:0]) mod 4``. The completing
+       packet sends its sums to the egress without a write-back or drain, so
+       drains remain only for prunes and timeouts.
+     - ``+test=workload`` (jobs of two, three and four children and one
+       single-job case), ``+test=latency`` for the completing packet, and
+       ``+test=random`` for the rate under random traffic
+   * - R6
+     - A credit or ring access in the first cycle after its domain's reset is
+       lost, because the interfaces have no ready. After a core reset alone,
+       credits returned for chunks sent before it overrun the parent.
+     - high
+     - ``crd_ready`` and ``ring_in_ready`` are low in reset. Credit counters
+       reset to zero, and the switch returns one credit per free buffer after
+       a reset.
+     - ``+test=resets`` (each reset alone in mid-traffic, with a transfer in
+       the first cycle after it), ``+test=credits``, ``+test=ring``
+   * - R7
+     - A duplicate of a completed chunk misses the directory, opens a new
+       context and at its timeout sends a second, partial chunk.
+     - high
+     - Each job entry holds a window (base and done map). A chunk below the
+       window or done in it is consumed and counted. The switch's contract
+       limits a job's open chunks.
+     - ``+test=window`` (duplicate after completion, late packet after a
+       timeout, packet beyond the window)
+   * - R8
+     - The fakeram Liberty already gives each macro about 2.4 mW of clock
+       power at 900 MHz, and the sign-off macro figure is added to it, so the
+       SRAMs would count 1.8 to 4 times their real power.
+     - medium
+     - Power analysis uses SRAM timing views without internal power, made at
+       run time outside the repository.
+     - Power report's macro power equal to 105.2 mW over both levels, recorded
+       with the IR maps
+   * - R9
+     - Directory writes hold the lookup for a cycle, so a four-beat ingress
+       FIFO leaves no slack and the stream stalls.
+     - medium
+     - Six-beat ingress FIFOs.
+     - ``+test=workload`` (stream utilization and the lookup-port wait)
+
+Further cases
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 24 18
+
+   * - ID
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - C1
+     - Thirteen chunks of one set index are open at once. The four ways and
+       the eight overflow entries are taken, the thirteenth packet stalls its
+       stream, and the siblings queued behind it wait for the timeouts.
+     - high
+     - Fixed. The switch's contract allows at most four open chunks per set
+       index and holds further chunks outside the ingress streams. The
+       overflow table covers a short excess.
+     - ``+test=overflow``
+   * - C2
+     - Every child of a new chunk is pruned between its lookup and the slice.
+       The first packet is dropped for its clear source bit and does not open
+       the context, or the context drains words that an earlier chunk left in
+       the SRAM.
+     - high
+     - Fixed. The first packet of the expected generation opens the context
+       even when it is dropped. A ``sums_valid`` flag per context makes a
+       drain of never-written sums send +0, marked partial.
+     - ``+test=prune``
+   * - C3
+     - After reset or MBIST the directory and job SRAMs hold old data or test
+       patterns, so a lookup hits a stale valid entry or uses a job that was
+       never loaded.
+     - high
+     - Fixed. An INIT sequence writes zeros to every directory set and job
+       entry after reset and after MBIST, with ``ing_ready`` and
+       ``crd_ready`` low until it is done.
+     - ``+test=resets``, ``+test=mbist``
+   * - C4
+     - A child's port is already down when the chunk's first packet is looked
+       up. The remaining vector never holds that child and no prune occurs in
+       the slice, so the chunk leaves without the partial flag.
+     - medium
+     - Fixed. The lookup sends ``acc_partial`` when the live mask differs from
+       the child mask, and the opening packet sets the partial flag from it.
+     - ``+test=prune``
+   * - C5
+     - A 16-chunk window lags the switch's count of open chunks, because the
+       base advances only after the free reaches the top. A chunk sent when
+       the switch's count allows it falls beyond the window and is dropped as
+       a protocol error.
+     - high
+     - Fixed. The window holds 32 chunks while the switch keeps at most 16
+       open, counted to the last egress beat.
+     - ``+test=window``
+   * - C6
+     - With ``LANES`` = 4 a beat takes two cycles, so a completing packet's
+       egress beats would leave one every two cycles, and the later beats of a
+       chunk would no longer follow one a cycle.
+     - medium
+     - Not built. ``LANES`` = 8 is built. For 4 lanes the slice would hold
+       beat 0 of the egress until eight beats are buffered and then send one
+       a cycle, with a buffer deep enough for it.
+     - Specification only
