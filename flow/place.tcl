@@ -1,0 +1,119 @@
+# Placement
+
+source $::env(FLOW_DIR)/load.tcl
+set_routing_layers -signal $routing_layers
+set_dont_use $dont_use
+
+# Place for the scan order
+global_placement -density $place_density
+if {$::env(SCAN_STITCH) ne ""} {
+    source $::env(SCAN_STITCH)
+} else {
+    puts "place: no scan stitch script yet, chains stay open"
+}
+
+# Place for timing
+global_placement -timing_driven -skip_initial_place -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Connect the new cells' supplies
+global_connect
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > 4_place_paths.rpt
+report_checks -path_delay min -group_path_count 3 -digits 3 >> 4_place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > 4_place_limits.rpt
+report_failing_paths -max_count 200 -file 4_place_failing.json
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+
+# Count cells
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set counts [dict create cells 0 physical 0 flops 0 R 0 L 0 SL 0 macros 0]
+set cell_area 0.0
+set used_area 0.0
+set partition_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used_area [expr {$used_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getName] in $partition_masters} {
+        set partition_area [expr {$partition_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    if {[$master isBlock]} {
+        dict incr counts macros
+        continue
+    }
+    if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER} || [string match TAPCELL* [$master getName]]} {
+        dict incr counts physical
+        continue
+    }
+    dict incr counts cells
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+        dict incr counts $flavour
+    }
+    if {[regexp {^(DFF|SDF)} [$master getName]]} {
+        dict incr counts flops
+    }
+}
+
+# Report the placement
+# Utilization counts cells, taps and macros over the core, as sign-off does. At the top it is
+# also given over the area that the slices leave.
+report_design_area
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set summary [open 4_place_summary.txt w]
+foreach line [list \
+    [format "core_area_um2 %.1f" $core_area] \
+    [format "utilization_pct %.1f" [expr {100 * $used_area / $core_area}]] \
+    [format "utilization_outside_partitions_pct %.1f" [expr {100 * ($used_area - $partition_area) / ($core_area - $partition_area)}]] \
+    [format "wns_ps %.1f" $wns] \
+    [format "tns_ps %.1f" $tns] \
+    "cells [dict get $counts cells]" \
+    "flops [dict get $counts flops]" \
+    "taps_and_endcaps [dict get $counts physical]" \
+    "macros [dict get $counts macros]" \
+    [format "cell_area_um2 %.1f" $cell_area] \
+    [format "slvt_share_pct %.1f" [expr {100.0 * [dict get $counts SL] / max(1, [dict get $counts cells])}]] \
+    [format "lvt_share_pct %.1f" [expr {100.0 * [dict get $counts L] / max(1, [dict get $counts cells])}]]] {
+    puts "place: $line"
+    puts $summary $line
+}
+close $summary
+
+# Estimate routing
+if {![check_routability -report_file 4_place_congestion.rpt]} {
+    puts "place: the global route estimate overflows, see 4_place_congestion.rpt"
+}
+
+# Check constraints and supplies
+# An untimed endpoint, an unclocked register or a cell off the supply nets fails the stage, after
+# its files are written for a look.
+check_setup -verbose -unconstrained_endpoints -no_clock -loops > 4_place_checks.rpt
+set report [open 4_place_checks.rpt]
+set gaps [regexp -all -line {^Warning} [read $report]]
+close $report
+set floating 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr floating
+        }
+    }
+}
+puts "place: $gaps constraint gaps in 4_place_checks.rpt, $floating supply pins unconnected"
+
+write_db 4_place.odb
+write_def 4_place.def
+write_verilog 4_place.v
+puts "place: wrote 4_place.odb, 4_place.def and 4_place.v"
+if {$gaps || $floating} {
+    error "place: the placed design has constraint gaps or unconnected supply pins"
+}

@@ -1,0 +1,70 @@
+# Slice settings
+
+# Floorplan
+# The outline follows the synthesized area until the RTL is frozen, and then stands as
+# outline_frozen {width height} in microns.
+set outline_utilization 0.54
+set outline_aspect 1.5
+set outline_frozen {}
+set core_margin 1.08
+set site asap7sc7p5t
+
+# Partial-sum banks
+# Bank 0 is the north row and bank 1 the south row, way 0 the west column. Every SRAM has its
+# pins on the west edge, so each column keeps a channel on its west side for the pin wiring
+# and the hold buffers of the macro inputs.
+set sram_master fakeram_256x64
+set sram_banks 2
+set sram_ways 4
+set sram_bank_pattern {g_bank\[([0-9]+)\]}
+set sram_way_pattern {g_macro\[([0-9]+)\]}
+set sram_channel 4.32
+set sram_halo {0.432 1.08}
+set sram_orientation {R0 MX}
+
+# M6 corridors
+# The top's buses to the far slice cross this slice on M6. Two corridors of a sixth of the
+# height each, with a band of M6 supply straps between them, keep the M5 straps that feed the
+# middle of the slice under 30 um long.
+set corridor_share [expr {1.0 / 3}]
+set corridor_count 2
+set corridor_band 5.4
+set corridor_layer M6
+
+# Pins
+# Groups run north to south along the west edge, in the order of the spine's units.
+set pin_layer M4
+set pin_edge west
+set pin_group_gap 4
+set pin_groups {
+    ring {ring_clk ring_rst_n ring_in_valid ring_in_ready ring_in_data* ring_out_valid ring_out_ready ring_out_data*}
+    test {scan_en test_mode scan_in* scan_out* bist_start bist_done bist_fail}
+    free {free_valid free_ready free_ctx* free_gen* free_job* free_chunk*}
+    prune {tmo_valid tmo_ctx* tmo_gen* port_down*}
+    core {clk rst_n}
+    accumulate {acc_valid acc_ready acc_ctx* acc_gen* acc_src* acc_beat* acc_job* acc_chunk* acc_parent* acc_partial acc_live* acc_data*}
+    egress {egr_valid egr_ready egr_parent* egr_job* egr_chunk* egr_beat* egr_partial egr_data*}
+}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.312
+set m5_pitch 3.456
+set m6_width 0.288
+set m6_pitch 2.7
+set sram_m5_width 0.312
+set sram_m5_pitch 3.456
+
+# Placement
+set routing_layers M2-M6
+set partition_masters {}
+set place_density 0.62
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# Abstract
+# The top reaches each M4 pin within this distance of the west edge.
+set pin_reach 0.2

@@ -1,0 +1,110 @@
+# Top settings
+
+# Floorplan
+# The die follows the slice outline: the spine on the west, then two rows of two slices,
+# all in the slice's own orientation with the pin edge west. The spine alone holds the top's
+# logic, and its utilization is set on the synthesized area, leaving room for the scan flops,
+# the scan enable tree and repair.
+set site asap7sc7p5t
+set core_margin 1.08
+set slice_master acm_slice
+set slice_channel_x 8.64
+set slice_channel_y 8.64
+set spine_gap 2.16
+set spine_utilization 0.5
+
+# Slice places
+# Slice s stands in row s / 2 (0 north) and column s % 2 (0 next to the spine), as the
+# egress streams 0 and 1 leave the north half of the west edge.
+set slice_pattern {u_slice([0-9]+)}
+
+# Spine SRAMs
+# The job tables stand one above the other at the east side of the spine, their pins
+# facing west. The directories stand in a column west of them, mirrored so that their pins
+# face the same channel.
+set job_master fakeram_256x64
+set job_pattern {u_job_table_([ab])}
+set directory_master fakeram_32x46
+set directory_pattern {g_directory\[([0-9]+)\]}
+set spine_channel 5.4
+set sram_gap 1.08
+set sram_halo {0.432 1.08}
+
+# Pins
+# Switch traffic enters and leaves the west edge, egress streams next to their slices and
+# ingress in the middle beside the lookup. The ring, TAP and test pins stand on the north
+# edge over the spine.
+set west_layer M4
+set north_layer M5
+set pin_group_gap 8
+set corner_clearance 2.16
+
+# Name one stream's bits of each bus
+proc stream_groups {kind stream} {
+    set bit "$stream:$stream"
+    if {$kind eq "egress"} {
+        return [list egress$stream [list egr_valid\[$bit\] egr_ready\[$bit\] \
+            egr_parent\[[expr {5 * $stream}]:[expr {5 * $stream + 4}]\] \
+            egr_job\[[expr {8 * $stream}]:[expr {8 * $stream + 7}]\] \
+            egr_chunk\[[expr {16 * $stream}]:[expr {16 * $stream + 15}]\] \
+            egr_beat\[[expr {4 * $stream}]:[expr {4 * $stream + 3}]\] \
+            egr_partial\[$bit\] \
+            egr_data\[[expr {128 * $stream}]:[expr {128 * $stream + 127}]\]]]
+    }
+    return [list ingress$stream [list ing_valid\[$bit\] ing_ready\[$bit\] \
+        ing_job\[[expr {8 * $stream}]:[expr {8 * $stream + 7}]\] \
+        ing_chunk\[[expr {16 * $stream}]:[expr {16 * $stream + 15}]\] \
+        ing_src\[[expr {5 * $stream}]:[expr {5 * $stream + 4}]\] \
+        ing_beat\[[expr {4 * $stream}]:[expr {4 * $stream + 3}]\] \
+        ing_data\[[expr {128 * $stream}]:[expr {128 * $stream + 127}]\]]]
+}
+set west_groups [concat \
+    [stream_groups egress 0] [stream_groups egress 1] \
+    [stream_groups ingress 0] [stream_groups ingress 1] \
+    [list credits {crd_valid crd_ready crd_port*}] \
+    [list core {clk rst_n}] \
+    [list prune {port_down*}] \
+    [stream_groups ingress 2] [stream_groups ingress 3] \
+    [stream_groups egress 2] [stream_groups egress 3]]
+set north_groups {
+    tap {tck trst_n tms tdi tdo}
+    test {scan_en test_mode scan_in* scan_out*}
+    ring {ring_clk ring_rst_n ring_in_valid ring_in_ready ring_in_data* ring_out_valid ring_out_ready ring_out_data*}
+}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+# Bumps at a 50 um pitch, VDD and VSS alternating, land on M9. M9 and M8 straps spread the
+# current, and M7 straps join them to the slices' M6 straps and the spine's own grid.
+set rail_width 0.018
+set m5_width 0.312
+set m5_pitch 3.456
+set m6_width 0.288
+set m6_pitch 2.7
+set m7_width 0.544
+set m7_pitch 5.4
+set m8_width 1.6
+set m8_pitch 5.4
+set m9_width 1.6
+set m9_pitch 5.4
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set sram_m5_width 0.312
+set sram_m5_pitch 3.456
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_points 3
+
+# M8 and M9 resistance
+# The platform gives these layers none, which stops the grid analysis, so they take the
+# extraction rules' figures.
+set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# Placement
+set routing_layers M2-M7
+set partition_masters [list $slice_master]
+set place_density 0.6
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
