@@ -1,0 +1,156 @@
+// JTAG TAP controller
+module acm_tap (
+  input  logic       tck,
+  input  logic       trst_n,
+  input  logic       tms,
+  input  logic       tdi,
+  output logic       tdo,
+  input  logic [5:0] status,
+  output logic       mbist_start_tck
+);
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [31:0] IDCODE = 32'h0ACE0001;
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_t;
+
+  logic       tap_reset_n;
+  tap_state_t state;
+  tap_state_t state_next;
+  logic [3:0] instruction;
+  logic [3:0] ir_shift;
+  logic [31:0] dr_shift;
+  logic [5:0] status_sync;
+  logic       tdo_next;
+
+  // Synchronize TAP reset
+  acm_reset_sync u_reset_sync (
+    .clk         (tck),
+    .rst_async_n (trst_n),
+    .test_mode   (1'b0),
+    .rst_sync_n  (tap_reset_n)
+  );
+
+  // Synchronize MBIST status
+  acm_sync #(
+    .WIDTH  (6),
+    .STAGES (2)
+  ) u_status_sync (
+    .clk   (tck),
+    .rst_n (tap_reset_n),
+    .d     (status),
+    .q     (status_sync)
+  );
+
+  // Next state
+  always_comb begin
+    case (state)
+      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        state_next = tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       state_next = tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         state_next = tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         state_next = tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         state_next = tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         state_next = tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       state_next = tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         state_next = tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         state_next = tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         state_next = tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         state_next = tms ? UPDATE_IR : SHIFT_IR;
+      UPDATE_IR:        state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      default:          state_next = TEST_LOGIC_RESET;
+    endcase
+  end
+
+  always_ff @(posedge tck) begin
+    if (!tap_reset_n) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // Instruction register
+  always_ff @(posedge tck) begin
+    if (!tap_reset_n) begin
+      ir_shift <= IR_IDCODE;
+      instruction <= IR_IDCODE;
+    end else begin
+      case (state)
+        TEST_LOGIC_RESET: instruction <= IR_IDCODE;
+        CAPTURE_IR:       ir_shift <= 4'b0001;
+        SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
+        UPDATE_IR:        instruction <= ir_shift;
+        default:          ;
+      endcase
+    end
+  end
+
+  // Data registers share one shift register
+  always_ff @(posedge tck) begin
+    if (!tap_reset_n) begin
+      dr_shift <= '0;
+    end else if (state == CAPTURE_DR) begin
+      case (instruction)
+        IR_IDCODE:       dr_shift <= IDCODE;
+        IR_MBIST_STATUS: dr_shift <= {26'd0, status_sync};
+        default:         dr_shift <= '0;
+      endcase
+    end else if (state == SHIFT_DR) begin
+      case (instruction)
+        IR_IDCODE:       dr_shift <= {tdi, dr_shift[31:1]};
+        IR_MBIST_STATUS: dr_shift <= {26'd0, tdi, dr_shift[5:1]};
+        default:         dr_shift <= {31'd0, tdi};
+      endcase
+    end
+  end
+
+  // Start MBIST for one tck cycle
+  always_ff @(posedge tck) begin
+    if (!tap_reset_n) begin
+      mbist_start_tck <= 1'b0;
+    end else begin
+      mbist_start_tck <= (state == UPDATE_DR) && (instruction == IR_MBIST_CTRL) && dr_shift[0];
+    end
+  end
+
+  // Drive tdo on the falling edge
+  always_comb begin
+    case (state)
+      SHIFT_IR: tdo_next = ir_shift[0];
+      SHIFT_DR: tdo_next = dr_shift[0];
+      default:  tdo_next = 1'b0;
+    endcase
+  end
+
+  always_ff @(negedge tck) begin
+    if (!tap_reset_n) begin
+      tdo <= 1'b0;
+    end else begin
+      tdo <= tdo_next;
+    end
+  end
+
+endmodule
