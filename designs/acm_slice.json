@@ -1,0 +1,96 @@
+{
+  "top": "acm_slice",
+  "files": [
+    "rtl/acm_pkg.sv",
+    "rtl/acm_bf16_round.sv",
+    "rtl/acm_bf16_widen.sv",
+    "rtl/acm_clock_gate.sv",
+    "rtl/acm_fp32_add.sv",
+    "rtl/acm_mbist.sv",
+    "rtl/acm_reset_sync.sv",
+    "rtl/acm_ring_station.sv",
+    "rtl/acm_skid_buffer.sv",
+    "rtl/acm_slice.sv",
+    "rtl/acm_slice_accumulate.sv",
+    "rtl/acm_slice_context.sv",
+    "rtl/acm_slice_drain.sv",
+    "rtl/acm_slice_issue.sv",
+    "rtl/acm_slice_registers.sv",
+    "rtl/acm_sram_256x64.sv",
+    "rtl/acm_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low"
+    }
+  ],
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "bench": {
+    "top": "acm_tb",
+    "files": [
+      "rtl/acm_crossbar.sv",
+      "rtl/acm_egress.sv",
+      "rtl/acm_ingress_fifo.sv",
+      "rtl/acm_lookup.sv",
+      "rtl/acm_mbist_control.sv",
+      "rtl/acm_overflow_table.sv",
+      "rtl/acm_prune_timeout.sv",
+      "rtl/acm_sram_32x46.sv",
+      "rtl/acm_table_access.sv",
+      "rtl/acm_tap.sv",
+      "rtl/acm_top.sv",
+      "rtl/acm_top_registers.sv",
+      "tb/acm_model.sv",
+      "tb/acm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/acm_model.sv",
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/acm_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Memory Architectures (handbook chapter), sections Cache Memory and Organizing Registers into Register Files",
+      "A Parameterized Automatic Cache Generator for FPGAs"
+    ]
+  }
+}

@@ -1,0 +1,83 @@
+# Glauconite-ACM top level
+include = "signoff/acm_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/acm_top/1_synth.v"
+def = "build/acm_top/6_final.def"
+gds = "build/acm_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acm_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acm_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/acm_top.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["models/fakeram_32x46.v"]
+
+[[macro]]
+name = "acm_slice"
+lef = "build/acm_slice/acm_slice.lef"
+gds = "build/acm_slice/6_final.gds"
+lib = { slow = "build/acm_slice/acm_slice_SS.lib", typical = "build/acm_slice/acm_slice_TT.lib", fast = "build/acm_slice/acm_slice_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# Switch handshakes: registered at the switch like the data they qualify
+[[timing.port]]
+name = ["egr_ready*", "crd_valid", "crd_port*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["ing_ready*", "crd_ready"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.50]
+
+# Shift mode keeps the functional budgets
+[[timing.port]]
+name = ["ing_*", "egr_ready*", "crd_valid", "crd_port*"]
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["port_down*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["egr_*", "ing_ready*", "crd_ready"]
+modes = ["shift"]
+output_ns = [0.0, 0.50]
+
+# Test ports: 40% of the period for the tester's wiring
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk to ring_clk flops"
