@@ -37,10 +37,23 @@ module acm_egress
   output logic [N_SLICES-1:0]                  discard
 );
 
-  // Three skid entries: the pin beat of the cycle egr_ready is seen low plus the
-  // two beats the slice's ready latency still delivers behind it. The output
-  // register holds the fourth.
-  localparam int SKID_DEPTH = 3;
+  // A slice_ready decided in cycle d reaches the slice pin in d+1, the slice's
+  // pin register in d+2, its egr_valid in d+3 and the spine register in d+4.
+  // The beat store must take the three beats already allowed plus the one
+  // being allowed, and four entries also keep one beat per cycle flowing.
+  localparam int DEPTH = 4;
+
+  typedef struct packed {
+    logic [PORT_W-1:0]  parent;
+    logic [JOB_W-1:0]   job;
+    logic [CHUNK_W-1:0] chunk;
+    logic               partial;
+  } header_t;
+
+  typedef struct packed {
+    logic [BEAT_BITS-1:0] data;
+    logic [BEAT_W-1:0]    beat;
+  } body_t;
 
   typedef struct packed {
     logic [BEAT_BITS-1:0] data;
@@ -51,53 +64,83 @@ module acm_egress
     logic                 partial;
   } beat_t;
 
-  beat_t [N_SLICES-1:0]                 pin_beat;
-  beat_t [N_SLICES-1:0][SKID_DEPTH-1:0] skid_beat;
-  beat_t [N_SLICES-1:0]                 front_beat;
-  beat_t [N_SLICES-1:0]                 out_beat;
-  logic  [N_SLICES-1:0][1:0]            skid_count;
-  logic  [N_SLICES-1:0][1:0]            skid_count_next;
-  logic  [N_SLICES-1:0][1:0]            skid_write_index;
-  logic  [N_SLICES-1:0]                 skid_empty;
-  logic  [N_SLICES-1:0]                 skid_push;
-  logic  [N_SLICES-1:0]                 skid_pop;
-  logic  [N_SLICES-1:0]                 ready_delayed;
-  logic  [N_SLICES-1:0][2:0]            ready_load;
-  logic  [N_SLICES-1:0]                 front_valid;
-  logic  [N_SLICES-1:0]                 front_first;
-  logic  [N_SLICES-1:0]                 forwarding;
-  logic  [N_SLICES-1:0]                 discarding;
-  logic  [N_SLICES-1:0]                 take_credit;
-  logic  [N_SLICES-1:0]                 start_forward;
-  logic  [N_SLICES-1:0]                 start_discard;
-  logic  [N_SLICES-1:0]                 front_forward;
-  logic  [N_SLICES-1:0]                 front_drop;
-  logic  [N_SLICES-1:0]                 out_free;
-  logic  [N_SLICES-1:0]                 load_out;
-  logic  [N_SLICES-1:0]                 front_done;
-  logic  [N_PORTS-1:0]                  has_credit;
-  logic  [N_PORTS-1:0]                  credit_taken;
-  logic                                 credit_return;
+  // Spine registers of the slice outputs
+  logic    [N_SLICES-1:0] arrive_valid;
+  body_t   [N_SLICES-1:0] arrive_body;
+  header_t [N_SLICES-1:0] arrive_header;
 
-  always_comb begin
-    for (int s = 0; s < N_SLICES; s++) begin
-      pin_beat[s].data    = slice_data[s];
-      pin_beat[s].parent  = slice_parent[s];
-      pin_beat[s].job     = slice_job[s];
-      pin_beat[s].chunk   = slice_chunk[s];
-      pin_beat[s].beat    = slice_beat[s];
-      pin_beat[s].partial = slice_partial[s];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrive_valid <= '0;
+    end else begin
+      arrive_valid <= slice_valid;
     end
   end
 
-  // Front beat: the oldest held one, else the one on the slice pins
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < N_SLICES; s++) begin
+      arrive_body[s].data      <= slice_data[s];
+      arrive_body[s].beat      <= slice_beat[s];
+      arrive_header[s].parent  <= slice_parent[s];
+      arrive_header[s].job     <= slice_job[s];
+      arrive_header[s].chunk   <= slice_chunk[s];
+      arrive_header[s].partial <= slice_partial[s];
+    end
+  end
+
+  // Beat store per slice, data per beat and the header once per chunk
+  body_t   [N_SLICES-1:0][DEPTH-1:0] body_store;
+  header_t [N_SLICES-1:0][1:0]       header_store;
+  logic    [N_SLICES-1:0][1:0]       write_index;
+  logic    [N_SLICES-1:0][1:0]       read_index;
+  logic    [N_SLICES-1:0][2:0]       skid_count;
+  logic    [N_SLICES-1:0][2:0]       skid_count_next;
+  logic    [N_SLICES-1:0]            header_write;
+  logic    [N_SLICES-1:0]            header_read;
+  logic    [N_SLICES-1:0][1:0]       header_count;
+
+  body_t   [N_SLICES-1:0] front_body;
+  header_t [N_SLICES-1:0] front_header;
+  beat_t   [N_SLICES-1:0] front_beat;
+  beat_t   [N_SLICES-1:0] out_beat;
+  logic    [N_SLICES-1:0] skid_empty;
+  logic    [N_SLICES-1:0] front_valid;
+  logic    [N_SLICES-1:0] front_first;
+  logic    [N_SLICES-1:0] front_last;
+  logic    [N_SLICES-1:0] out_free;
+  logic    [N_SLICES-1:0] forwarding;
+  logic    [N_SLICES-1:0] discarding;
+  logic    [N_SLICES-1:0] take_credit;
+  logic    [N_SLICES-1:0] start_discard;
+  logic    [N_SLICES-1:0] front_forward;
+  logic    [N_SLICES-1:0] front_drop;
+  logic    [N_SLICES-1:0] front_done;
+  logic    [N_SLICES-1:0] ready_delayed;
+  logic    [N_SLICES-1:0] ready_delayed_twice;
+  logic    [N_SLICES-1:0][3:0] ready_load;
+  logic    [N_SLICES-1:0] ready_if_read;
+  logic    [N_SLICES-1:0] ready_if_kept;
+  logic    [N_PORTS-1:0]  has_credit;
+  logic    [N_PORTS-1:0]  credit_taken;
+  logic                   credit_return;
+
+  // Front beat: the oldest stored one, else the one in the spine register
   always_comb begin
     for (int s = 0; s < N_SLICES; s++) begin
-      skid_empty[s]  = (skid_count[s] == 2'd0);
-      front_beat[s]  = skid_empty[s] ? pin_beat[s] : skid_beat[s][0];
-      front_valid[s] = ~skid_empty[s] | slice_valid[s];
-      front_first[s] = (front_beat[s].beat == '0);
-      out_free[s]    = ~egr_valid[s] | egr_ready[s];
+      skid_empty[s]   = (skid_count[s] == 3'd0);
+      front_valid[s]  = ~skid_empty[s] | arrive_valid[s];
+      front_body[s]   = skid_empty[s] ? arrive_body[s] : body_store[s][read_index[s]];
+      front_header[s] = (header_count[s] == 2'd0) ? arrive_header[s] : header_store[s][header_read[s]];
+      front_first[s]  = (front_body[s].beat == '0);
+      front_last[s]   = (front_body[s].beat == '1);
+      out_free[s]     = ~egr_valid[s] | egr_ready[s];
+
+      front_beat[s].data    = front_body[s].data;
+      front_beat[s].beat    = front_body[s].beat;
+      front_beat[s].parent  = front_header[s].parent;
+      front_beat[s].job     = front_header[s].job;
+      front_beat[s].chunk   = front_header[s].chunk;
+      front_beat[s].partial = front_header[s].partial;
     end
   end
 
@@ -108,97 +151,146 @@ module acm_egress
   end
 
   // Decide at beat 0: discard for a down parent, else wait for a credit
+  // The credit is taken as soon as beat 0 is at the front, even while the west
+  // edge stalls, so that egr_ready does not reach the credit counters. Of two
+  // slices asking one parent in a cycle the lower one goes first, and the
+  // other asks again in the next cycle.
+  logic [N_SLICES-1:0] credit_wanted;
+
   always_comb begin
+    for (int s = 0; s < N_SLICES; s++) begin
+      start_discard[s] = front_valid[s] & front_first[s] & ~forwarding[s] & ~discarding[s]
+                       & port_down[front_header[s].parent];
+      credit_wanted[s] = front_valid[s] & front_first[s] & ~forwarding[s] & ~discarding[s]
+                       & ~port_down[front_header[s].parent]
+                       & has_credit[front_header[s].parent];
+    end
+    for (int s = 0; s < N_SLICES; s++) begin
+      take_credit[s] = credit_wanted[s];
+      for (int j = 0; j < s; j++) begin
+        if (credit_wanted[j] & (front_header[j].parent == front_header[s].parent)) begin
+          take_credit[s] = 1'b0;
+        end
+      end
+    end
     credit_taken = '0;
     for (int s = 0; s < N_SLICES; s++) begin
-      start_discard[s] = front_valid[s] & front_first[s] & port_down[front_beat[s].parent];
-      take_credit[s]   = front_valid[s] & front_first[s] & ~port_down[front_beat[s].parent]
-                       & has_credit[front_beat[s].parent] & out_free[s]
-                       & ~credit_taken[front_beat[s].parent];
       if (take_credit[s]) begin
-        credit_taken[front_beat[s].parent] = 1'b1;
+        credit_taken[front_header[s].parent] = 1'b1;
       end
-      start_forward[s] = take_credit[s];
-      front_forward[s] = start_forward[s] | (front_valid[s] & ~front_first[s] & forwarding[s] & out_free[s]);
-      front_drop[s]    = start_discard[s] | (front_valid[s] & ~front_first[s] & discarding[s]);
+    end
+    for (int s = 0; s < N_SLICES; s++) begin
+      front_forward[s] = front_valid[s] & (forwarding[s] | take_credit[s]) & out_free[s];
+      front_drop[s]    = start_discard[s] | (front_valid[s] & discarding[s]);
       front_done[s]    = front_forward[s] | front_drop[s];
-      load_out[s]      = front_forward[s];
       discard[s]       = start_discard[s];
     end
   end
 
-  // Skid occupancy
-  // Every beat on the slice pins is a transfer, so it is stored whenever it is
-  // not passed straight on.
+  // Store occupancy
+  // Every beat in the spine register is written to the store, and one that
+  // passes straight on is read out in the same cycle. The ready is worked out
+  // for both outcomes of the read, and the read picks one last.
   always_comb begin
     for (int s = 0; s < N_SLICES; s++) begin
-      skid_pop[s]         = front_done[s] & ~skid_empty[s];
-      skid_push[s]        = slice_valid[s] & ~(front_done[s] & skid_empty[s]);
-      skid_write_index[s] = skid_count[s] - 2'(skid_pop[s]);
-      skid_count_next[s]  = skid_write_index[s] + 2'(skid_push[s]);
-      ready_load[s]       = 3'(skid_count_next[s]) + 3'(slice_ready[s]) + 3'(ready_delayed[s]);
+      skid_count_next[s] = skid_count[s] + 3'(arrive_valid[s]) - 3'(front_done[s]);
+      ready_load[s]      = 4'(skid_count[s]) + 4'(arrive_valid[s]) + 4'(slice_ready[s])
+                         + 4'(ready_delayed[s]) + 4'(ready_delayed_twice[s]);
+      ready_if_read[s]   = running & (ready_load[s] <= 4'(DEPTH));
+      ready_if_kept[s]   = running & (ready_load[s] < 4'(DEPTH));
     end
   end
 
-  // Skid and output control
-  // Raise slice_ready only if the skid still has room for every beat already
-  // allowed and one more, assuming the west edge stalls from now on.
+  // Store control and slice ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_count    <= '0;
-      slice_ready   <= '0;
-      ready_delayed <= '0;
-      egr_valid     <= '0;
-      forwarding    <= '0;
-      discarding    <= '0;
+      skid_count          <= '0;
+      write_index         <= '0;
+      read_index          <= '0;
+      header_count        <= '0;
+      header_write        <= '0;
+      header_read         <= '0;
+      slice_ready         <= '0;
+      ready_delayed       <= '0;
+      ready_delayed_twice <= '0;
+      egr_valid           <= '0;
+      forwarding          <= '0;
+      discarding          <= '0;
     end else begin
       for (int s = 0; s < N_SLICES; s++) begin
-        skid_count[s]    <= skid_count_next[s];
-        slice_ready[s]   <= running & (ready_load[s] < 3'(SKID_DEPTH));
-        ready_delayed[s] <= slice_ready[s];
+        skid_count[s]          <= skid_count_next[s];
+        slice_ready[s]         <= front_done[s] ? ready_if_read[s] : ready_if_kept[s];
+        ready_delayed[s]       <= slice_ready[s];
+        ready_delayed_twice[s] <= ready_delayed[s];
 
-        if (load_out[s]) begin
+        if (arrive_valid[s]) begin
+          write_index[s] <= write_index[s] + 2'd1;
+        end
+        if (front_done[s]) begin
+          read_index[s] <= read_index[s] + 2'd1;
+        end
+
+        // advance the header ring at a chunk's first arrival and last departure
+        if (arrive_valid[s] & (arrive_body[s].beat == '0)) begin
+          header_write[s] <= ~header_write[s];
+        end
+        if (front_done[s] & front_last[s]) begin
+          header_read[s] <= ~header_read[s];
+        end
+        header_count[s] <= header_count[s] + 2'(arrive_valid[s] & (arrive_body[s].beat == '0))
+                         - 2'(front_done[s] & front_last[s]);
+
+        if (front_forward[s]) begin
           egr_valid[s] <= 1'b1;
         end else if (egr_ready[s]) begin
           egr_valid[s] <= 1'b0;
         end
 
-        if (start_forward[s]) begin
+        if (take_credit[s]) begin
           forwarding[s] <= 1'b1;
-        end else if (front_forward[s] & (front_beat[s].beat == '1)) begin
+        end else if (front_forward[s] & front_last[s]) begin
           forwarding[s] <= 1'b0;
         end
         if (start_discard[s]) begin
           discarding[s] <= 1'b1;
         end
-        if (front_drop[s] & (front_beat[s].beat == '1)) begin
+        if (front_drop[s] & front_last[s]) begin
           discarding[s] <= 1'b0;
         end
       end
     end
   end
 
-  // Skid entries, oldest first
+  // Store entries and output register
+  // The output register loads whenever it is free, because egr_valid only
+  // rises with a forwarded beat; this keeps the load enable one gate from egr_ready.
   always_ff @(posedge clk) begin
     for (int s = 0; s < N_SLICES; s++) begin
-      for (int i = 0; i < SKID_DEPTH; i++) begin
-        if (skid_push[s] & (skid_write_index[s] == 2'(i))) begin
-          skid_beat[s][i] <= pin_beat[s];
-        end else if (skid_pop[s] & (i < SKID_DEPTH - 1)) begin
-          skid_beat[s][i] <= skid_beat[s][(i + 1) % SKID_DEPTH];
+      for (int i = 0; i < DEPTH; i++) begin
+        if (arrive_valid[s] & (write_index[s] == 2'(i))) begin
+          body_store[s][i] <= arrive_body[s];
         end
       end
-      if (load_out[s]) begin
+      for (int i = 0; i < 2; i++) begin
+        if (arrive_valid[s] & (arrive_body[s].beat == '0) & (header_write[s] == 1'(i))) begin
+          header_store[s][i] <= arrive_header[s];
+        end
+      end
+      if (out_free[s]) begin
         out_beat[s] <= front_beat[s];
       end
     end
   end
 
-  // No beat arrives at a full skid
-  for (genvar s = 0; s < N_SLICES; s++) begin : g_skid_check
+  // No beat arrives at a full store
+  for (genvar s = 0; s < N_SLICES; s++) begin : g_store_check
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(skid_push[s] & (skid_write_index[s] == 2'(SKID_DEPTH))))
-      else $error("egress skid of slice %0d overflowed", s);
+      !(arrive_valid[s] & ~front_done[s] & (skid_count[s] == 3'(DEPTH))))
+      else $error("egress store of slice %0d overflowed", s);
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(arrive_valid[s] & (arrive_body[s].beat == '0) & ~(front_done[s] & front_last[s])
+        & (header_count[s] == 2'd2)))
+      else $error("egress header ring of slice %0d overflowed", s);
   end
 
   always_comb begin
@@ -213,7 +305,23 @@ module acm_egress
   end
 
   // Credit counters, saturating at 255
-  assign credit_return = crd_valid & crd_ready;
+  // Register the returned credit first, to keep the counters off the port.
+  logic              return_valid;
+  logic [PORT_W-1:0] return_port;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= 1'b0;
+    end else begin
+      return_valid <= crd_valid & crd_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_port <= crd_port;
+  end
+
+  assign credit_return = return_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -222,11 +330,11 @@ module acm_egress
     end else begin
       crd_ready <= running;
       for (int p = 0; p < N_PORTS; p++) begin
-        if (credit_return & (crd_port == PORT_W'(p)) & ~credit_taken[p]) begin
+        if (credit_return & (return_port == PORT_W'(p)) & ~credit_taken[p]) begin
           if (credit[p] != 8'hff) begin
             credit[p] <= credit[p] + 8'd1;
           end
-        end else if (credit_taken[p] & ~(credit_return & (crd_port == PORT_W'(p)))) begin
+        end else if (credit_taken[p] & ~(credit_return & (return_port == PORT_W'(p)))) begin
           credit[p] <= credit[p] - 8'd1;
         end
       end

@@ -50,14 +50,15 @@ module acm_ingress_fifo
   output logic                 head_partial
 );
 
-  localparam int DEPTH = 6;
+  // Five beats cover the next packet's lookup behind the tail of the current
+  // one. A deeper FIFO only adds to the final beat's wait, because a slice
+  // takes a beat every two cycles.
+  localparam int DEPTH = 5;
 
-  // Beat storage
+  // Beat storage; the packet's job, chunk and source are kept once per packet
   logic [BEAT_BITS-1:0] data_mem  [DEPTH];
-  logic [JOB_W-1:0]     job_mem   [DEPTH];
-  logic [CHUNK_W-1:0]   chunk_mem [DEPTH];
-  logic [PORT_W-1:0]    src_mem   [DEPTH];
   logic [BEAT_W-1:0]    beat_mem  [DEPTH];
+  logic [DEPTH-1:0]     write_slot;
 
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
@@ -65,6 +66,7 @@ module acm_ingress_fifo
   logic       push;
   logic       pop;
   logic [2:0] count_next;
+  logic [2:0] write_pointer_next;
 
   // Lookup request of the packet whose beat 0 is stored
   logic request_pending;
@@ -81,27 +83,32 @@ module acm_ingress_fifo
     logic               partial;
   } route_t;
 
-  route_t current_route;
-  logic   current_valid;
-  route_t next_route;
-  logic   next_valid;
-  route_t head_route;
-  logic   head_route_valid;
-  logic   head_is_first;
-  logic   head_is_last;
-  logic   fifo_empty;
+  route_t               current_route;
+  logic                 current_valid;
+  logic [JOB_W-1:0]     current_job;
+  logic [CHUNK_W-1:0]   current_chunk;
+  logic [PORT_W-1:0]    current_src;
+  route_t               next_route;
+  logic                 next_valid;
+  route_t               head_route;
+  logic                 head_route_valid;
+  logic                 head_is_first;
+  logic                 head_is_last;
+  logic                 fifo_empty;
 
   assign push = ing_valid & ing_ready;
   assign fifo_empty = (count == 3'd0);
 
   // Head beat
+  // The request registers still hold the head packet's key while its beat 0
+  // is at the head, because they load again only after its beat 15 is stored.
   assign head_data  = data_mem[read_pointer];
-  assign head_job   = job_mem[read_pointer];
-  assign head_chunk = chunk_mem[read_pointer];
-  assign head_src   = src_mem[read_pointer];
   assign head_beat  = beat_mem[read_pointer];
   assign head_is_first = (head_beat == '0);
   assign head_is_last  = (head_beat == '1);
+  assign head_job   = head_is_first ? request_job : current_job;
+  assign head_chunk = head_is_first ? request_chunk : current_chunk;
+  assign head_src   = head_is_first ? request_src : current_src;
 
   // Beat 0 takes the fresh lookup result, later beats the held one
   assign head_route       = head_is_first ? next_route : current_route;
@@ -126,16 +133,22 @@ module acm_ingress_fifo
     if (pop & ~push) begin
       count_next = count - 3'd1;
     end
+    write_pointer_next = write_pointer;
+    if (push) begin
+      write_pointer_next = (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
+    end
   end
 
   // Store beats
+  // The slot that a beat would take is enabled a cycle ahead from registers,
+  // and the pins are written into it every cycle that ing_ready is high. A
+  // slot written without ing_valid stays free, so ing_valid only moves the pointers.
   always_ff @(posedge clk) begin
-    if (push) begin
-      data_mem[write_pointer]  <= ing_data;
-      job_mem[write_pointer]   <= ing_job;
-      chunk_mem[write_pointer] <= ing_chunk;
-      src_mem[write_pointer]   <= ing_src;
-      beat_mem[write_pointer]  <= ing_beat;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (write_slot[i]) begin
+        data_mem[i] <= ing_data;
+        beat_mem[i] <= ing_beat;
+      end
     end
   end
 
@@ -146,15 +159,30 @@ module acm_ingress_fifo
       read_pointer  <= '0;
       count         <= '0;
       ing_ready     <= 1'b0;
+      write_slot    <= '0;
     end else begin
-      if (push) begin
-        write_pointer <= (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
-      end
+      write_pointer <= write_pointer_next;
       if (pop) begin
         read_pointer <= (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
       end
       count     <= count_next;
       ing_ready <= running & (count_next < 3'(DEPTH));
+      for (int i = 0; i < DEPTH; i++) begin
+        write_slot[i] <= running & (count_next < 3'(DEPTH)) & (write_pointer_next == 3'(i));
+      end
+    end
+  end
+
+  // Track the start of the next packet
+  // Beat 0 is the beat after a beat 15, so its key registers can be loaded from
+  // the pins every cycle until it arrives, with no ing_valid in their enable.
+  logic expect_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expect_first <= 1'b1;
+    end else if (push) begin
+      expect_first <= (ing_beat == '1);
     end
   end
 
@@ -164,7 +192,7 @@ module acm_ingress_fifo
       request_pending <= 1'b0;
       request_busy    <= 1'b0;
     end else begin
-      if (push & (ing_beat == '0)) begin
+      if (push & expect_first) begin
         request_pending <= 1'b1;
       end else if (request_grant) begin
         request_pending <= 1'b0;
@@ -186,7 +214,7 @@ module acm_ingress_fifo
   end
 
   always_ff @(posedge clk) begin
-    if (push & (ing_beat == '0)) begin
+    if (expect_first & ing_ready) begin
       request_job   <= ing_job;
       request_chunk <= ing_chunk;
       request_src   <= ing_src;
@@ -227,6 +255,9 @@ module acm_ingress_fifo
     end
     if (pop & head_is_first) begin
       current_route <= next_route;
+      current_job   <= request_job;
+      current_chunk <= request_chunk;
+      current_src   <= request_src;
     end
   end
 

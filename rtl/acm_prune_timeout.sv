@@ -91,20 +91,29 @@ module acm_prune_timeout
     end
   end
 
+  // Register the compare, then drive the slices from a plain register
+  logic [3:0]             expired_q;
+  logic [CTX_W-1:0]       expired_set;
+  logic [3:0][GEN_W-1:0]  expired_gen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      expired_q     <= '0;
       tmo_valid     <= '0;
       timeout_sends <= '0;
     end else begin
-      tmo_valid     <= expired;
-      timeout_sends <= 3'(expired[0]) + 3'(expired[1]) + 3'(expired[2]) + 3'(expired[3]);
+      expired_q     <= expired;
+      tmo_valid     <= expired_q;
+      timeout_sends <= 3'(expired_q[0]) + 3'(expired_q[1]) + 3'(expired_q[2]) + 3'(expired_q[3]);
     end
   end
 
   always_ff @(posedge clk) begin
+    expired_set <= scan_result_set;
+    expired_gen <= scan_way_gen;
     for (int w = 0; w < N_SLICES; w++) begin
-      tmo_ctx[w] <= scan_result_set;
-      tmo_gen[w] <= scan_way_gen[w];
+      tmo_ctx[w] <= expired_set;
+      tmo_gen[w] <= expired_gen[w];
     end
   end
 

@@ -60,8 +60,44 @@ module acm_table_access
 
   state_t state;
 
+  // Spine registers of the slice's free outputs
+  // A free offered in cycle c is seen here in c+1, with the free_ready that
+  // met it. free_ready rises only while the holding register is free, and a
+  // free taken unseen in c cannot be followed by another in c+1, because the
+  // slice offers at most every other cycle (checked below).
+  logic [N_SLICES-1:0]               offer_valid;
+  logic [N_SLICES-1:0]               offer_ready;
+  logic [N_SLICES-1:0][CTX_W-1:0]    offer_ctx;
+  logic [N_SLICES-1:0][GEN_W-1:0]    offer_gen;
+  logic [N_SLICES-1:0][JOB_W-1:0]    offer_job;
+  logic [N_SLICES-1:0][CHUNK_W-1:0]  offer_chunk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid <= '0;
+      offer_ready <= '0;
+    end else begin
+      offer_valid <= free_valid;
+      offer_ready <= free_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_ctx   <= free_ctx;
+    offer_gen   <= free_gen;
+    offer_job   <= free_job;
+    offer_chunk <= free_chunk;
+  end
+
+  for (genvar s = 0; s < N_SLICES; s++) begin : g_offer_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(offer_valid[s] & $past(offer_valid[s])))
+      else $error("slice %0d offered frees in consecutive cycles", s);
+  end
+
   // Hold one free per slice
   logic [N_SLICES-1:0]               held;
+  logic [N_SLICES-1:0]               held_next;
   logic [N_SLICES-1:0][CTX_W-1:0]    held_ctx;
   logic [N_SLICES-1:0][GEN_W-1:0]    held_gen;
   logic [N_SLICES-1:0][JOB_W-1:0]    held_job;
@@ -69,31 +105,31 @@ module acm_table_access
   logic [N_SLICES-1:0]               free_take;
   logic [N_SLICES-1:0]               free_done;
 
-  assign free_take = free_valid & free_ready;
+  assign free_take = offer_valid & offer_ready;
+
+  always_comb begin
+    for (int s = 0; s < N_SLICES; s++) begin
+      held_next[s] = running & (free_take[s] | (held[s] & ~free_done[s]));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held       <= '0;
       free_ready <= '0;
     end else begin
-      for (int s = 0; s < N_SLICES; s++) begin
-        if (free_take[s]) begin
-          held[s] <= 1'b1;
-        end else if (free_done[s] | ~running) begin
-          held[s] <= 1'b0;
-        end
-        free_ready[s] <= running & (free_done[s] | ~(held[s] | free_take[s]));
-      end
+      held       <= held_next;
+      free_ready <= {N_SLICES{running}} & ~held_next;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < N_SLICES; s++) begin
       if (free_take[s]) begin
-        held_ctx[s]   <= free_ctx[s];
-        held_gen[s]   <= free_gen[s];
-        held_job[s]   <= free_job[s];
-        held_chunk[s] <= free_chunk[s];
+        held_ctx[s]   <= offer_ctx[s];
+        held_gen[s]   <= offer_gen[s];
+        held_job[s]   <= offer_job[s];
+        held_chunk[s] <= offer_chunk[s];
       end
     end
   end

@@ -427,7 +427,19 @@ module acm_top
     .discard       (discard)
   );
 
-  assign count_discard = 3'(discard[0]) + 3'(discard[1]) + 3'(discard[2]) + 3'(discard[3]);
+  // Register the discard events before the count
+  logic [N_SLICES-1:0] discard_event;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      discard_event <= '0;
+    end else begin
+      discard_event <= discard;
+    end
+  end
+
+  assign count_discard = 3'(discard_event[0]) + 3'(discard_event[1]) + 3'(discard_event[2])
+                       + 3'(discard_event[3]);
 
   // Ring station and registers
   logic        reg_req;
@@ -504,6 +516,19 @@ module acm_top
   logic [1:0]           top_bist_fail;
   logic [N_SLICES-1:0]  slice_bist_done;
   logic [N_SLICES-1:0]  slice_bist_fail;
+  logic [N_SLICES-1:0]  slice_bist_done_pin;
+  logic [N_SLICES-1:0]  slice_bist_fail_pin;
+
+  // Register the slices' test results in the spine
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      slice_bist_done <= '0;
+      slice_bist_fail <= '0;
+    end else begin
+      slice_bist_done <= slice_bist_done_pin;
+      slice_bist_fail <= slice_bist_fail_pin;
+    end
+  end
 
   acm_tap u_tap (
     .tck             (tck),
@@ -614,8 +639,8 @@ module acm_top
     .scan_in        (scan_in[7:4]),
     .scan_out       (scan_out[7:4]),
     .bist_start     (bist_start),
-    .bist_done      (slice_bist_done[0]),
-    .bist_fail      (slice_bist_fail[0])
+    .bist_done      (slice_bist_done_pin[0]),
+    .bist_fail      (slice_bist_fail_pin[0])
   );
 
   acm_slice u_slice1 (
@@ -664,8 +689,8 @@ module acm_top
     .scan_in        (scan_in[11:8]),
     .scan_out       (scan_out[11:8]),
     .bist_start     (bist_start),
-    .bist_done      (slice_bist_done[1]),
-    .bist_fail      (slice_bist_fail[1])
+    .bist_done      (slice_bist_done_pin[1]),
+    .bist_fail      (slice_bist_fail_pin[1])
   );
 
   acm_slice u_slice2 (
@@ -714,8 +739,8 @@ module acm_top
     .scan_in        (scan_in[15:12]),
     .scan_out       (scan_out[15:12]),
     .bist_start     (bist_start),
-    .bist_done      (slice_bist_done[2]),
-    .bist_fail      (slice_bist_fail[2])
+    .bist_done      (slice_bist_done_pin[2]),
+    .bist_fail      (slice_bist_fail_pin[2])
   );
 
   acm_slice u_slice3 (
@@ -764,8 +789,8 @@ module acm_top
     .scan_in        (scan_in[19:16]),
     .scan_out       (scan_out[19:16]),
     .bist_start     (bist_start),
-    .bist_done      (slice_bist_done[3]),
-    .bist_fail      (slice_bist_fail[3])
+    .bist_done      (slice_bist_done_pin[3]),
+    .bist_fail      (slice_bist_fail_pin[3])
   );
 
 endmodule
