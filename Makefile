@@ -127,23 +127,69 @@ LEFS_acm_top = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_acm_top)
 
 $(foreach level,acm_slice acm_top,$(eval $(call level_stages,$(level))))
 
+# Clock tree, routing and GDS of one level
+# $(1) is the level. The clock tree and routing sessions load the slow and fast corners
+# together, so that setup and hold are repaired at both.
+REPAIR_CORNERS = SS FF
+CELL_GDS = $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_acm_slice = $(CELL_GDS)
+GDS_acm_top = $(CELL_GDS) $(ROOT)/$(SLICE)/6_final.gds
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+define routed_stages
+$(BUILD)/$(1)/5_cts.sha: $(BUILD)/$(1)/4_place.odb $$(LAYOUT_INPUTS_$(1)) flow/cts.tcl flow/report.tcl tools/hooks/cts.tcl FORCE
+	$$(call stamp,$(BUILD)/$(1)/4_place.odb $$(LAYOUT_INPUTS_$(1)) flow/cts.tcl flow/report.tcl tools/hooks/cts.tcl,$$(VT_FLAVOURS) $$(REPAIR_CORNERS))
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.sha
+	@echo "make: clock tree of $(1)"
+	@$$(call layout,$(1),cts,DB_IN=$(ROOT)/$(BUILD)/$(1)/4_place.odb CORNERS="$$(REPAIR_CORNERS)",5_cts)
+
+$(BUILD)/$(1)/6_route.sha: $(BUILD)/$(1)/5_cts.odb $$(LAYOUT_INPUTS_$(1)) flow/route.tcl flow/report.tcl FORCE
+	$$(call stamp,$(BUILD)/$(1)/5_cts.odb $$(LAYOUT_INPUTS_$(1)) flow/route.tcl flow/report.tcl,$$(VT_FLAVOURS) $$(REPAIR_CORNERS))
+$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sha
+	@echo "make: routing of $(1)"
+	@$$(call layout,$(1),route,DB_IN=$(ROOT)/$(BUILD)/$(1)/5_cts.odb CORNERS="$$(REPAIR_CORNERS)",6_route)
+$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_route.odb
+	@test -s $$@
+
+$(BUILD)/$(1)/6_gds.sha: $(BUILD)/$(1)/6_final.def flow/gds.py $$(GDS_$(1)) FORCE
+	$$(call stamp,$(BUILD)/$(1)/6_final.def flow/gds.py $$(GDS_$(1)),$$(VT_FLAVOURS))
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_gds.sha
+	@echo "make: GDS of $(1)"
+	@cd $(BUILD)/$(1) && klayout -zz -r $(ROOT)/flow/gds.py -rd top=$(1) -rd def_file=6_final.def \
+	  -rd lefs="$$(LEFS_$(1))" -rd gds_in="$$(GDS_$(1))" -rd tech=$(KLAYOUT_TECH) -rd gds=6_final.gds \
+	  > 6_gds.log 2>&1 || { tail -20 6_gds.log ; exit 1 ; }
+
+$(BUILD)/$(1)/6_final.png: $(BUILD)/$(1)/6_final.def flow/picture.tcl
+	@echo "make: routed picture of $(1)"
+	@cd $(BUILD)/$(1) && QT_QPA_PLATFORM=offscreen LEFS="$$(LEFS_$(1))" DEF=6_final.def \
+	  IMAGE=6_final.png openroad -no_init -no_splash -exit $(ROOT)/flow/picture.tcl > 6_picture.log 2>&1
+endef
+
+$(eval $(call routed_stages,acm_slice))
+
+.PHONY: cts route gds slice-routed
+cts: $(SLICE)/5_cts.odb
+route: $(SLICE)/6_route.odb
+gds: $(SLICE)/6_final.gds
+slice-routed: $(SLICE)/6_final.gds $(SLICE)/6_final.png $(SLICE_VIEWS)
+
 # Slice abstract
-# Each view is written in a session of its own, one corner loaded, from the constraints
-# without the drivers of the inputs.
-$(SLICE)/5_abstract.sha: $(SLICE)/4_place.odb $(LAYOUT_INPUTS_acm_slice) flow/abstract.tcl FORCE
-	$(call stamp,$(SLICE)/4_place.odb $(LAYOUT_INPUTS_acm_slice) flow/abstract.tcl,$(VT_FLAVOURS))
+# Each view is written from the routed slice in a session of its own, one corner loaded, from
+# the constraints without the drivers of the inputs.
+$(SLICE)/5_abstract.sha: $(SLICE)/6_route.odb $(SLICE)/6_final.spef $(LAYOUT_INPUTS_acm_slice) flow/abstract.tcl FORCE
+	$(call stamp,$(SLICE)/6_route.odb $(SLICE)/6_final.spef $(LAYOUT_INPUTS_acm_slice) flow/abstract.tcl,$(VT_FLAVOURS))
 $(SLICE)/acm_slice.lef: $(SLICE)/5_abstract.sha
 	@echo "make: abstract of acm_slice"
-	@$(call layout,acm_slice,abstract,DB_IN=$(ROOT)/$(SLICE)/4_place.odb VIEW=lef SDC_FOR_VIEWS=1,5_abstract_lef)
+	@$(call layout,acm_slice,abstract,DB_IN=$(ROOT)/$(SLICE)/6_route.odb SPEF=$(ROOT)/$(SLICE)/6_final.spef VIEW=lef SDC_FOR_VIEWS=1,5_abstract_lef)
 $(SLICE)/acm_slice_SS.lib: $(SLICE)/5_abstract.sha
 	@echo "make: slow timing view of acm_slice"
-	@$(call layout,acm_slice,abstract,DB_IN=$(ROOT)/$(SLICE)/4_place.odb VIEW=SS SDC_FOR_VIEWS=1,5_abstract_SS)
+	@$(call layout,acm_slice,abstract,DB_IN=$(ROOT)/$(SLICE)/6_route.odb SPEF=$(ROOT)/$(SLICE)/6_final.spef VIEW=SS SDC_FOR_VIEWS=1,5_abstract_SS)
 $(SLICE)/acm_slice_TT.lib: $(SLICE)/5_abstract.sha
 	@echo "make: typical timing view of acm_slice"
-	@$(call layout,acm_slice,abstract,DB_IN=$(ROOT)/$(SLICE)/4_place.odb VIEW=TT CORNER=TT SDC_FOR_VIEWS=1,5_abstract_TT)
+	@$(call layout,acm_slice,abstract,DB_IN=$(ROOT)/$(SLICE)/6_route.odb SPEF=$(ROOT)/$(SLICE)/6_final.spef VIEW=TT CORNER=TT SDC_FOR_VIEWS=1,5_abstract_TT)
 $(SLICE)/acm_slice_FF.lib: $(SLICE)/5_abstract.sha
 	@echo "make: fast timing view of acm_slice"
-	@$(call layout,acm_slice,abstract,DB_IN=$(ROOT)/$(SLICE)/4_place.odb VIEW=FF CORNER=FF SDC_FOR_VIEWS=1,5_abstract_FF)
+	@$(call layout,acm_slice,abstract,DB_IN=$(ROOT)/$(SLICE)/6_route.odb SPEF=$(ROOT)/$(SLICE)/6_final.spef VIEW=FF CORNER=FF SDC_FOR_VIEWS=1,5_abstract_FF)
 
 # Prove the synthesized netlists
 $(BUILD)/%/1_synth.equiv: $(BUILD)/%/1_synth.v
@@ -159,3 +205,96 @@ clean-slice:
 	rm -rf $(SLICE)
 clean-top:
 	rm -rf $(BUILD)/acm_top
+
+# Continuous integration
+# make ci runs the parts below in order, each into its own folder under build/ci, and fails
+# when any part fails. The slice is built through placement in build/ci/flow, apart from the
+# working build, and the top is synthesized there for its early check.
+CI = $(BUILD)/ci
+CI_FLOW = $(CI)/flow
+CI_SLICE = $(CI_FLOW)/acm_slice
+CI_TOP = $(CI_FLOW)/acm_top
+CI_THREADS ?= 8
+CI_SIGNOFF_THREADS ?= 4
+CI_CHECKS ?= lock,design,bench
+CI_PARTS = ci-signoff ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-test
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(SETTINGS_acm_slice) \
+  --top-settings $(SETTINGS_acm_top) --limits signoff/acm_slice.limits.toml \
+  --top-limits signoff/acm_top.limits.toml --lef $(CELL_LEFS) $(SRAM_LEFS)
+
+# Run a sign-off command into its own folder
+# Arguments: configuration, output folder, options. The log goes beside the folder, which the
+# command empties first.
+ci_signoff = signoff run $(1) -j $(CI_SIGNOFF_THREADS) $(3) --out $(2) > $(2).log 2>&1 \
+  || { grep -E '^(FAIL|ERROR)|^ +fail|^SIGNOFF' $(2).log | cut -c1-400 ; exit 1 ; } ; \
+  tail -1 $(2).log
+
+# Run the sign-off command on both levels side by side
+# Arguments: folder prefix, options of the slice, options of the top.
+ci_signoff_levels = ( $(call ci_signoff,signoff/acm_slice.toml,$(CI)/$(1)acm_slice,$(2)) ) & slice=$$! ; \
+  ( $(call ci_signoff,signoff/acm_top.toml,$(CI)/$(1)acm_top,$(3)) ) & top=$$! ; \
+  status=0 ; wait $$slice || status=1 ; wait $$top || status=1 ; exit $$status
+
+.PHONY: ci $(CI_PARTS) ci-top-netlist
+ci:
+	@mkdir -p $(CI) && rm -f $(CI)/times.txt
+	@failed="" ; \
+	for part in $(CI_PARTS) ; do \
+	  start=$$(date +%s) ; \
+	  echo "ci: $$part" ; \
+	  if $(MAKE) --no-print-directory $$part ; then verdict=passed ; else verdict=FAILED ; failed="$$failed $$part" ; fi ; \
+	  echo "ci: $$part $$verdict in $$(( $$(date +%s) - start )) s" | tee -a $(CI)/times.txt ; \
+	done ; \
+	if [ -n "$$failed" ] ; then echo "ci: FAILED:$$failed" ; exit 1 ; fi ; \
+	echo "ci: PASSED"
+
+# Check the RTL and bench
+ci-signoff:
+	@mkdir -p $(CI)
+	@echo "ci: sign-off checks $(CI_CHECKS) of acm_slice and acm_top"
+	@$(call ci_signoff_levels,signoff-,--only $(CI_CHECKS),--only $(CI_CHECKS))
+
+# Build the slice through placement
+# Placement itself fails on an unconstrained endpoint, an unconnected supply pin or an illegal
+# placement.
+ci-flow:
+	@$(MAKE) --no-print-directory BUILD=$(CI_FLOW) THREADS=$(CI_THREADS) $(CI_SLICE)/4_place.def
+	@$(call sdc_unmatched,$(addprefix $(CI_SLICE)/,1_synth.log 2_floorplan.log 3_pdn.log 4_place.log))
+	@echo "ci: acm_slice placed with every constraint matched"
+
+# Prove the placed slice
+ci-equiv:
+	@$(call placed_equivalence,acm_slice,$(CI_SLICE),$(CI)/equiv-acm_slice,clk ring_clk,rst_n ring_rst_n)
+
+# Check constraints and taps early
+# The top is synthesized with the slice as a black box, so that CI does not wait for the
+# slice's routing and views.
+ci-early:
+	@echo "ci: synthesis of acm_top with the slice boxed"
+	@$(MAKE) --no-print-directory BUILD=$(CI_FLOW) SLICE=$(CI_FLOW)/boxed ci-top-netlist
+	@$(call sdc_unmatched,$(CI_TOP)/1_synth.log)
+	@echo "ci: early checks of acm_slice on its placed DEF and acm_top on its netlist"
+	@$(call ci_signoff_levels,early-,--early $(CI_SLICE)/4_place.def,--early $(CI_TOP)/1_synth.v)
+ci-top-netlist:
+	@test ! -e $(SLICE)/acm_slice_SS.lib || { echo "ci: $(SLICE) holds slice views, the top would not box it" ; exit 1 ; }
+	@$(call synthesize,acm_top)
+
+# Check the floorplan and scan targets
+ci-floorplan:
+	@mkdir -p $(CI)/floorplan
+	@$(CHECK_FLOORPLAN) --def $(CI_SLICE)/4_place.def --chains $(CI_SLICE)/scan_chains.txt \
+	  2>&1 | tee $(CI)/floorplan/check.log
+
+# Show that the floorplan check fails on a known fault
+ci-floorplan-test:
+	@mkdir -p $(CI)/floorplan-test
+	@sed -f tests/cases/floorplan_faults.sed $(CI_SLICE)/4_place.def > $(CI)/floorplan-test/4_place.def
+	@if $(CHECK_FLOORPLAN) --def $(CI)/floorplan-test/4_place.def --chains $(CI_SLICE)/scan_chains.txt \
+	  > $(CI)/floorplan-test/check.log 2>&1 ; then \
+	  echo "ci: the floorplan check passed tests/cases/floorplan_faults.sed" ; exit 1 ; fi
+	@grep -E 'FAIL|passed,' $(CI)/floorplan-test/check.log
+	@grep -q 'FAIL pins_west: .*clk at ' $(CI)/floorplan-test/check.log \
+	  && grep -q 'FAIL macro_orientation: .*g_macro\[3\].* R180' $(CI)/floorplan-test/check.log \
+	  && grep -q '[0-9]* passed, 2 failed' $(CI)/floorplan-test/check.log \
+	  || { echo "ci: the floorplan check missed a fault of tests/cases/floorplan_faults.sed" ; exit 1 ; }
+	@echo "ci: the floorplan check found both faults"

@@ -1,7 +1,9 @@
 # Slice abstract
 
+set clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
@@ -10,8 +12,38 @@ set die_height [expr {[$die yMax] / double([$block getDbUnitsPerMicron])}]
 
 # Write the timing view
 if {$::env(VIEW) ne "lef"} {
-    write_timing_model -library_name acm_slice_$::env(VIEW) -cell_name $::env(DESIGN) $::env(DESIGN)_$::env(VIEW).lib
-    puts "abstract: wrote $::env(DESIGN)_$::env(VIEW).lib"
+    set view_file $::env(DESIGN)_$::env(VIEW).lib
+    write_timing_model -library_name acm_slice_$::env(VIEW) -cell_name $::env(DESIGN) $view_file
+
+    # Turn the reset checks into recovery and removal
+    # The model writes every check at an input as setup and hold. A raw reset reaches only the
+    # synchronizers' asynchronous clears, and the top's timer leaves a setup check behind an
+    # unclocked port unconstrained, so these pins take the clears' own check types.
+    set stream [open $view_file]
+    set text [read $stream]
+    close $stream
+    foreach port $async_reset_ports {
+        set start [string first "    pin(\"$port\") \{" $text]
+        if {$start < 0} {
+            error "abstract: no pin $port in $view_file"
+        }
+        set end [string first "\n    \}\n" $text $start]
+        if {$end < 0} {
+            error "abstract: pin $port has no end in $view_file"
+        }
+        set block [string range $text $start [expr {$end - 1}]]
+        if {![regexp {timing_type : setup_(rising|falling)} $block]} {
+            error "abstract: $port has no check against its clock in $view_file"
+        }
+        set block [string map {setup_rising recovery_rising setup_falling recovery_falling \
+            hold_rising removal_rising hold_falling removal_falling} $block]
+        set text [string replace $text $start [expr {$end - 1}] $block]
+        puts "abstract: $port checked as recovery and removal"
+    }
+    set stream [open $view_file w]
+    puts -nonewline $stream $text
+    close $stream
+    puts "abstract: wrote $view_file"
     exit
 }
 

@@ -65,6 +65,25 @@ set partition_masters {}
 set place_density 0.62
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
+# Clock tree
+# LVT tree buffers keep the insertion delay near 230 ps at SS, against 300 ps with RVT, and
+# so shrink the derated spread between registers that hold repair pays for. The SRAMs leave
+# the tree builder's sinks and are hung on the register tree afterwards, so that each macro is
+# clocked with the flops around it.
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_skew 40
+set sram_clock_pin clk
+set sram_clock_candidates 24
+set setup_margin 20
+set hold_margin 5
+
+# Routing
+set route_threads 8
+set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 # Abstract
 # The top reaches each M4 pin within this distance of the west edge.
 set pin_reach 0.2
+set async_reset_ports {rst_n ring_rst_n}

@@ -23,6 +23,11 @@ sdc = ["constraints/acm_slice.sdc"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+# The slice is tested where it stands, so its bench also builds the top's directory SRAMs
+[[macro]]
+name = "fakeram_32x46"
+model = ["models/fakeram_32x46.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]

@@ -1,0 +1,160 @@
+# Clock tree
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/report.tcl
+set_routing_layers -signal $routing_layers
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Buffer the inputs
+# Several pin registers take a reset or enable gate ahead of their D pin, and sign-off wants a
+# buffer between each switching input and the logic behind it.
+buffer_ports -inputs
+detailed_placement
+
+# Estimate clock wires on the trunk layer
+# The platform's clock wire figure is about 2.7 times the resistance of the M5 that the trunks
+# take, which would make the tree deeper than it needs to be.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the SRAM clock pins off their nets
+# The tree builder would give the macros a tree of their own, clocked apart from the flops
+# that feed them, which costs hold buffers on every macro input.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm $sram_clock_pin]
+    lappend sram_clocks [list $inst [[$pin getNet] getName]]
+    $pin disconnect
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins taken off the clock nets"
+
+# Build the trees
+# CTS_HOOK names a script of the layout tool that adds options of its own to the tree builder.
+set clock_tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers]
+if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
+    source $::env(CTS_HOOK)
+}
+clock_tree_synthesis {*}$clock_tree_options
+
+# Find the tree buffers of each clock net
+# The walk stops at clock gates, so only buffers that run whenever the clock runs are found.
+set tree_buffers [dict create]
+foreach net_name [lsort -unique [lmap entry $sram_clocks {lindex $entry 1}]] {
+    set front [list [$block findNet $net_name]]
+    set found {}
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+                set out [[$inst findITerm Y] getNet]
+                if {$out eq "NULL"} continue
+                lappend found $inst
+                lappend next $out
+            }
+        }
+        set front $next
+    }
+    if {![llength $found]} {
+        error "cts: no tree buffer on $net_name"
+    }
+    dict set tree_buffers $net_name $found
+}
+
+# Read the mean of a pin's early and late clock arrival
+proc clock_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no rising clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# Clock an SRAM pin from a copy of a tree buffer
+# The copy stands just west of the pin and is fed from the same net as the buffer. Returns
+# the copy and its net.
+proc hang_on_copy {pin buffer name} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$buffer getMaster] ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    $pin connect $net
+    set box [$pin getBBox]
+    set x [expr {[$box xMin] - [[$copy getMaster] getWidth] - [$block getDbUnitsPerMicron]}]
+    $copy setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
+    $copy setPlacementStatus PLACED
+    return [list $copy $net]
+}
+
+# Hang each SRAM on the register tree
+# The SRAM clock pins lie at the far corners of the banks, 40 um and more from the nearest
+# leaf. Each macro gets a copy of a tree buffer placed at its pin. Of the buffers nearest the
+# pin, the one whose copy brings the macro closest to the mean register latency at the main
+# corner is kept.
+set clock_tree_built 1
+estimate_parasitics -placement
+set index 0
+foreach entry $sram_clocks {
+    lassign $entry inst net_name
+    set pin [$inst findITerm $sram_clock_pin]
+    set sta_pin [get_pins [$inst getName]/$sram_clock_pin]
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set target [mean_clock_arrival $net_name $corner]
+
+    # Rank the buffers by distance
+    set ranked {}
+    foreach buffer [dict get $tree_buffers $net_name] {
+        set place [$buffer getLocation]
+        lappend ranked [list [expr {abs([lindex $place 0] - $pin_x) + abs([lindex $place 1] - $pin_y)}] $buffer]
+    }
+
+    # Try the nearest ones
+    set best ""
+    foreach candidate [lrange [lsort -integer -index 0 $ranked] 0 [expr {$sram_clock_candidates - 1}]] {
+        set buffer [lindex $candidate 1]
+        lassign [hang_on_copy $pin $buffer sram_clock_$index] copy net
+        estimate_parasitics -placement
+        set latency [clock_arrival $sta_pin $corner]
+        if {$best eq "" || abs($latency - $target) < abs([lindex $best 1] - $target)} {
+            set best [list $buffer $latency]
+        }
+        $pin disconnect
+        odb::dbInst_destroy $copy
+        odb::dbNet_destroy $net
+    }
+
+    # Keep the best
+    lassign $best buffer latency
+    hang_on_copy $pin $buffer sram_clock_$index
+    puts [format "cts: %s on a copy of %s, latency %.1f ps against a mean of %.1f ps" \
+        [$inst getName] [$buffer getName] $latency $target]
+    incr index
+}
+detailed_placement
+
+# Time the ports against the built tree
+# The port delays count from the mean clock arrival at the registers, which exists only now.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 5_cts_tree
+
+# Repair setup, then hold, at every corner
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report the stage
+estimate_parasitics -placement
+report_stage 5_cts
+report_cts -out_file 5_cts_tree.rpt
+write_db 5_cts.odb
+puts "cts: wrote 5_cts.odb"

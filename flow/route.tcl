@@ -1,0 +1,71 @@
+# Routing
+
+set clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/report.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $routing_layers
+set_dont_use $dont_use
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Route globally
+# The router stops with an error on any overflow, which ends the stage here.
+global_route -congestion_report_file 6_route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 6_global
+
+# Repair timing on the global routes
+global_route -start_incremental
+repair_timing -setup -setup_margin [expr {$setup_margin / 2}]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file 6_route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 6_repaired
+
+# Check antennas
+# The technology LEF states no antenna rules, so this finds nothing unless the kit changes.
+set antennas [check_antennas -report_file 6_route_antennas.rpt]
+puts "route: $antennas antenna violations on the global routes"
+if {$antennas} {
+    repair_antennas -jumper_only -ratio_margin 30
+}
+
+# Route in detail
+set_thread_count $route_threads
+detailed_route -output_drc 6_route_drc.rpt -droute_end_iter 64 -verbose 1
+set report [open 6_route_drc.rpt]
+set text [read $report]
+close $report
+set violations [regexp -all -line {^\s*violation type} $text]
+if {!$violations && [string trim $text] ne ""} {
+    error "route: 6_route_drc.rpt lists violations in a form this script does not read"
+}
+puts "route: $violations router violations in 6_route_drc.rpt"
+set antennas [check_antennas -report_file 6_route_antennas.rpt]
+puts "route: $antennas antenna violations on the detailed routes"
+
+# Fill the rows
+# Plain fillers only: decap cells placed after routing can break spacing to the wires.
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# Save the routed layout
+# The router's patches go with extraction, so the layout is written first.
+write_db 6_route.odb
+write_def 6_final.def
+write_verilog -remove_cells $fill_masters 6_final.v
+puts "route: wrote 6_route.odb, 6_final.def and 6_final.v"
+
+# Time the extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef 6_final.spef
+read_spef 6_final.spef
+report_stage 6_route
+set summary [open 6_route_summary.txt a]
+puts $summary "router_violations $violations"
+close $summary
+if {$violations} {
+    error "route: $violations router violations left"
+}
