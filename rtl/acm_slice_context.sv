@@ -52,7 +52,7 @@ module acm_slice_context
   logic               opening;
   logic               completing;
   logic               arriving;
-  logic               writing;
+  logic               accumulating;
 
   assign source_mask = N_PORTS'(1) << issue_src;
   assign live_now = issue_live & ~port_down;
@@ -60,14 +60,16 @@ module acm_slice_context
   assign opening = issue_go & issue_first & issue_opens;
   assign completing = issue_go & issue_first & issue_complete;
   assign arriving = issue_go & issue_last & issue_write;
-  assign writing = issue_go & issue_first & issue_write;
+  // A completing packet sums into the egress without a bank write, and it
+  // still makes the sums valid, so that its chunk does not leave as partial.
+  assign accumulating = issue_go & issue_first & (issue_write | issue_complete);
 
   for (genvar index = 0; index < CTX_PER_SLICE; index++) begin : g_context
     logic               selected;
     logic               open_load;
     logic               complete_start;
     logic               arrival;
-    logic               written;
+    logic               accumulated;
     logic               timeout_hit;
     logic               freed;
     logic [N_PORTS-1:0] arrival_mask;
@@ -81,7 +83,7 @@ module acm_slice_context
     assign open_load = opening & selected;
     assign complete_start = completing & selected;
     assign arrival = arriving & selected;
-    assign written = writing & selected;
+    assign accumulated = accumulating & selected;
     assign timeout_hit = tmo_valid && (tmo_ctx == CTX_W'(index)) && context_open[index]
                          && (tmo_gen == context_gen[index]);
     assign freed = free_load && (free_ctx == CTX_W'(index));
@@ -122,14 +124,14 @@ module acm_slice_context
         context_gen[index] <= issue_gen;
         context_remaining[index] <= remaining_next;
         context_partial[index] <= issue_partial | live_pruned;
-        context_sums_valid[index] <= written;
+        context_sums_valid[index] <= accumulated;
         closing <= complete_start;
         remaining_zero <= remaining_next == '0;
       end else begin
         context_remaining[index] <= remaining_next;
         context_partial[index] <= context_partial[index] | prune_hit
                                   | (timeout_hit & (|context_remaining[index]));
-        context_sums_valid[index] <= context_sums_valid[index] | written;
+        context_sums_valid[index] <= context_sums_valid[index] | accumulated;
         closing <= closing | complete_start | drain_request[index];
         remaining_zero <= remaining_next == '0;
       end
