@@ -7,7 +7,8 @@ writing it and were given only the requirements and the plan. They worked
 concrete cases through it step by step, recomputed its budgets, and reported
 only faults that they could show with a failing case. The plan was then
 changed to the fixes below. Every test named here is a run of the top-level
-testbench, and every layout run is recorded in ``runs/``.
+testbench (``+test=`` followed by the run's name), and every layout run is
+recorded in the run records.
 
 Findings on the plan
 ====================
@@ -29,9 +30,11 @@ Findings on the plan
        preferred way. A write also collides with a read on the single-port
        macro.
      - high
-     - Every directory and job-table write takes the port and holds stage 1
-       for a cycle. Stage 2 compares set and key with every write since its
-       read, so an equal key is a hit and a written way counts as taken.
+     - Every directory and job-table write takes the port for a cycle and
+       holds the reads. The compare cycle and the decision cycle each take in
+       the write of the cycle before, so a lookup compares set and key with
+       every write since its read. An equal key is a hit and a written way
+       counts as taken.
      - ``+test=lookup``, with an assertion that no two valid directory entries
        hold one key
    * - R2
@@ -42,7 +45,7 @@ Findings on the plan
      - A 4-bit generation per directory slot, kept across frees and advanced
        at each allocation, travels with every beat. The slice drops other
        generations and opens an empty context only for the next one.
-     - ``+test=generation``
+     - ``+test=prune`` (a held packet whose context drains and is reused)
    * - R3
      - Five chunks of one set arrive on one stream ahead of their siblings.
        The fifth finds all four ways taken and stalls the stream, so the
@@ -56,8 +59,9 @@ Findings on the plan
      - About 580 wires to each far slice must cross the near slice in a third
        of a 106 um edge on M6, which holds only 552 tracks.
      - high
-     - The slices are turned so that their 160 um edge faces the spine,
-       which gives 833 corridor tracks. The die becomes about 254 x 332 um.
+     - The slices are turned so that their long edge faces the spine. As
+       built that edge is 169.0 um, which gives 880 corridor tracks, and the
+       die is 285.55 x 349.38 um.
      - Top global route with no M6 overflow over the near slices, and the
        corridor occupancy from the congestion report
    * - R5
@@ -69,8 +73,8 @@ Findings on the plan
        packet sends its sums to the egress without a write-back or drain, so
        drains remain only for prunes and timeouts.
      - ``+test=workload`` (jobs of two, three and four children and one
-       single-job case), ``+test=latency`` for the completing packet, and
-       ``+test=random`` for the rate under random traffic
+       single-job case), ``+test=egress`` for the completing packet's
+       latency, and ``+test=random`` for the rate under random traffic
    * - R6
      - A credit or ring access in the first cycle after its domain's reset is
        lost, because the interfaces have no ready. After a core reset alone,
@@ -80,7 +84,8 @@ Findings on the plan
        reset to zero, and the switch returns one credit per free buffer after
        a reset.
      - ``+test=resets`` (each reset alone in mid-traffic, with a transfer in
-       the first cycle after it), ``+test=credits``, ``+test=ring``
+       the first cycle after it), ``+test=egress`` (credits),
+       ``+test=ring``
    * - R7
      - A duplicate of a completed chunk misses the directory, opens a new
        context and at its timeout sends a second, partial chunk.
@@ -103,8 +108,14 @@ Findings on the plan
      - Directory writes hold the lookup for a cycle, so a four-beat ingress
        FIFO leaves no slack and the stream stalls.
      - medium
-     - Six-beat ingress FIFOs.
-     - ``+test=workload`` (stream utilization and the lookup-port wait)
+     - Six-beat ingress FIFOs, revised to five once ``LANES`` = 4. A slice
+       then takes a beat every two cycles, so the FIFO fills and every slot
+       adds about two cycles to the final beat's wait. At six beats the
+       completion latency was exactly the bound of 16 cycles, and at five it
+       is 14. The stall that the six beats were for mattered at eight lanes,
+       and at four the slice, not the lookup, limits the stream.
+     - ``+test=egress`` (completion latency) and ``+test=workload``
+       (sustained rate)
 
 Further cases
 =============
@@ -145,7 +156,7 @@ Further cases
      - Fixed. An INIT sequence writes zeros to every directory set and job
        entry after reset and after MBIST, with ``ing_ready`` and
        ``crd_ready`` low until it is done.
-     - ``+test=resets``, ``+test=mbist``
+     - ``+test=resets``, ``+test=tap`` (MBIST, then traffic after INIT)
    * - C4
      - A child's port is already down when the chunk's first packet is looked
        up. The remaining vector never holds that child and no prune occurs in
@@ -168,7 +179,9 @@ Further cases
        egress beats would leave one every two cycles, and the later beats of a
        chunk would no longer follow one a cycle.
      - medium
-     - Not built. ``LANES`` = 8 is built. For 4 lanes the slice would hold
-       beat 0 of the egress until eight beats are buffered and then send one
-       a cycle, with a buffer deep enough for it.
-     - Specification only
+     - Fixed. ``LANES`` = 4 is built. The slice holds a completing packet's
+       egress beat 0 until ``16 - 16/PASSES`` = 8 beats are in its skid
+       buffer (``PASSES`` = 2), and then sends one beat a cycle. The skid
+       holds ``8 + floor((PASSES + 5) / PASSES) + 1`` = 12 beats, which covers
+       the beats in the adders and the one being issued.
+     - ``+test=egress`` (16 beats in 16 cycles, latency at most 16 cycles)

@@ -2,19 +2,19 @@
 Glauconite-ACM integration notes
 ==================================
 
-Glauconite-ACM is delivered as one hard block, ``acm_top``, about 254 x 332 um,
+Glauconite-ACM is delivered as one hard block, ``acm_top``, 285.55 x 349.38 um,
 with four copies of the hardened slice ``acm_slice`` inside it. Switch traffic
 enters and leaves on the west edge. The ring, the TAP and the test ports are on
 the north edge. This note tells you what the switch and the chip must provide
-around the block. The ports, registers and rules are specified in
-``interface.rst``.
+around the block. The ports, registers and rules are specified in the
+Glauconite-ACM interface.
 
 Switch contract
 ===============
 
 The engine cannot hold back a chunk that arrives too early, and drops it
-instead, so the switch must keep the contract given in ``interface.rst``. In
-practice this means:
+instead, so the switch must keep the contract given in the Glauconite-ACM
+interface (Switch contract section). In practice this means:
 
 * The switch numbers each job's chunks in the order the children send them and
   tracks, per job, which chunks are open until their last egress beat has left
@@ -36,6 +36,10 @@ practice this means:
 The counters ``DROP_COUNT``, ``STALE_COUNT`` and ``PROTO_ERR_COUNT`` show
 packets that the engine consumed without using them. A rising
 ``PROTO_ERR_COUNT`` means the switch broke the window rule.
+
+A packet that needs the overflow table can also stall its stream for a while
+when the lookup holds no spare context, even though the table has room. Keeping
+to four open chunks per set index avoids it.
 
 Clocks and resets
 =================
@@ -122,7 +126,8 @@ instruction register. IDCODE reads ``0x0ACE0001``. To run MBIST, stop all
 traffic, load MBIST_CTRL and update a 1, then poll MBIST_STATUS until the done
 bit is set and read the fail bits. The run takes about 2,600 ``clk`` cycles.
 After MBIST the block initializes its memories again and the jobs must be
-reloaded.
+reloaded. The start crosses to ``clk`` as a level, so keep the ``tck`` period
+at least two ``clk`` periods.
 
 Power
 =====
@@ -134,7 +139,7 @@ over it.
 
 The static IR drop of the block stays within 3% per rail at 1.25 times its
 peak workload power. The peak workload is the sustained testbench run, with
-every slice accumulating each cycle. The hand-off IR maps give the drop and the
+every slice accumulating. The hand-off IR maps give the drop and the
 power figures at that workload.
 
 Hand-off views

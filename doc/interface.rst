@@ -8,10 +8,11 @@ ingress streams and takes the results on four egress streams, one per slice.
 It returns parent credits and reports link state on ``port_down``. Jobs are
 loaded and counters read over the register ring. The TAP starts memory BIST.
 
-Every valid/ready interface transfers on a rising edge of its clock with valid
-and ready both high. Once you raise valid you must hold it, and the data with
-it, until the transfer. No ready output of the engine depends
-combinationally on the valid it answers.
+Every valid/ready interface of ``acm_top`` transfers on a rising edge of its
+clock with valid and ready both high. Once you raise valid you must hold it,
+and the data with it, until the transfer. No ready output of the engine depends
+combinationally on the valid it answers. The slice boundary uses other
+handshakes, given under Slice ports.
 
 Top ports
 =========
@@ -269,8 +270,31 @@ Slice ports
 ===========
 
 Every slice pin is on the west edge and every input and output is registered
-at the pin. ``clk`` and ``rst_n`` come from the top's ports, as do
+at the pin, except the ring ports, which the ring station handles in the
+``ring_clk`` domain. ``clk`` and ``rst_n`` come from the top's ports, as do
 ``ring_clk`` and ``ring_rst_n``. The slice has its own reset synchronizers.
+
+The three core-clock handshakes across the slice boundary differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Interface
+     - Transfer
+   * - ``acc_*``
+     - A beat is transferred in every cycle with ``acc_valid`` and
+       ``acc_ready`` both high at the pins. ``acc_ready`` comes from a flop.
+   * - ``egr_*``
+     - Ready latency 2. Every cycle with ``egr_valid`` high at the pins is a
+       transfer. The slice raises ``egr_valid`` in cycle ``c`` only if
+       ``egr_ready`` was high at its pins in cycle ``c-2``, so two more beats
+       can arrive after ``egr_ready`` falls.
+   * - ``free_*``
+     - A free is transferred when ``free_valid`` and ``free_ready`` are both
+       high in the same cycle. ``free_valid`` is a one-cycle offer, repeated
+       two cycles later if it was refused, and the slice offers at most every
+       other cycle.
 
 .. list-table::
    :header-rows: 1
@@ -300,9 +324,9 @@ at the pin. ``clk`` and ``rst_n`` come from the top's ports, as do
      - out
      - 1
      - ``clk``
-     - low in reset and MBIST, and whenever the input buffer could not take
-       the beats already on their way, for example while a completing packet
-       waits at its beat 0 for an idle egress
+     - low in reset and until MBIST ends, and whenever the four-beat input
+       buffer could not take the beats already on their way, for example
+       while a completing packet waits at its beat 0 for an idle egress
    * - ``acc_data``
      - in
      - 128
@@ -362,7 +386,7 @@ at the pin. ``clk`` and ``rst_n`` come from the top's ports, as do
      - in
      - 1
      - ``clk``
-     - egress ready from the top
+     - egress ready from the top, ready latency 2
    * - ``egr_data``
      - out
      - 128
@@ -392,7 +416,7 @@ at the pin. ``clk`` and ``rst_n`` come from the top's ports, as do
      - out
      - 1
      - ``clk``
-     - partial flag of the context
+     - partial flag of the context, also set when no packet accumulated
    * - ``port_down``
      - in
      - 32
@@ -417,7 +441,8 @@ at the pin. ``clk`` and ``rst_n`` come from the top's ports, as do
      - out
      - 1
      - ``clk``
-     - context freed after its last egress beat left the slice
+     - one-cycle offer of a context freed after its last egress beat left
+       the slice
    * - ``free_ready``
      - in
      - 1
@@ -593,17 +618,19 @@ Top registers
      - RO
      - done map ``[31:0]``, bit ``i`` set when chunk ``base + i`` is done
 
-RW0 counters are 32 bits wide, count up, and are cleared by a write of any
-value. The job registers of job ``j`` (0 to 255) occupy ``0x1000`` to
-``0x13FF``.
+RW0 counters are 32 bits wide, count up, wrap at 2^32, reset to 0 and are
+cleared by a write of any value. ``TIMEOUT_COUNT`` counts sends, so one context
+can add more than one. The job registers of job ``j`` (0 to 255) occupy
+``0x1000`` to ``0x13FF``, and the credit registers ``0x0100`` to ``0x011F``.
 
-To load a job, write ``W0`` and ``W1``, which are held in staging registers,
-and then write ``W2``. The write of ``W2`` commits the child mask, parent,
-timeout and enable from the staging registers, with the base from ``W2`` and a
-clear done map, to the job entry. Reads of ``W0`` and ``W1`` return the job
-entry, not the staging registers. To disable a job, write ``W1`` with enable 0
-and then ``W2``. A timeout of 0 means 32767 ticks. Ring accesses to the job
-registers wait until INIT is done.
+To load a job, write ``W0`` and ``W1``, which are held in staging registers
+and answered at once, and then write ``W2``. The write of ``W2`` commits the
+child mask, parent, timeout and enable from the staging registers, with the
+base from ``W2`` and a clear done map, to the job entry, and is answered when
+the entry is written. A write of ``W3`` is answered and ignored. Reads of
+``W0`` and ``W1`` return the job entry, not the staging registers. To disable
+a job, write ``W1`` with enable 0 and then ``W2``. A timeout of 0 means 32767
+ticks. Ring accesses to the job entries wait until INIT is done.
 
 Slice registers
 ===============
@@ -651,6 +678,11 @@ Slice registers
      - ``REMAINING[c]``
      - RO
      - remaining children of context ``c`` (0 to 31)
+
+A slice answers every access one ``clk`` cycle after it reaches the core side
+of its station. The slice counters are 32 bits wide, wrap, and are cleared by
+a write of any value, like the top's. ``PACKET_COUNT`` and ``DROP_COUNT``
+count packets at their beat 0.
 
 TAP instructions
 ================
@@ -707,8 +739,9 @@ The result is rounded from FP32 to BF16 to nearest even on bit 16. A NaN
 becomes ``0x7FC0``, and a value that overflows by rounding becomes infinity.
 
 The packets of a chunk are summed in the order the slice receives them. The
-first packet that accumulates writes its converted values without adding zero,
-and each later one is added to the sum.
+first packet that accumulates writes its converted values without reading. It
+passes them through the adders with -0, which changes no result. Each later
+packet is added to the sum.
 
 Operation
 =========
@@ -724,8 +757,10 @@ The lookup passes a packet to a slice only when all of these hold:
 * the chunk is not marked done in the window.
 
 Otherwise the packet is consumed (all 16 beats are taken and nothing is sent)
-and one top counter is incremented. The chunk offset is ``chunk - base``
-modulo 2^16, and an offset of ``0x8000`` or more counts as below the base.
+and one top counter is incremented. The checks are made in the order of the
+table below, and the first that fails names the counter. The chunk offset is
+``chunk - base`` modulo 2^16, and an offset of ``0x8000`` or more counts as
+below the base.
 
 .. list-table::
    :header-rows: 1
@@ -733,24 +768,33 @@ modulo 2^16, and an offset of ``0x8000`` or more counts as below the base.
 
    * - Reason
      - Counter
-   * - source not a live child, or job disabled
+   * - job disabled, or source not a live child
      - ``DROP_COUNT``
-   * - chunk below the base, or done in the window
+   * - chunk below the base
      - ``STALE_COUNT``
    * - offset 32 or more and below ``0x8000``
      - ``PROTO_ERR_COUNT``
+   * - chunk done in the window
+     - ``STALE_COUNT``
 
 A packet that passes hits its open context or allocates one. A new context
 gets the next generation of its directory slot (modulo 16) and the deadline
-``now + timeout``. When the four ways and all eight overflow entries are
-taken, the packet retries and its stream stalls.
+``now + timeout``. When the four ways of the set are taken, the packet is
+allocated through the overflow table to the one spare free context that the
+lookup holds. It retries, and its stream stalls, when all eight overflow
+entries are taken or when no spare is held. The second condition departs from
+the plan, which stalls only on a full table. It matters when two new chunks of
+one full set arrive close together, because the second then waits until a free
+or a read of a set with a free way refills the spare.
 
 Window
 ------
 
 Each job has a 16-bit base and a 32-bit done map. When a chunk's context is
 freed, the chunk's done bit is set, and the base then advances over the
-leading done bits, shifting the map with it.
+leading done bits, shifting the map with it. A freed chunk that lies outside
+the window, which can happen after a ring rewrite of the job, leaves the window
+unchanged.
 
 Contexts
 --------
@@ -765,10 +809,11 @@ last closed, and after reset it is 1.
 A packet is dropped in the slice, and counted in the slice's ``DROP_COUNT``,
 when its generation is not the context's, or when its source bit is clear at
 its beat 0 (a duplicate, or a child pruned after the lookup). A dropped packet
-is taken one beat a cycle and changes no sum.
+is taken one beat every two cycles, like any other, and changes no sum.
 
-The completing packet clears its source's bit at its beat 0. Any other
-packet clears it at its final beat, the arrival. Every cycle, each open
+The completing packet clears its source's bit at its beat 0, so a later prune
+of that source does not set the partial flag. Any other packet clears it at its
+final beat, the arrival. Every cycle, each open
 context also clears the bits set in ``port_down`` as registered at the slice
 pin (three register stages after the top's pin). A timeout command for the
 context's current generation clears every remaining bit. The partial flag is
@@ -779,10 +824,10 @@ still has its packet added, and the chunk is marked partial.
 
 A context is complete when its remaining vector is empty and no packet of it
 is in flight. A packet whose source is the only remaining child at its beat 0
-is the completing packet and sends its sums straight to the egress. A context
-emptied in any other way is drained. A context whose sums were never written
-(no packet accumulated, ``sums_valid`` clear) drains BF16 +0 in every element
-and is marked partial. After the last beat of a chunk has left the slice, the
+is the completing packet and sends its sums straight to the egress. It sets
+``sums_valid`` like any accumulating packet. A context emptied in any other way
+is drained. A context whose sums were never written (no packet accumulated,
+``sums_valid`` clear) drains BF16 +0 in every element and is marked partial. After the last beat of a chunk has left the slice, the
 context is freed and its generation becomes the last closed one.
 
 Timeouts
@@ -802,8 +847,11 @@ Credits and egress
 
 Each parent port has an 8-bit credit counter, reset to 0 and saturating at
 255. A transfer on ``crd_valid`` and ``crd_ready`` adds one credit for
-``crd_port``. The top's egress takes one credit at a chunk's beat 0. While the
-parent has no credit, the egress of that slice waits at beat 0. A chunk whose
+``crd_port``. The transfer is registered before it reaches the counter, so the
+credit can be taken from the second cycle after the transfer. The top's egress
+takes one credit as soon as a chunk's beat 0 reaches the front of the slice's
+egress store, even while ``egr_ready`` is low. While the parent has no credit,
+the egress of that slice waits at beat 0. A chunk whose
 parent port is down at beat 0 (``port_down`` as registered at the top's pin)
 is discarded. All 16 beats are taken from the slice, no credit is taken,
 nothing leaves the west edge and ``DISCARD_COUNT`` is incremented. A parent
@@ -815,9 +863,11 @@ Completion latency
 A completed chunk's first egress beat leaves ``acm_top`` within 16 cycles of
 the transfer of the last child's final beat on ``ing_valid`` and
 ``ing_ready``, provided nothing else is draining on that slice, the parent has
-a credit and ``egr_ready`` is high. The other 15 beats follow one a cycle. With
-the completing packet the first beat usually leaves before the final beat
-arrives.
+a credit and ``egr_ready`` is high. The other 15 beats follow one a cycle. The
+slice holds a completing packet's first egress beat until eight beats are
+buffered, so that the rest can follow one a cycle although the sums come out
+one beat every two cycles. The egress run (``+test=egress``) measured 14
+cycles.
 
 Where requests meet
 -------------------
@@ -859,11 +909,12 @@ Where requests meet
    * - Two slices start chunks for one parent port in one cycle
      - The lower-numbered slice takes the credit. The other waits at least one
        cycle.
-   * - A credit return and a credit take on one port in one cycle
-     - Both apply and the count is unchanged. A credit returned in a cycle can
-       be taken from the next cycle on.
+   * - A returned credit reaches the counter in the cycle a credit of that port
+       is taken
+     - Both apply and the count is unchanged.
    * - A counter event and a ring write to that counter in one cycle
-     - The write clears the counter and the event is not counted.
+     - The write clears the counter and the event is not counted. This holds
+       for the top's and the slices' counters.
 
 Resets
 ------
@@ -905,10 +956,16 @@ because the first packet into a context writes without reading.
 MBIST
 -----
 
-MBIST runs with no traffic. While it runs, ``ing_ready`` and ``crd_ready`` are
-low. At its start every slice clears its contexts as at reset. When the top's engine ends, the
-top runs INIT again, so every job must be reloaded after MBIST. ``bist_done``
-and ``bist_fail`` hold until the next start or reset.
+MBIST runs with no traffic, in six March C- engines at once. The top has one
+for its two 256x64 SRAMs and one for its four 32x46 SRAMs, and each slice has
+one. While it runs, ``ing_ready`` and ``crd_ready`` are low. At its start the
+top drops any free it holds, and every slice clears its contexts, pipeline and
+egress as at reset but keeps its counters. Each slice keeps ``acc_ready`` low
+until its engine has finished. When every engine has finished, the top runs
+INIT again, so every job must be reloaded after MBIST. ``bist_done`` and
+``bist_fail`` hold until the next start or reset. The start crosses from
+``tck`` to ``clk`` as a level, so the ``tck`` period must be at least two
+``clk`` periods.
 
 Switch contract
 ===============

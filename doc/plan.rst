@@ -14,13 +14,14 @@ top level, ``acm_top``, and four identical hardened slices, ``acm_slice``
 (instances ``u_slice0`` to ``u_slice3``). The top holds the job table, the
 context directory, the crossbar, the parent credits, the timeout scanner and
 the register ring. Each slice holds 32 contexts with their partial sums and
-eight FP32 accumulate lanes. There are 38 SRAM macros in all: eight
+``LANES`` = 4 FP32 accumulate lanes, so a slice takes one beat every two
+cycles. There are 38 SRAM macros in all: eight
 ``fakeram_256x64`` in each slice, and two ``fakeram_256x64`` and four
 ``fakeram_32x46`` in the top.
 
 Ports, packet formats, registers and the rules you verify against are given in
-``interface.rst``. Integration with the switch is described in
-``integration.rst``.
+the Glauconite-ACM interface. Integration with the switch is described in the
+Glauconite-ACM integration notes.
 
 Data flow
 =========
@@ -29,7 +30,7 @@ A packet is one chunk from one child. It has 16 beats of eight BF16 elements
 (128 bits), and every beat carries the same sideband (job, chunk, source port)
 with its beat index, so there is no header beat.
 
-#. Each of the four ingress streams enters a six-beat FIFO at the west edge.
+#. Each of the four ingress streams enters a five-beat FIFO at the west edge.
    Writing beat 0 into the FIFO raises a lookup request, so the result is
    normally ready before the beat reaches the head of the FIFO.
 #. One lookup pipeline, shared round-robin by the four streams, maps the key
@@ -43,17 +44,19 @@ with its beat index, so there is no header beat.
    that slice with the context, generation, live mask and the rest of the
    sideband on every beat.
 #. The slice adds each beat into eight FP32 partial sums held in its SRAM
-   banks, one beat per cycle.
+   banks. Its four lanes take four elements a cycle, so a beat takes two
+   cycles (two passes).
 #. The packet of the last remaining child is the completing packet. Its sums
    are final as they leave the adders, so they are rounded to BF16 and sent to
    the slice's egress instead of being written back.
 #. A context whose last children are pruned (port down or timeout) is drained
    instead. The drain reads the 16 partial-sum words, rounds them and sends
    them to the egress.
-#. The top takes one parent credit at a chunk's beat 0 and sends the 16 beats
-   out of the west edge. After the last beat has left the slice, the slice
-   frees the context. The top marks the chunk done in the job's window and
-   then clears the directory entry.
+#. The top registers the slice's egress beats in the spine, stores them, takes
+   one parent credit at a chunk's beat 0 and sends the 16 beats out of the
+   west edge. After the last beat has left the slice, the slice frees the
+   context. The top marks the chunk done in the job's window and then clears
+   the directory entry.
 
 Units
 =====
@@ -67,21 +70,23 @@ Units
      - Contents
    * - top
      - ingress
-     - four west-edge ports, four six-beat FIFOs, lookup requests at beat 0
+     - four west-edge ports, four five-beat FIFOs, lookup requests at beat 0
    * - top
      - lookup
-     - directory (four 32x46 SRAMs), job table (two 256x64 SRAMs), three-stage
-       lookup pipeline with write forwarding, allocation, eight-entry overflow
-       table, free queue, job windows, INIT sequencer
+     - directory (four 32x46 SRAMs), job table (two 256x64 SRAMs), lookup
+       pipeline with write forwarding, allocation, eight-entry overflow table
+       with one spare context, free queue, job windows, INIT sequencer
    * - top
      - crossbar
-     - 4x4 packet-locked switch, one register stage each way in the spine
+     - 4x4 packet-locked switch with an output register and a one-beat skid
+       per slice
    * - top
      - egress and credits
-     - 32 parent credit counters, credit gate and discard per slice egress
+     - spine register, four-beat store and output register per slice, 32
+       parent credit counters, credit gate and discard
    * - top
      - prune and timeout
-     - port-down register and broadcast, 16-bit tick counter, timeout scanner
+     - port-down registers and broadcast, 16-bit tick counter, timeout scanner
    * - top
      - ring, TAP, MBIST
      - ring station 0 and top registers, IEEE 1149.1 TAP, two March C- engines
@@ -92,12 +97,13 @@ Units
        flag, sums-valid flag, job, chunk, parent
    * - slice
      - accumulate
-     - bank scheduler, ``LANES`` pipelined FP32 adders, write-back,
-       completing-packet path
+     - four-beat input buffer, issue stage, bank scheduler, four pipelined
+       FP32 adders used in two passes per beat, write-back, completing-packet
+       path
    * - slice
      - drain and egress
-     - completion queue, BF16 rounding, eight-beat egress skid buffer, free
-       request
+     - completion queue, BF16 rounding, twelve-beat egress skid buffer, free
+       offers
    * - slice
      - ring and MBIST
      - slice ring station and registers, March C- engine for the eight SRAMs
@@ -105,14 +111,17 @@ Units
 Ingress
 -------
 
-Each stream has a six-beat FIFO. The write of beat 0 raises the lookup
-request, and beat 0 can leave the FIFO six cycles later, after the request
-register, the port grant, the three stages and the result register. The beats
-behind it fill the FIFO meanwhile, so the depth decides how much of the lookup
-is hidden. A four-beat FIFO would stall the stream longer at every packet and
-at every write that holds the lookup port. A beat leaves the FIFO when the
-crossbar has taken it. The beats of a consumed packet leave one a cycle and go
-nowhere.
+Each stream has a five-beat FIFO. The write of beat 0 raises the lookup
+request, and the lookup decides in the fourth cycle after beat 0 was taken
+(see Lookup). A beat leaves the FIFO when the crossbar has taken it. The beats
+of a consumed packet leave one a cycle and go nowhere.
+
+A slice takes one beat every two cycles, so a stream that feeds one slice fills
+its FIFO, and every slot adds about two cycles to the wait of the packet's
+final beat. Five beats still cover the next packet's lookup behind the tail of
+the current one. In the egress run (``+test=egress``) the completion latency
+was exactly the bound of 16 cycles with six beats and 14 cycles with five. The stream rate does not depend on the depth at four lanes,
+because the slice and not the lookup limits it.
 
 Lookup
 ------
@@ -121,59 +130,101 @@ The directory is four-way set-associative, one 32x46 SRAM per way, with the
 tag compare of a four-way set-associative cache (Memory Architectures, Handbook
 of Hardware/Software Codesign, section 13.2.1 Cache Memory). The set index is
 ``job[4:0] ^ chunk[4:0]``, so the 32 chunks in a job's window fall into 32
-different sets. A directory word holds ``valid``, the 24-bit key, a 16-bit
-deadline, a 4-bit generation and an overflow flag (46 bits). The job table
-entry (128 bits over the two 256x64 SRAMs) holds the child mask, parent port,
-timeout, enable bit, window base and the 32-bit done map.
+different sets. The job table entry is 128 bits over the two 256x64 SRAMs, with
+the same address in both. The words are laid out as follows.
 
-The requests are registered. In the cycle before stage 1 the arbiter picks
-one stream request or one internal access (allocation, free, window update,
-timeout scan, ring access, INIT) and drives the macro address.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Word
+     - Bits
+   * - directory word (46 bits)
+     - ``{valid, key[23:0], deadline[15:0], gen[3:0], overflow}``, with
+       ``key = {job, chunk}``
+   * - job word A (first 256x64)
+     - ``{enable[52], timeout[51:37], parent[36:32], child_mask[31:0]}``
+   * - job word B (second 256x64)
+     - ``{done[47:16], base[15:0]}``
+
+The requests are registered. The pipeline runs as below, for a beat 0 taken at
+the ingress port in cycle ``t`` with no other request ahead of it.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 88
 
-   * - Stage
+   * - Cycle
      - Work
-   * - 1
-     - The four directory ways and the job entry are read. The read data is
-       registered right after each macro.
-   * - 2
-     - The write made in the previous cycle is forwarded into the read data.
-       The four 24-bit keys are compared with the request key, the source,
-       enable and window checks are made, and the eight overflow entries are
-       searched beside the set.
-   * - 3
-     - The write made in the previous cycle is forwarded again. The lookup
-       decides to hit, allocate, consume or retry. An allocation writes the
+   * - ``t+1``
+     - The arbiter picks one request and drives the macro address. The four
+       directory ways and both job words are read.
+   * - ``t+2``
+     - The macro outputs are registered with nothing in front of the flops.
+   * - ``t+3``
+     - The write of the previous cycle is forwarded into the read data. The
+       four keys are compared with the request key, the source, enable and
+       window checks are made, and the eight overflow entries are searched.
+       A miss reserves the port for the next cycle.
+   * - ``t+4``
+     - The write of the previous cycle is forwarded again. The lookup decides
+       to hit, allocate, consume or retry, and an allocation writes its
        directory word (valid, key, next generation,
-       ``deadline = now + timeout``) and takes the port for that cycle.
+       ``deadline = now + timeout``).
+   * - ``t+5``
+     - The crossbar takes beat 0 into its output register.
+   * - ``t+6``
+     - Beat 0 is on ``acc_*`` at the slice pins.
 
-The macros are single-port, so every write takes the port and holds stage 1
-for one cycle. The port goes first to an allocation, then to the free and ring
-accesses, then to the timeout scan and last to the streams. Because stages 2
-and 3 each take in the write of the previous cycle, a lookup sees every write
-made after its read. A key written since the read counts as a hit and a way
-written since the read counts as taken. Two packets of one new chunk in
-consecutive lookups therefore get the same context, and two new chunks of one
-set never get the same way.
+The macros are single-port, so every write takes the port for a cycle. The
+port goes first to an allocation that reserved it, then to the table accesses
+(frees, window writes, directory clears and ring job accesses), then to the
+timeout scan and last to the streams, round-robin. The decision in ``t+4``
+comes too late to steer the macro inputs, which is why a miss in ``t+3``
+reserves the port. A miss that turns into a hit in ``t+4`` leaves the port idle
+for that cycle, and an allocation that finds no reservation retries. Because
+``t+3`` and ``t+4`` each take in the write of the previous cycle, a lookup sees
+every write made after its read. A key written since the read counts as a hit
+and a way written since the read counts as taken. Two packets of one new chunk
+in consecutive lookups therefore get the same context, and two new chunks of
+one set never get the same way. A lookup that read a job entry which a ring
+commit has since replaced retries.
+
+The checks are made in this order. A disabled job or a source that is not a
+live child is a drop, a chunk below the window is stale, a chunk beyond
+``base + 31`` is a protocol error, and a chunk done in the window is stale. A
+hit in the directory is taken before a hit in the overflow table.
 
 On a miss a free way is taken, preferring way ``(job[1:0] + chunk[1:0]) mod
 4`` and then the next free way in the order pref+1, pref+2, pref+3. The
 preference rotates a job's chunks over the four slices. When all four ways are
-taken the key goes into the overflow table, which maps it to any free context,
-and that context's own directory slot is marked taken (valid with the overflow
-flag). Only when the overflow table is also full does the packet retry, and
-its stream stalls until a context is freed or a timeout frees one.
+taken the key goes into the overflow table, which maps it to a free context of
+another set. That context's own directory slot is written valid with the
+overflow flag, so its deadline is kept there and the timeout sweep covers it.
+A directory compare skips slots with the overflow flag.
+
+The overflow table does not search for a free context. The lookup holds one
+spare free context with its generation, so that an overflow allocation needs no
+further read. The spare is refilled by every free and by any lookup or timeout
+scan that reads a set with a free way, and after INIT it is way 3 of set 31.
+When no spare is held, a packet that needs the overflow table retries and its
+stream stalls, even if the table has free entries. This is a known difference
+from the plan, which lets a packet retry only when the overflow table is full.
+It matters when two new chunks of one full set arrive close together. The
+first takes the spare, and the second retries until a free arrives or a lookup
+or the scan (one set every 16 cycles) reads a set with a free way.
 
 Crossbar
 --------
 
 The crossbar holds a slice for a whole packet and arbitrates round-robin
 between streams at packet boundaries. A slice therefore never sees two packets
-interleaved. Each direction has one register stage in the spine, and the
-slice registers every pin again. The crossbar forwards each beat with the
+interleaved. The crossbar's output register drives ``acc_*`` at the slice pins
+and the slice registers every pin again. ``acc_ready`` comes from a slice flop
+and goes into the output register's load enable and the one-beat skid without
+a spine register, because a spine register would tell the top of a transfer a
+cycle too late. A beat is transferred in every cycle with ``acc_valid`` and
+``acc_ready`` both high at the pins. The crossbar forwards each beat with the
 context, generation, source, beat index, job, chunk, parent, the live mask
 (``child_mask & ~port_down`` at lookup) and the partial flag
 (``live != child_mask``).
@@ -181,80 +232,118 @@ context, generation, source, beat index, job, chunk, parent, the live mask
 Slice accumulate pipeline
 -------------------------
 
+A beat at the slice pins in cycle ``P`` is registered at the pin in ``P+1``.
+The four-beat input buffer passes it through when empty and otherwise holds
+it. ``acc_ready`` is a flop, so it falls while the buffer, the pin register and
+two more beats would not fit. The beat reaches the issue stage in ``P+2``,
+where beat 0 is classified against its context. The issue stage sends the beat
+down the pipeline in two passes of four elements, in consecutive cycles when
+nothing waits. For a pass issued in cycle ``T`` the pipeline runs as follows.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 86
 
    * - Cycle
      - Work
-   * - pin
-     - ``acc_*`` is registered at the slice pin.
-   * - buffer
-     - A four-beat input buffer holds the beats that arrive after
-       ``acc_ready`` falls, because the top sees the registered ready a cycle
-       late. An empty buffer is passed through.
-   * - 0
-     - At beat 0 the context's generation and source bit are checked and the
-       context is opened if it is empty. The bank read is issued for every
-       packet that accumulates and is not the first.
-   * - 1
-     - The read data is registered right after the macros. The incoming BF16
-       elements are widened to FP32.
-   * - 2 to 4
-     - ``LANES`` FP32 adders (alignment, addition, normalization with flush
-       to zero and rounding).
-   * - 5
-     - The sums are written back. For the completing packet they go to BF16
-       rounding and the egress skid buffer instead.
+   * - ``T+1``
+     - Bank read, in the first pass of a beat that reads.
+   * - ``T+2``
+     - The read data is registered right after the macros. The pass's four
+       BF16 elements are widened to FP32.
+   * - ``T+3`` to ``T+5``
+     - Four FP32 adders: alignment, then addition and leading-zero count,
+       then normalization with flush to zero and rounding.
+   * - ``T+6``
+     - Bank write, in the last pass of a beat that writes. For the completing
+       packet the sums go to BF16 rounding and the egress skid buffer instead.
 
-The first packet that accumulates into a context writes its converted values
-without a read. This also overwrites whatever an earlier chunk left in those
-words. The final beat of a packet, its arrival, clears the source's bit in
-the remaining vector in the same cycle as any prune of that context, and the
+At beat 0 the context's generation and source bit are checked and the context
+is opened if it is empty. It opens with ``partial = acc_partial |
+|(acc_live & port_down)``. The first packet that accumulates into a context
+does not read. It adds -0 to its converted values, which changes no result, and
+writes them. This also overwrites whatever an earlier chunk left in those
+words. The final beat of a packet, its arrival, clears the source's bit in the
+remaining vector in the same cycle as any prune of that context, and the
 merged vector is tested for completion in that cycle. A context is never
 complete while a packet of it is in flight.
 
 A packet is the completing packet when, at its beat 0, its source is the only
-remaining child. Its bit is cleared at beat 0. It starts only when the slice's
-egress is idle and otherwise waits at beat 0 while the input buffer fills and
-``acc_ready`` falls. The first egress beat therefore leaves before the last
-child's final beat has arrived.
+remaining child. It reads but does not write, and its bit is cleared at beat
+0, so its source counts as arrived there and a later prune of that source does
+not set the partial flag. It starts only when the slice's egress is idle and
+otherwise waits at beat 0 while the input buffer fills and ``acc_ready``
+falls. A completing packet also sets ``sums_valid``, which matters for a chunk
+of a single child.
+
+The completing packet's sums come out one beat every two cycles, while its
+chunk must leave one beat a cycle (review case C6). The slice therefore holds
+egress beat 0 until ``HOLD_BEATS = 16 - 16/PASSES`` beats are in the skid
+buffer, where ``PASSES = 8/LANES = 2``, which gives 8. While the stored beats
+leave one a cycle, the rest arrive one every two cycles and are in time to
+follow. In the egress run the first egress beat reached the slice pins in the
+same cycle as the slice took the completing packet's final beat.
 
 Drain and egress
 ----------------
 
 A context emptied by a prune or a timeout, with no packet in flight, is set
-pending in a 32-bit completion vector. The drain serves the vector round-robin.
-It reads the 16 words in beat order at one a cycle, rounds each sum to BF16
-and writes the beats into the eight-beat skid buffer. A drain read has
-priority over an accumulate read. A beat enters the pipeline only with a skid
-entry reserved for it, so ``egr_ready`` can stop the drain or the completing
-packet without losing a beat, and the eight entries cover the beats between a
-read and its rounded result.
+pending in a 32-bit completion vector. The drain serves the vector round-robin
+once the egress is idle. It reads the 16 words in beat order at one a cycle,
+rounds each sum to BF16 and writes the beats into the skid buffer. A drain
+read at cycle ``D`` reaches the ``egr_*`` pins at ``D+4``.
 
-The top's egress stage takes the beats from the slice pins, takes one credit
-from the parent's counter at beat 0, and drives the west-edge egress port of
-the stream with the slice's number. A chunk whose parent port is down at
-beat 0 is consumed without a credit and counted. After the slice's last beat
-of a chunk has left the slice, the slice raises ``free_valid``. The free queue
-in the top holds one free per slice and serves them round-robin, one at a
-time. It reads the job's window, sets the chunk's done bit, advances the base
-over the leading done bits and writes the window back, and only then clears
-the directory slot.
+The skid buffer holds ``HOLD_BEATS + floor((PASSES + 5) / PASSES) + 1 = 12``
+beats. These are the beats held for a completing packet, the beats still in
+the adders (a beat takes ``PASSES + 5`` cycles from its first pass to the
+skid) and the beat being issued. At eight lanes the same rule gives 1 + 6 + 1
+= 8. A beat enters the pipeline only with a skid entry reserved for it, so
+``egr_ready`` can stop the drain or the completing packet without losing a
+beat.
+
+Slice egress uses a ready latency of two cycles. Every cycle with
+``egr_valid`` high at the slice pins is a transfer, and the slice raises
+``egr_valid`` in cycle ``c`` only if ``egr_ready`` was high at its pins in
+cycle ``c-2``. The top registers every slice output in a plain spine register
+and writes the beats into a four-beat store per slice, which keeps data and
+beat index per beat and parent, job, chunk and partial once per chunk in a
+two-entry ring. An output register drives the west-edge egress port of the
+stream with the slice's number. The store depth follows from the loop. A ready
+decided in cycle ``d`` reaches the slice pin in ``d+1``, the slice's pin
+register in ``d+2``, ``egr_valid`` in ``d+3`` and the spine register in
+``d+4``, so three beats in flight and the one being allowed must fit.
+
+The top takes one credit from the parent's counter as soon as beat 0 is at the
+front of the store, even while ``egr_ready`` is low at the west edge, so that
+``egr_ready`` does not reach the credit counters. Of two slices asking for one
+parent in a cycle the lower-numbered one goes first. A chunk whose parent port
+is down at beat 0 is consumed without a credit and counted. A returned credit
+is registered before it reaches the counters, so it counts one cycle after its
+transfer.
+
+After the slice's last beat of a chunk has left the slice, the slice offers a
+free. ``free_valid`` is a one-cycle offer, taken when ``free_ready`` is high in
+the same cycle and repeated two cycles later if it was refused, so a slice
+offers at most every other cycle. The top relies on that and asserts it. The
+free queue in the top holds one free per slice and serves them round-robin, one
+at a time. It reads the job's window, sets the chunk's done bit, advances the
+base over the leading done bits and writes the window back, and only then
+clears the directory slot. A freed chunk that lies outside the window (after a
+ring rewrite of the job) leaves the done map unchanged.
 
 Prune and timeout
 -----------------
 
 ``port_down`` is registered at the top's pin, again in the spine, and once
-more at the slice pin, three stages in all. Every cycle each open context
+more at the slice pin, three stages in all. The lookup, the egress discard and
+the ``PORT_DOWN`` register use the first stage. Every cycle each open context
 clears ``remaining[c] &= ~port_down``. A timeout prunes every remaining child
 of one context. The tick counter advances every ``TICK_PERIOD`` cycles. The
 scanner reads one directory set every 16 cycles through the lookup port, so a
-whole sweep takes 512 cycles. A context taken through the overflow table keeps
-its deadline in its own directory slot and is covered by the same sweep. Every
-expired valid slot sends ``tmo_valid`` with the context and generation to its
-slice. A repeated send is harmless, because the slice then finds no remaining
-child or another generation.
+whole sweep takes 512 cycles. Every expired valid slot, overflow contexts
+included, sends ``tmo_valid`` with the context and generation to its slice
+from a register, one cycle after the compare. A repeated send is harmless,
+because the slice then finds no remaining child or another generation.
 
 Partial-sum banks and schedule
 ==============================
@@ -266,49 +355,64 @@ This is the interleaving of a register file into banks, with conflicts
 resolved by scheduling (Memory Architectures, Handbook of Hardware/Software
 Codesign, section 13.1.2 Organizing Registers into Register Files).
 
-The macros are single-port, so each bank does one access a cycle. The
-read-to-write latency is five cycles, which is odd. While a packet's beat
-``b`` is read from bank ``b[0]``, the write of beat ``b - 5`` goes to the other
-bank, so a packet runs at one beat a cycle with one read and one write in
-different banks every cycle. A packet has an even number of beats, so
-back-to-back packets keep the alternation. After a gap of odd length the next
-packet's beat 0 waits one cycle, because an accumulate read is issued only
-when its bank is free both in its read cycle and in its write cycle. Writes
-are never delayed.
-
-A second read of one address comes at least 16 cycles after the first,
-because the crossbar never interleaves packets in a slice. No bypass from the
-write-back to the read is needed while the read-to-write latency stays below
-16 cycles.
+The macros are single-port, so each bank does one access a cycle. The pipeline
+is five cycles from the read of a pass to its write. A beat reads in its first
+pass and writes in its last, so at ``LANES`` = 4 its write comes six cycles,
+three beat slots, after its read. While a packet's beat ``b`` is read from
+bank ``b[0]``, the write of beat ``b - 3`` therefore goes to the other bank.
+Writes are never delayed. Drain reads yield only to writes. Accumulate reads
+yield to writes and to drain reads, and a drain read also waits while an
+accumulating beat is between its two passes, because that beat still needs the
+read data register.
 
 Per beat, the first packet of a chunk writes, the completing packet reads, and
-every other packet reads and writes. A chunk of N children therefore needs at
-most 32N - 16 accesses in its 16N beat cycles (when the last packet writes back
-and a drain follows), and 32N - 32 with the completing packet. The two banks
-offer 32N access slots in the same cycles, so the schedule holds one beat a
-cycle for every N. Drains come only from prunes and timeouts and are not part
-of the sustained rate.
+every other packet reads and writes. A beat takes two cycles, which offer four
+bank slots against at most two accesses, so the schedule holds one beat every
+two cycles for every chunk size and leaves room for drains. A second read of
+one address comes at least 32 cycles after the first, because the crossbar
+never interleaves packets in a slice, so no bypass from the write-back to the
+read is needed.
 
 Throughput
 ==========
 
-Each slice accumulates one beat of eight elements per cycle, so the peak is
-4 x ``LANES`` = 32 elements per cycle. The sustained testbench run
-(``+test=workload``) must reach at least 90% of it, 28.8 elements per cycle.
+Each slice accumulates one beat of eight elements every two cycles, so the peak
+is 4 x ``LANES`` = 16 elements per cycle. The sustained testbench run
+(``+test=workload``) must reach at least 90% of it, 14.4 elements per cycle.
 It keeps every slice busy by sending each stream's chunks in the rotation that
 the way preference gives, with jobs of two, three and four children and one
-single-job case. The losses it has to cover are lookup-port writes, the
-realignment cycle after an odd gap, the wait of a completing packet for an
-idle egress, and the cycle that a stream can lose at each packet while beat 0
-waits at the head of its FIFO for the lookup result.
+single-job case. The losses it has to cover are bank waits after a gap and the
+wait of a completing packet for an idle egress. Lookup-port writes cost
+nothing at four lanes, because the slices and not the lookup limit the rate.
 
 Under uniform random traffic the crossbar is a 4x4 input-queued switch, and
-head-of-line blocking limits it to about 65% of the peak (about 21 elements per
+head-of-line blocking limits it to about 65% of the peak (about 10 elements per
 cycle, an estimate from the known saturation of such a switch). The
-``+test=random`` run measures the real figure, which is recorded in ``runs/``.
+``+test=random`` run measures the real figure, which is recorded in the run
+records.
 
-``LANES`` is 8 as built. The value 4 is also legal and halves the throughput
-(one beat in two cycles).
+``LANES`` was chosen by trial synthesis of the slice at both legal values,
+taking the one whose cell count is nearest the planned 26,000 cells per slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - ``LANES``
+     - Cells
+     - Flops
+     - Against the plan
+   * - 4
+     - 27,532
+     - 7,176
+     - 1,532 over
+   * - 8
+     - 30,610
+     - 7,616
+     - 4,610 over
+
+``LANES`` is therefore 4. It halves the peak and the sustained rate against
+eight lanes, in proportion to the lanes.
 
 Clocking
 ========
@@ -358,8 +462,9 @@ Core reset alone
    counters (to zero), counters, the slices' contexts (all empty, last closed
    generation 0) and egress. The memories are not cleared by reset, so after
    release the lookup runs INIT, which writes zeros to every directory set and
-   job entry. ``ing_ready`` and ``crd_ready`` stay low until INIT is done. Ring frames wait in the stations
-   and are not lost. Jobs must be reloaded after a core reset.
+   job entry in 256 cycles. ``ing_ready`` and ``crd_ready`` stay low until
+   INIT is done, and ring accesses to the job table wait. Ring frames wait in
+   the stations and are not lost. Jobs must be reloaded after a core reset.
 
 Ring reset alone
    The ring stations of both levels are cleared and ``ring_in_ready`` is low.
@@ -390,12 +495,19 @@ Modes
      - ``scan_en`` = 0, ``test_mode`` = 0
      - at-speed March C- on all 38 SRAMs through the wrappers' test inputs
 
-MBIST is started from the TAP and runs in every March C- engine in parallel,
-two in the top (one per macro size) and one in each slice. It is run with no
-traffic. March C- is ten operations per address, so a 256-word macro takes
-about 2,600 cycles. At the start the slices
-clear their contexts as at reset, and when the top's engine ends it runs INIT
-again.
+MBIST is started from the TAP and runs in six March C- engines in parallel.
+The top has one for its two 256x64 SRAMs and one for its four 32x46 SRAMs, and
+each slice has one for its eight SRAMs. The TAP's start pulse lasts one
+``tck`` period, so it crosses to ``clk`` as a level through ``acm_sync`` and is
+edge-detected there. The ``tck`` period must therefore be at least two ``clk``
+periods. MBIST is run with no traffic. March C- is ten operations per address,
+so a 256-word macro takes about 2,600 cycles.
+
+At the start the top drops any free it holds, and ``ing_ready`` and
+``crd_ready`` go low. Each slice clears its contexts, pipeline and egress as at
+reset but keeps its counters, and holds ``acc_ready`` low until its engine has
+finished. The lookup ignores the done levels of the previous run for 15 cycles
+after the start. When every engine has finished, the top runs INIT again.
 
 Each slice has four scan chains and the top has four. The TAP is not on the
 chains. The RTL ties ``scan_out`` to zero and the chains are stitched in the
@@ -416,13 +528,16 @@ Floorplan
     +------+-----------------+--+-----------------+
      west edge: ingress, egress, credits, port down
 
-The top's logic and its six SRAMs form a spine, about 30 um wide, along the
-west edge for the full height of the die. The job table SRAMs are placed next
-to the lookup logic and the directory SRAMs beside them. The four slices sit
-east of the spine in two rows. All four have the same orientation, with the
-long edge on the west facing the spine and every pin on that edge. The
-channels between slices are 12 um. The die is therefore 30 + 106 + 12 + 106 =
-254 um wide and 160 + 12 + 160 = 332 um tall.
+The top's logic and its six SRAMs form a spine, 49.25 um wide, along the west
+edge for the full height of the die. The job table SRAMs stand one above the
+other at the middle of the spine's height, next to the lookup logic, and the
+directory SRAMs stand in a column west of them with their pins facing the same
+channel. The four slices sit east of the spine in two rows. All four have the
+same orientation, with the long edge on the west facing the spine and every
+pin on that edge. The channel between the slice columns is 8.64 um, and the
+one between the rows is 8.96 um after rounding to the placement grid. Soft placement blockages keep the top's logic out of the
+channels, so that its wires do not crowd them. With a 1.08 um core margin the
+die is 285.55 x 349.38 um, 0.0998 mm2.
 
 Each slice's two banks are rows of four 256x64 macros at the east end of the
 slice, bank 0 along the north edge and bank 1 (mirrored) along the south edge.
@@ -430,7 +545,7 @@ A row is 4 x 16.72 um of macros with a 4.32 um channel on the west side of each
 column, about 80 um, and 42 um tall. The macro pins are all on the west edge on
 M4, facing the lane logic, and each channel takes their wiring and the hold
 buffers of the macro inputs. The rows are placed so that the macro pins meet
-the M4 tracks.
+the M4 tracks. The datapath lies between the banks, next to the pins.
 
 The top's buses to the far slices (``u_slice1``, ``u_slice3``) run east on M6
 over the near slices in two corridors through the middle of the slice, between
@@ -447,34 +562,39 @@ Routing layers and power grid
 The slices route on M1 to M6 and leave the corridors to the top. The top
 routes up to M7. M8 and M9 carry power only.
 
-The bumps have a 50 um pitch, with VDD and VSS alternating, and land on M9
-over the whole die. The 254 x 332 um die has room for about 5 x 6 bump sites,
-half of each supply. Each bump pad is modelled as source points on the M9
-straps under it. The top's grid is M9 and M8 straps, joined down through M7 to
-the slices' M6 straps, which are the slices' power pins. The slice grid is M1
-and M2 followpins and M5 and M6 straps, with M5 and M6 straps over each SRAM
-down to its M4 power pins. The spine uses the same followpins and M5 and M6
-straps.
+The bumps form a 5 x 6 checkerboard at a 50 um pitch, with VDD and VSS
+alternating, and land on M9 over the whole die, half of each supply. Each 16 um
+bump pad is modelled as source points on the M9 straps under it. The top's
+grid is M9 and M8 straps, joined down through M7 to the slices' M6 straps,
+which are the slices' power pins. The slice grid is M1 and M2 followpins and M5
+and M6 straps, with M5 and M6 straps over each SRAM down to its M4 power pins.
+The spine uses the same followpins and M5 and M6 straps.
 
 Sizes and margins
 =================
 
-Figures in this section marked as estimates rest on the planned cell counts
-(26,000 per slice and 16,000 in the top) or on the typical-only SRAM model.
-They are replaced by measured figures after the first synthesis and layout.
-``LANES`` = 8 is built, and the cell count at first synthesis is recorded in
-``runs/``.
+Figures in this section marked as estimates rest on the planned cell counts or
+on the typical-only SRAM model. The others come from synthesis and layout runs.
 
 Area
 ----
 
 A 256x64 macro is 16.72 x 42.0 um, 702 um2, and a 32x46 macro is 6.08 x
-11.2 um, 68 um2. A slice holds 8 x 702 = 5,616 um2 of SRAM and about 3,400 um2
-of cells (estimate, 26,000 cells). At 54% utilization that needs about 16,700
-um2, so the slice is 106 x 160 um (16,960 um2) at a 3:2 ratio. The spine,
-30 x 332 um, holds 2 x 702 + 4 x 68 = 1,676 um2 of SRAM and about 2,100 um2 of
-cells (estimate), near 38%. Its width is set by the 16.7 um macros and by the
-routing to the west-edge pins and the slices, not by the cells.
+11.2 um, 68 um2. The slice outline is derived from its synthesized netlist.
+Its cells take 4,343.7 um2 and its eight SRAMs 5,617.9 um2, so at 54%
+utilization the core needs 18,447 um2. At a 3:2 ratio, rounded to the site and
+row grid, the core is 111.0 x 166.9 um, and with a 1.08 um margin on each side
+the die is 113.2 x 169.0 um. The utilization was 58.4% after placement and
+60.0% after routing, above the 54% target, because the outline was sized from
+the netlist before scan flops, taps and buffers were added.
+
+The slice synthesized to about 28,000 cells. The top's own logic synthesized to
+about 41,400 cells after the egress store was cut down, against 16,000 in the
+plan and the 48,000 that the size check allows. About 11,700 of them are
+flops, mostly in the ingress FIFOs, the crossbar and the egress stores. The
+spine's width is set by the top's cell and SRAM area at 50% utilization over
+the spine's height of two slices and their channel, and is at least the width
+of the SRAM column.
 
 Pins against the edge
 ---------------------
@@ -503,32 +623,36 @@ Pins against the edge
      - 536
 
 Slice pins are placed on M4 on every second track (0.096 um) and only within
-the span of the two corridors and the band between them, 2 x 26.7 + 5.4 =
-58.7 um. That span holds 611 pin slots. The 536 signals in seven groups (ring,
-test, frees, prunes, clocks, accumulate stream, egress, north to south) with
-four empty slots between groups take 560 of them, or 92%. The whole 160 um edge
-would hold 1,666 slots at that pitch, so there is room to widen the span if the
-pin count grows. The top's
-west edge carries 1,347 signals (652 ingress, 656 egress, 7 credit and 32 port
-down) on 332 um. On M4 and M6 at four tracks each it has 1,729 + 1,297 = 3,026
-sites, 45% used. The ring, TAP and test pins (117 signals) sit on the spine's
-30 um of the north edge.
+the span of the two corridors and the band between them, 2 x 28.2 + 5.4 =
+61.7 um. That span holds about 640 pin slots. The 536 signals in seven groups
+(ring, test, frees, prunes, clocks, accumulate stream, egress, north to south)
+with four empty slots between groups take 560 of them, about 87%. The whole
+169.0 um edge would hold about 1,760 slots at that pitch, so there is room to
+widen the span if the pin count grows. The top's west edge carries 1,347
+signals (652 ingress, 656 egress, 7 credit and 32 port down) on M4, north and
+south of the spine's SRAM column, whose M4 blockage would close the pins' way
+in. The ring, TAP and test pins (117 signals) sit on M5 on the spine's part of
+the north edge.
 
 M6 corridors
 ------------
 
-A third of the slice's 160 um height is 53 um, or 833 M6 tracks at the
+A third of the slice's 169.0 um height is 56.3 um, or 880 M6 tracks at the
 0.064 um pitch. About 530 wires of each far slice cross its near slice and use
-64% of the corridor tracks. The leftover tracks allow for detours around
+about 60% of the corridor tracks. The leftover tracks allow for detours around
 the near slice's pin fan-out and for the top's own wires.
 
 Port budgets across the slice boundary
 --------------------------------------
 
-Every slice input and output is registered at the pin, and the top's spine
-registers drive and capture every slice pin. A path across the boundary is
-therefore one register to one register, and the 1.111 ns period is split as
-follows.
+Every slice input and output is registered at the pin. The exceptions are the
+ring ports, which belong to the 10 ns ``ring_clk`` domain and are handled
+inside the ring station, where ``ring_in_ready`` and ``ring_out_valid`` are
+each the AND of two flops. The top drives every slice input from a register and
+takes every slice output into a plain spine register, except ``acc_ready``,
+which goes into the crossbar's load enable (see Crossbar). A path across the
+boundary is therefore one register to one register, and the 1.111 ns period is
+split as follows.
 
 .. list-table::
    :header-rows: 1
@@ -536,7 +660,7 @@ follows.
 
    * - Share of the period
      - ns
-   * - outside the slice (spine register, its buffers, the top wire)
+   * - outside the slice (top register, its buffers, the top wire)
      - 0.444
    * - setup uncertainty
      - 0.030
@@ -546,25 +670,25 @@ follows.
      - 1.111
 
 The slice is constrained with an input and output delay of 40% of the period
-(0.444 ns) on every core-clock pin, measured from the mean clock arrival. The
-longest top wire runs from the spine to a far slice's pins, about 130 um of
-unbuffered M6 in line with the corridor, and with the spine register's
-clock-to-output and buffers it takes about 250 ps at the slow corner
-(estimate), well inside the top's share. Two top-side paths carry logic as
-well as the wire and must fit the same share: the slice's egress pins feed
-the credit and discard decision before the first top register, and
-``acc_ready`` drives the load enable of the crossbar's output register.
+(0.444 ns) on every core-clock pin, measured from the mean clock arrival. Its
+reset pins are checked as recovery and removal in its timing views, so that the
+top has no unconstrained endpoint. The longest top wire runs from the spine to
+a far slice's pins, at least 122 um of unbuffered M6 (the near slice and the
+channel) in line with the corridor, and with the register's clock-to-output and buffers it takes about 250 ps at
+the slow corner (estimate), well inside the top's share. ``acc_ready`` carries
+logic as well as the wire, because it drives the load enable of the crossbar's
+output register, and it must fit the same share.
 
 Lookup timing
 -------------
 
 The SRAM clock-to-output is 0.218 ns in the typical-only model and is derated
-by 10% to 0.240 ns. In stage 1 the read data goes straight into a register
-beside the macro, which uses about 0.3 ns of the period with the wire and
-setup. Comparing in the same cycle would put a corner-free 0.240 ns in front
-of about ten levels of compare and select logic, so the compare is moved to
-stage 2, where it has the full period for roughly ten of the 14 to 18 levels
-that fit. In the cycle before stage 1 the address runs from the request
+by 10% to 0.240 ns. In the read cycle the read data goes straight into a
+register beside the macro, which uses about 0.3 ns of the period with the wire
+and setup. Comparing in the same cycle would put a corner-free 0.240 ns in
+front of about ten levels of compare and select logic, so the compare has a
+cycle of its own (``t+3``), with the full period for roughly ten of the 14 to
+18 levels that fit. In the read cycle the address runs from the request
 registers through the arbiter and the address multiplexer to the macro pins,
 which need 0.050 ns of setup.
 
@@ -583,7 +707,8 @@ whole figure of 3 mW (256x64) or 0.8 mW (32x46), which is 32 x 3 + 2 x 3 +
 2.4 mW of clock-pin internal power per macro at 900 MHz, so the flow gives the
 power analysis SRAM timing views without internal power, made at run time
 outside the repository, and the macro figures stand alone. With the cells the
-engine takes about 185 mW (estimate) on 0.084 mm2, near 2.2 W/mm2, so the M8
+engine takes about 185 mW (estimate) on 0.0998 mm2, near 1.9 W/mm2, so the M8
 and M9 straps must be wide. At 0.7 V that is about 264 mA, or about 18 mA for
 each of the 15 VDD bumps at the peak workload and 22 mA at 1.25 times it
-(estimate). Each slice draws about 40 mW of it, 24 mW in its eight SRAMs.
+(estimate). Each slice draws about 40 mW of it, 24 mW in its eight SRAMs
+(estimate).
