@@ -79,9 +79,10 @@ set_input_delay {*}$outside -max 450 [get_ports port_down*]
 set_input_delay {*}$outside -min 0 [get_ports port_down*]
 
 # Scan
-# The tester drives the scan ports at the shift clock. They take 40% of the period in force,
-# which also leaves room for the wire from the north edge at 900 MHz.
-set scan_budget [expr {round(0.4 * $clk_period)}]
+# Scan data moves only in shift mode, where the tester takes 40% of the 10 ns period. In the
+# functional and MBIST modes scan_en holds every chain off and the tester holds the scan ports
+# still, so they take no share of the 900 MHz period.
+set scan_budget [expr {$mode eq "shift" ? round(0.4 * $clk_period) : 0}]
 set scan_inputs [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs

@@ -66,11 +66,18 @@ name = ["egr_*", "ing_ready*", "crd_ready"]
 modes = ["shift"]
 output_ns = [0.0, 0.50]
 
-# Test ports: 40% of the period for the tester's wiring
+# Test ports: 40% of the shift period for the tester's wiring; held still in the other modes
 [[timing.port]]
 name = ["scan_*", "test_mode"]
+modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = ["*"]
