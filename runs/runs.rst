@@ -1,0 +1,76 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty.
+Before the clock tree, clocks are ideal. A dash means the stage was not reached
+or the figure was not measured in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - r01
+     - acm_slice
+     - synthesis, LANES 4 and 8
+     - -18.7 / -24.0 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 27,532 / 30,610
+     - \-
+   * - r02
+     - acm_slice
+     - placement
+     - +88.6
+     - 0
+     - \-
+     - 0 (estimate)
+     - \-
+     - 30,301 + 3,926 taps
+     - 58.4%
+   * - r03
+     - acm_top
+     - placement
+     - -661.9
+     - -918.5
+     - \-
+     - 1 crowded gcell
+     - \-
+     - 58,210 + 6,821 taps
+     - 48.2% outside the slices
+
+   * - r04
+     - acm_top
+     - placement
+     - -52.9
+     - -1.91
+     - \-
+     - \-
+     - \-
+     - 53,829 + 6,836 taps
+     - 47.9% outside the slices
+   * - r05
+     - acm_slice
+     - routing and GDS
+     - +32.7
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 (router)
+     - 34,676
+     - 60.2%
+
+Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst>`_,
+`r03 top placement <r03_top_place.rst>`_,
+`r04 top placement <r04_top_place.rst>`_, `r05 slice routed <r05_slice_route.rst>`_.
