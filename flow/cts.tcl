@@ -6,10 +6,11 @@ set_routing_layers -signal $routing_layers
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# Buffer the inputs
-# Several pin registers take a reset or enable gate ahead of their D pin, and sign-off wants a
-# buffer between each switching input and the logic behind it.
-buffer_ports -inputs
+# Buffer the ports
+# Several pin registers take a reset or enable gate ahead of their D pin, and some output
+# registers also feed logic inside. Sign-off wants a buffer between each switching port and
+# the logic behind it.
+buffer_ports -inputs -outputs
 detailed_placement
 
 # Estimate clock wires on the trunk layer
