@@ -261,6 +261,21 @@ module acm_egress
     end
   end
 
+  // Output partial flag
+  // The flag is reset and loads only with a forwarded beat, unlike the rest of the output
+  // register, so that egr_partial is never unknown after a reset, whether or not a beat has left.
+  logic [N_SLICES-1:0] out_partial;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < N_SLICES; s++) begin
+      if (!rst_n) begin
+        out_partial[s] <= 1'b0;
+      end else if (front_forward[s]) begin
+        out_partial[s] <= front_beat[s].partial;
+      end
+    end
+  end
+
   // Store entries and output register
   // The output register loads whenever it is free, because egr_valid only
   // rises with a forwarded beat; this keeps the load enable one gate from egr_ready.
@@ -300,7 +315,7 @@ module acm_egress
       egr_job[s]     = out_beat[s].job;
       egr_chunk[s]   = out_beat[s].chunk;
       egr_beat[s]    = out_beat[s].beat;
-      egr_partial[s] = out_beat[s].partial;
+      egr_partial[s] = out_partial[s];
     end
   end
 

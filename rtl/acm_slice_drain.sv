@@ -216,8 +216,8 @@ module acm_slice_drain
     if (!rst_n) begin
       free_vector <= '0;
     end else begin
-      free_vector <= (free_vector | ((sent_last ? CTX_PER_SLICE'(1) : '0) << sent_ctx))
-                     & ~((free_take ? CTX_PER_SLICE'(1) : '0) << free_pending_ctx);
+      free_vector <= (free_vector | (sent_last ? (CTX_PER_SLICE'(1) << sent_ctx) : '0))
+                     & ~(free_take ? (CTX_PER_SLICE'(1) << free_pending_ctx) : '0);
     end
   end
 
