@@ -53,15 +53,19 @@ module acm_ring_station #(
   logic [15:0] access_addr;
   logic [31:0] access_wdata;
   logic [31:0] reply_data;
+  logic        restart_armed;
   logic        restart_clear;
   logic        restart_busy;
   logic        ack_sync;
+  logic        busy_sync;
   logic        restart_sync;
+  logic        low_seen_sync;
 
   // Core side
   logic        req_sync;
   logic        clear_sync;
   logic        core_restarted;
+  logic        clear_low_seen;
   logic        core_busy;
   logic        core_dropped;
   logic        core_ack;
@@ -125,11 +129,16 @@ module acm_ring_station #(
   end
 
   always_ff @(posedge ring_clk) begin
-    if (pop) begin
+    if (!ring_reset_n) begin
+      head_data <= '0;
+    end else if (pop) begin
       head_data <= spare_valid ? spare_data : push_data;
     end else if (push && !head_valid) begin
       head_data <= push_data;
     end
+  end
+
+  always_ff @(posedge ring_clk) begin
     if (push && head_valid && !pop) begin
       spare_data <= push_data;
     end
@@ -138,14 +147,21 @@ module acm_ring_station #(
   assign ring_out_valid = ring_reset_n && head_valid;
   assign ring_out_data = head_data;
 
-  // Core restart handshake, ring side
+  // Release the core after its reset
+  // The core resumes only on a rising edge of restart_clear that follows a
+  // low level seen after its reset, and no acknowledge is taken while this
+  // handshake runs. An edge or an answer from before the reset can then
+  // neither release the core nor complete a later request, and an answered
+  // access is never repeated. The edge comes two cycles after the flags are
+  // seen so that it trails any request drop of the same period through the
+  // synchronizers.
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
+      restart_armed <= 1'b0;
       restart_clear <= 1'b0;
-    end else if (!restart_clear && restart_sync) begin
-      restart_clear <= 1'b1;
-    end else if (restart_clear && !restart_sync) begin
-      restart_clear <= 1'b0;
+    end else begin
+      restart_armed <= restart_sync && low_seen_sync;
+      restart_clear <= restart_sync && low_seen_sync && restart_armed;
     end
   end
 
@@ -171,7 +187,8 @@ module acm_ring_station #(
           end
         end
         RING_ACCESS: begin
-          if (!access_req && !ack_sync && !restart_busy) begin
+          // Wait for the core to finish an access cut off by a ring reset
+          if (!access_req && !ack_sync && !busy_sync && !restart_busy) begin
             access_req <= 1'b1;
           end else if (access_req && ack_sync && !restart_busy) begin
             access_req <= 1'b0;
@@ -210,13 +227,13 @@ module acm_ring_station #(
   // Synchronizers keep running through a reset of their own domain, so that
   // the far side's level is seen at once when that reset ends.
   acm_sync #(
-    .WIDTH  (2),
+    .WIDTH  (4),
     .STAGES (2)
   ) u_ring_sync (
     .clk   (ring_clk),
     .rst_n (1'b1),
-    .d     ({core_ack, core_restarted}),
-    .q     ({ack_sync, restart_sync})
+    .d     ({core_ack, core_busy, core_restarted, clear_low_seen}),
+    .q     ({ack_sync, busy_sync, restart_sync, low_seen_sync})
   );
 
   acm_sync #(
@@ -229,12 +246,18 @@ module acm_ring_station #(
     .q     ({req_sync, clear_sync})
   );
 
-  // Core restart handshake, core side
+  // Wait for the ring side after a core reset
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       core_restarted <= 1'b1;
-    end else if (clear_sync) begin
-      core_restarted <= 1'b0;
+      clear_low_seen <= 1'b0;
+    end else begin
+      if (!clear_sync) begin
+        clear_low_seen <= 1'b1;
+      end
+      if (clear_sync && clear_low_seen) begin
+        core_restarted <= 1'b0;
+      end
     end
   end
 

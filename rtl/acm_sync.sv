@@ -16,7 +16,10 @@ module acm_sync #(
     if (!rst_n) begin
       stage <= '0;
     end else begin
-      stage <= {stage[STAGES-2:0], d};
+      stage[0] <= d;
+      for (int i = 1; i < STAGES; i++) begin
+        stage[i] <= stage[i-1];
+      end
     end
   end
 
