@@ -14,7 +14,6 @@ package acm_model;
   // after its beat 0 entered the ingress FIFO.
   localparam longint LOOKUP_BEFORE = 8;
   localparam longint LOOKUP_AFTER = 40;
-  localparam longint SCAN_PERIOD = 512;
 
   typedef bit [15:0] bf16_t;
   typedef bit [31:0] fp32_t;
@@ -431,10 +430,8 @@ package acm_model;
     int zero_drains_on_slice[SLICES];
     int discards_on_slice[SLICES];
     int discards;
-    int timeouts_possible;
     longint emitted_at[int];
     int emitted_on[int];
-    int last_chosen_order;
 
     // Permutation tables for up to five packets
     int permutations[6][$];
@@ -514,7 +511,6 @@ package acm_model;
         discards_on_slice[s] = 0;
       end
       discards = 0;
-      timeouts_possible = 0;
     endfunction
 
     // Job load, as committed by the write of word 2
@@ -786,7 +782,6 @@ package acm_model;
             matched = 1'b1;
             chosen = order;
             chosen_sources = sources;
-            last_chosen_order = perm;
           end
         end
       end

@@ -1,7 +1,11 @@
 // Engine top-level testbench
 `timescale 1ns/1ps
 module acm_tb;
+
   import acm_model::*;
+
+  // Lanes per slice, as specified: a slice accumulates LANES elements a cycle
+  localparam int LANES = 4;
 
   // Clocks and resets
   logic clk;
@@ -1120,10 +1124,10 @@ module acm_tb;
              model.chunks_checked, model.partial_chunks, workload.fallbacks);
     check_counters("workload", 1'b0);
     $display("FIGURE elements_per_cycle %0.3f", rate);
-    $display("FIGURE lanes 8");
+    $display("FIGURE lanes %0d", LANES);
     $display("FIGURE single_job_elements_per_cycle %0.3f", single_rate);
-    if (rate < 28.8)
-      fail($sformatf("workload: %0.3f elements per cycle, below 28.8 (90%% of 4 x 8)", rate));
+    if (rate < 0.9 * 4 * LANES)
+      fail($sformatf("workload: %0.3f elements per cycle, below %0.1f (90%% of 4 x %0d)", rate, 0.9 * 4 * LANES, LANES));
     pass($sformatf("workload: %0.2f elements per cycle over %0d cycles, single job %0.2f", rate, window, single_rate));
   endtask
 
@@ -1166,15 +1170,13 @@ module acm_tb;
     wait_idle(20000, "random");
     check_counters("random", 1'b0);
     $display("FIGURE random_elements_per_cycle %0.3f", rate);
-    pass($sformatf("random: %0.2f elements per cycle (%0.0f%% of peak), %0d chunks checked", rate, 100.0 * rate / 32.0,
+    pass($sformatf("random: %0.2f elements per cycle (%0.0f%% of peak), %0d chunks checked", rate, 100.0 * rate / (4.0 * LANES),
                    model.chunks_checked));
   endtask
 
   // Lookup: new chunks meeting in the lookup pipeline
 
   task automatic send_first_packets(int jobs[$], int chunks[$], int src, int stagger, ref AcmPacket packets[$]);
-    longint start;
-    start = cycle;
     foreach (jobs[i]) begin
       AcmPacket packet;
       packet = make_packet(jobs[i], chunks[i], src);
@@ -1451,7 +1453,6 @@ module acm_tb;
     AcmPacket held;
     AcmPacket packet;
     egress_event_t record;
-    bit [31:0] value;
     int job_ids[$];
     int counts[$];
 
@@ -1615,7 +1616,6 @@ module acm_tb;
     longint worst;
     longint drain_latency;
     longint prune_time;
-    bit [31:0] value;
     int job_ids[$];
     int counts[$];
 
@@ -1742,10 +1742,10 @@ module acm_tb;
 
   task automatic test_ring();
     bit [31:0] value;
+    egress_event_t record;
     AcmRingAccess access;
     int credit_count[32];
     bit [31:0] pattern;
-    egress_event_t record;
     AcmPacket packet;
     int job;
     int slice;
@@ -1914,8 +1914,6 @@ module acm_tb;
   task automatic test_resets();
     int job_ids[$];
     int counts[$];
-    bit [63:0] captured;
-    bit [31:0] value;
     AcmRingAccess access;
     AcmRingAccess first;
     AcmPacket firsts[$];
@@ -2063,7 +2061,6 @@ module acm_tb;
   task automatic test_tap();
     bit [3:0] captured_ir;
     bit [63:0] captured;
-    bit [31:0] value;
     int polls;
     int job_ids[$];
     int counts[$];
@@ -2157,6 +2154,15 @@ module acm_tb;
     trace = $test$plusargs("trace");
     random = new(64'(seed) * 64'd1000003 + 64'd17);
     model = new();
+    failed = 1'b0;
+    checks_passed = 0;
+    measuring = 1'b0;
+    measured_beats = 0;
+    egress_auto_credit = 1'b0;
+    ring_sending = 1'b0;
+    credits_returned = 0;
+    next_packet_id = 0;
+    core_reset_count = 0;
     egress_ready_percent = 100;
     ring_out_ready_percent = 100;
     drivers_paused = 1'b0;
