@@ -2,10 +2,14 @@
 include = "signoff/acm_slice.limits.toml"
 design = "designs/acm_slice.json"
 
+# Build folder, which -D build=FOLDER moves
+[vars]
+build = "build"
+
 [files]
-synth = "build/acm_slice/1_synth.v"
-def = "build/acm_slice/6_final.def"
-gds = "build/acm_slice/6_final.gds"
+synth = "$build/acm_slice/1_synth.v"
+def = "$build/acm_slice/6_final.def"
+gds = "$build/acm_slice/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -46,3 +50,41 @@ load_ff = 25
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from clk to ring_clk flops"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage"]
+modes = ["func", "mbist"]
+reason = "core reset port into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage"]
+modes = ["func", "mbist"]
+reason = "ring reset port into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+modes = ["func", "mbist"]
+reason = "the raw ring reset reaches other flops only through its synchronizer's test-mode bypass, which test_mode = 0 holds off; synthesis wrote that bypass multiplexer with a consensus term, so the path stands in the netlist's structure but not in its function"
+
+[[crossing]]
+scheme = "static"
+from = ["u_station.access_addr"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "the last ring-clock flop of a scan chain drives scan_out, which carries data only in shift mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_station.access_req", "u_station.clear_low_seen", "u_station.core_ack", "u_station.core_busy", "u_station.core_restarted", "u_station.restart_clear"]
+reason = "ring station request, acknowledge and restart levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_station.access_addr", "u_station.access_write", "u_station.access_wdata", "u_station.core_rdata"]
+reason = "ring access address, data and answer, held stable while the synchronized request or acknowledge that qualifies them is up"

@@ -2,10 +2,14 @@
 include = "signoff/acm_top.limits.toml"
 design = "design.json"
 
+# Build folder, which -D build=FOLDER moves
+[vars]
+build = "build"
+
 [files]
-synth = "build/acm_top/1_synth.v"
-def = "build/acm_top/6_final.def"
-gds = "build/acm_top/6_final.gds"
+synth = "$build/acm_top/1_synth.v"
+def = "$build/acm_top/6_final.def"
+gds = "$build/acm_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -29,9 +33,9 @@ model = ["models/fakeram_32x46.v"]
 
 [[macro]]
 name = "acm_slice"
-lef = "build/acm_slice/acm_slice.lef"
-gds = "build/acm_slice/6_final.gds"
-lib = { slow = "build/acm_slice/acm_slice_SS.lib", typical = "build/acm_slice/acm_slice_TT.lib", fast = "build/acm_slice/acm_slice_FF.lib" }
+lef = "$build/acm_slice/acm_slice.lef"
+gds = "$build/acm_slice/6_final.gds"
+lib = { slow = "$build/acm_slice/acm_slice_SS.lib", typical = "$build/acm_slice/acm_slice_TT.lib", fast = "$build/acm_slice/acm_slice_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
