@@ -92,3 +92,48 @@ load_ff = 10
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from clk to ring_clk flops"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage"]
+modes = ["func", "mbist"]
+reason = "core reset port into the top's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage"]
+modes = ["func", "mbist"]
+reason = "ring reset port into the top's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tap.u_reset_sync.stage"]
+modes = ["func", "mbist"]
+reason = "TAP reset port into the TAP's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "mbist"]
+reason = "the raw resets reach other flops only through the reset synchronizers' test-mode bypass, which test_mode = 0 holds off; synthesis wrote that bypass multiplexer with a consensus term, so the path stands in the netlist's structure but not in its function"
+
+[[crossing]]
+scheme = "static"
+from = ["u_station.access_wdata", "u_slice*.scan_out"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "ring-clock flops that end scan chains, in the top and inside the slices, drive scan_out, which carries data only in shift mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_control.done_delay[1]", "u_mbist_control.fail_flags", "u_station.access_req", "u_station.clear_low_seen", "u_station.core_ack", "u_station.core_restarted", "u_station.restart_clear", "u_tap.mbist_start_tck"]
+reason = "MBIST start from the TAP and MBIST status back to it, and the ring station's request, acknowledge and restart levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_station.access_addr", "u_station.access_write", "u_station.access_wdata", "u_station.core_rdata"]
+reason = "ring access address, data and answer, held stable while the synchronized request or acknowledge that qualifies them is up"
