@@ -15,7 +15,7 @@ layout_env = DESIGN=$(1) FLOW_DIR=$(ROOT)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
   LIBS_SS="$(LIBS_SS) $(MACRO_LIBS_SS_$(1))" LIBS_TT="$(LIBS_TT) $(MACRO_LIBS_TT_$(1))" \
   LIBS_FF="$(LIBS_FF) $(MACRO_LIBS_FF_$(1))" \
   SCAN_SWAP=$(if $(SCAN_SWAP),$(ROOT)/$(SCAN_SWAP)) SCAN_STITCH=$(if $(SCAN_STITCH),$(ROOT)/$(SCAN_STITCH)) \
-  CTS_HOOK=$(ROOT)/tools/hooks/cts.tcl
+  CTS_HOOK=$(ROOT)/tools/hooks/cts.tcl PLACE_HOOK=$(ROOT)/tools/hooks/place.tcl
 layout = cd $(BUILD)/$(1) && env $(layout_env) $(3) \
   laypnr -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/flow/$(2).tcl > $(4).log 2>&1 \
   || { tail -20 $(4).log ; exit 1 ; }

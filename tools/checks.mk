@@ -1,0 +1,122 @@
+# Project checks
+
+# Check settings
+# Each check writes into its own folder under CHECKS. A target ending in -test feeds its check
+# a known fault from tests/cases and fails unless the check fails on it.
+CHECKS ?= $(BUILD)/checks
+CHECK_SEED ?= 1
+TOP_STAGE ?= 6_final
+TOP_NETLIST = $(BUILD)/acm_top/$(TOP_STAGE).v
+SLICE_NETLIST = $(SLICE)/6_final.v
+CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) \
+  $(PLATFORM_DIR)/verilog/stdcell/empty.v
+PROJECT_MODELS = models/fakeram_256x64.v models/fakeram_32x46.v models/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: checks checks-test scan-shift scan-shift-test control-outputs control-outputs-test \
+  flat-timing flat-timing-test
+
+checks: scan-shift control-outputs flat-timing
+checks-test: scan-shift-test control-outputs-test flat-timing-test
+
+# Run one simulation
+# Arguments: folder, file list, top module, options. Besides the simulator's exit code, the log
+# must end with a line of passed and failed items, so that a run that stopped early fails too.
+simulate = cd $(1) && poppy sim -f $(2) --top $(3) --seed $(CHECK_SEED) $(4) 2>&1 | tee sim.log && \
+  grep -q -E '^[0-9]+ passed, 0 failed$$' sim.log || { echo "checks: $(3) in $(1) did not pass" ; exit 1 ; }
+
+# Write a file list
+# Arguments: list file, files. Each file must exist.
+file_list = for file in $(2) ; do test -s $$file || { echo "checks: no file $$file" ; exit 1 ; } ; done ; \
+  printf '%s\n' $(foreach file,$(2),$(abspath $(file))) > $(1)
+
+# Scan shift
+# The kit's cell models are read where they lie, then the project's SRAM and clock gate models,
+# whose clock gate replaces the kit's. The netlist runs from x with delays off.
+SCAN_MACROS = $(foreach copy,0 1 2 3,--macro u_slice$(copy):$(SLICE)/scan_chains.txt:$(shell echo $$(( 4 + 4 * $(copy) ))))
+define scan_shift
+	@echo "checks: scan shift of $(1) in $(2)"
+	@rm -rf $(2) && mkdir -p $(2)
+	@test -n "$(filter %.v,$(CELL_MODELS))" || { echo "checks: no cell models in $(PLATFORM_DIR)/verilog/stdcell" ; exit 1 ; }
+	@python3 scripts/cell_models.py --netlist $(3) --models $(CELL_MODELS) $(PROJECT_MODELS) --out $(2)/flavours.v
+	@python3 scripts/scan_shift.py --top $(1) --netlist $(lastword $(3)) --chains $(4) $(5) \
+	  --clocks clk ring_clk --high rst_n ring_rst_n $(if $(filter acm_top,$(1)),trst_n) scan_en test_mode --out $(2)
+	@$(call file_list,$(2)/files.f,$(CELL_MODELS) $(PROJECT_MODELS) $(2)/flavours.v $(3) $(2)/scan_shift_tb.sv)
+	@$(call simulate,$(2),files.f,scan_shift_tb,-nospecify)
+endef
+
+scan-shift:
+	@$(call scan_shift,acm_slice,$(CHECKS)/scan_shift/acm_slice,$(SLICE_NETLIST),$(SLICE)/scan_chains.txt)
+	@$(call scan_shift,acm_top,$(CHECKS)/scan_shift/acm_top,$(SLICE_NETLIST) $(TOP_NETLIST),$(BUILD)/acm_top/scan_chains.txt,$(SCAN_MACROS))
+	@echo "checks: every scan chain of acm_slice and acm_top shifts"
+
+# Show that the scan shift fails on an inverted scan output
+scan-shift-test:
+	@mkdir -p $(CHECKS)/scan_shift_test
+	@sed -f tests/cases/scan_shift_faults.sed $(SLICE_NETLIST) > $(CHECKS)/scan_shift_test/6_final.v
+	@! cmp -s $(SLICE_NETLIST) $(CHECKS)/scan_shift_test/6_final.v \
+	  || { echo "checks: tests/cases/scan_shift_faults.sed changed nothing" ; exit 1 ; }
+	@if $(MAKE) --no-print-directory SLICE_NETLIST=$(CHECKS)/scan_shift_test/6_final.v \
+	  CHECKS=$(CHECKS)/scan_shift_test scan-shift-slice > $(CHECKS)/scan_shift_test/check.log 2>&1 ; then \
+	  echo "checks: the scan shift passed tests/cases/scan_shift_faults.sed" ; exit 1 ; fi
+	@grep -E 'FAILED|passed, [0-9]+ failed' $(CHECKS)/scan_shift_test/check.log
+	@grep -q 'chain 1 FAILED: 96 of 96 bits wrong' $(CHECKS)/scan_shift_test/check.log \
+	  && grep -q '^3 passed, 1 failed$$' $(CHECKS)/scan_shift_test/check.log \
+	  || { echo "checks: the scan shift missed the fault of tests/cases/scan_shift_faults.sed" ; exit 1 ; }
+	@echo "checks: the scan shift found the inverted chain"
+.PHONY: scan-shift-slice
+scan-shift-slice:
+	@$(call scan_shift,acm_slice,$(CHECKS)/scan_shift/acm_slice,$(SLICE_NETLIST),$(SLICE)/scan_chains.txt)
+
+# Control outputs after reset
+CONTROL_SOURCES = $(RTL) $(PROJECT_MODELS) tests/control_outputs_tb.sv
+control-outputs:
+	@echo "checks: control outputs of acm_top after reset, RTL"
+	@rm -rf $(CHECKS)/control_outputs && mkdir -p $(CHECKS)/control_outputs
+	@$(call file_list,$(CHECKS)/control_outputs/files.f,$(CONTROL_SOURCES))
+	@$(call simulate,$(CHECKS)/control_outputs,files.f,control_outputs_tb)
+
+# Show that the control output check fails on a TAP without a tdo reset
+control-outputs-test:
+	@echo "checks: control outputs of acm_top with tests/cases/control_outputs_faults.sed"
+	@rm -rf $(CHECKS)/control_outputs_test && mkdir -p $(CHECKS)/control_outputs_test/rtl
+	@sed -f tests/cases/control_outputs_faults.sed rtl/acm_tap.sv > $(CHECKS)/control_outputs_test/rtl/acm_tap.sv
+	@! cmp -s rtl/acm_tap.sv $(CHECKS)/control_outputs_test/rtl/acm_tap.sv \
+	  || { echo "checks: tests/cases/control_outputs_faults.sed changed nothing" ; exit 1 ; }
+	@$(call file_list,$(CHECKS)/control_outputs_test/files.f,$(filter-out rtl/acm_tap.sv,$(CONTROL_SOURCES)) \
+	  $(CHECKS)/control_outputs_test/rtl/acm_tap.sv)
+	@if ( $(call simulate,$(CHECKS)/control_outputs_test,files.f,control_outputs_tb) ) > $(CHECKS)/control_outputs_test/check.log 2>&1 ; then \
+	  echo "checks: the control output check passed tests/cases/control_outputs_faults.sed" ; exit 1 ; fi
+	@grep -E 'tdo|passed, [0-9]+ failed' $(CHECKS)/control_outputs_test/check.log
+	@grep -q 'control_outputs: tdo unknown in' $(CHECKS)/control_outputs_test/check.log \
+	  || { echo "checks: the control output check missed the fault of tests/cases/control_outputs_faults.sed" ; exit 1 ; }
+	@echo "checks: the control output check found tdo unknown"
+
+# Flat timing
+# Slow corner for setup and fast corner for hold, one corner a session. Until the top is routed,
+# TOP_STAGE=4_place times the placed top without parasitics of its own.
+FLAT_TOP_SPEF = $(if $(filter 6_final,$(TOP_STAGE)),$(BUILD)/acm_top/6_final.spef,none)
+FLAT_EXTRA ?=
+flat_timing = mkdir -p $(1) && cd $(1) && env CORNER=$(2) TOP=acm_top BLOCK=acm_slice \
+  LIBS="$(abspath $(LIBS_$(2)))" TOP_NETLIST=$(abspath $(TOP_NETLIST)) BLOCK_NETLIST=$(abspath $(SLICE_NETLIST)) \
+  TOP_SPEF=$(if $(filter none,$(FLAT_TOP_SPEF)),none,$(abspath $(FLAT_TOP_SPEF))) BLOCK_SPEF=$(abspath $(SLICE)/6_final.spef) \
+  SDC=$(ROOT)/constraints/acm_top.sdc REPORT=$(2).rpt EXTRA_TCL=$(if $(FLAT_EXTRA),$(abspath $(FLAT_EXTRA))) \
+  laypnr -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/scripts/flat_timing.tcl 2>&1 | tee $(2).log \
+  | sed -n -u '/^flat_timing:/s/^/$(2) /p'
+
+flat-timing:
+	@echo "checks: flat timing of acm_top with $(TOP_STAGE).v and four routed slices"
+	@rm -rf $(CHECKS)/flat_timing
+	@( $(call flat_timing,$(CHECKS)/flat_timing,SS) ) & setup=$$! ; \
+	  ( $(call flat_timing,$(CHECKS)/flat_timing,FF) ) & hold=$$! ; \
+	  status=0 ; wait $$setup || status=1 ; wait $$hold || status=1 ; exit $$status
+
+# Show that flat timing fails on a slow net into a slice
+flat-timing-test:
+	@if $(MAKE) --no-print-directory CHECKS=$(CHECKS)/flat_timing_test FLAT_EXTRA=tests/cases/flat_timing_faults.tcl \
+	  flat-timing > $(CHECKS)/flat_timing_test.log 2>&1 ; then \
+	  echo "checks: flat timing passed tests/cases/flat_timing_faults.tcl" ; exit 1 ; fi
+	@grep 'flat_timing: ' $(CHECKS)/flat_timing_test.log
+	@grep -q 'SS flat_timing: SS setup worst .* into acm_slice -' $(CHECKS)/flat_timing_test.log \
+	  && grep -q 'flat_timing: FAIL SS setup' $(CHECKS)/flat_timing_test.log \
+	  || { echo "checks: flat timing missed the fault of tests/cases/flat_timing_faults.tcl" ; exit 1 ; }
+	@echo "checks: flat timing found the slow net into u_slice2"
