@@ -93,8 +93,8 @@ $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.sha
 	@echo "make: power grid of $(1)"
 	@$$(call layout,$(1),pdn,DB_IN=$(ROOT)/$(BUILD)/$(1)/2_floorplan.odb,3_pdn)
 
-$(BUILD)/$(1)/4_place.sha: $(BUILD)/$(1)/3_pdn.odb $$(LAYOUT_INPUTS_$(1)) flow/place.tcl $$(SCAN_STITCH) FORCE
-	$$(call stamp,$(BUILD)/$(1)/3_pdn.odb $$(LAYOUT_INPUTS_$(1)) flow/place.tcl $$(SCAN_STITCH),$$(VT_FLAVOURS) stitch=$$(SCAN_STITCH))
+$(BUILD)/$(1)/4_place.sha: $(BUILD)/$(1)/3_pdn.odb $$(LAYOUT_INPUTS_$(1)) flow/place.tcl tools/hooks/place.tcl $$(SCAN_STITCH) FORCE
+	$$(call stamp,$(BUILD)/$(1)/3_pdn.odb $$(LAYOUT_INPUTS_$(1)) flow/place.tcl tools/hooks/place.tcl $$(SCAN_STITCH),$$(VT_FLAVOURS) stitch=$$(SCAN_STITCH))
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.sha
 	@echo "make: placement of $(1)"
 	@$$(call layout,$(1),place,DB_IN=$(ROOT)/$(BUILD)/$(1)/3_pdn.odb,4_place)
@@ -165,13 +165,16 @@ $(BUILD)/$(1)/6_final.png: $(BUILD)/$(1)/6_final.def flow/picture.tcl
 	  IMAGE=6_final.png openroad -no_init -no_splash -exit $(ROOT)/flow/picture.tcl > 6_picture.log 2>&1
 endef
 
-$(eval $(call routed_stages,acm_slice))
+$(foreach level,acm_slice acm_top,$(eval $(call routed_stages,$(level))))
 
-.PHONY: cts route gds slice-routed
+.PHONY: cts route gds slice-routed top-cts top-route top-routed
 cts: $(SLICE)/5_cts.odb
 route: $(SLICE)/6_route.odb
 gds: $(SLICE)/6_final.gds
 slice-routed: $(SLICE)/6_final.gds $(SLICE)/6_final.png $(SLICE_VIEWS)
+top-cts: $(BUILD)/acm_top/5_cts.odb
+top-route: $(BUILD)/acm_top/6_route.odb
+top-routed: $(BUILD)/acm_top/6_final.gds $(BUILD)/acm_top/6_final.png
 
 # Slice abstract
 # Each view is written from the routed slice in a session of its own, one corner loaded, from
@@ -298,3 +301,4 @@ ci-floorplan-test:
 	  && grep -q '[0-9]* passed, 2 failed' $(CI)/floorplan-test/check.log \
 	  || { echo "ci: the floorplan check missed a fault of tests/cases/floorplan_faults.sed" ; exit 1 ; }
 	@echo "ci: the floorplan check found both faults"
+include tools/checks.mk

@@ -6,29 +6,59 @@ set_routing_layers -signal $routing_layers
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# Buffer the ports
-# Several pin registers take a reset or enable gate ahead of their D pin, and some output
-# registers also feed logic inside. Sign-off wants a buffer between each switching port and
-# the logic behind it.
-buffer_ports -inputs -outputs
-detailed_placement
-
 # Estimate clock wires on the trunk layer
 # The platform's clock wire figure is about 2.7 times the resistance of the M5 that the trunks
 # take, which would make the tree deeper than it needs to be.
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Take the SRAM clock pins off their nets
-# The tree builder would give the macros a tree of their own, clocked apart from the flops
-# that feed them, which costs hold buffers on every macro input.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm $sram_clock_pin]
-    lappend sram_clocks [list $inst [[$pin getNet] getName]]
-    $pin disconnect
+# Read a macro's own clock insertion from its Liberty
+# A hardened block's view states the latency from its clock pin to its registers as
+# max_clock_tree_path. The value at the sharpest input slew is taken, and 0 where the view
+# has none, as for the SRAMs.
+proc clock_insertion {master pin_name corner} {
+    foreach library $::env(LIBS_$corner) {
+        if {[file extension $library] eq ".gz"} continue
+        set stream [open $library]
+        set text [read $stream]
+        close $stream
+        if {![regexp -indices "cell *\\(\"?$master\"?\\)" $text cell]} continue
+        if {![regexp -indices -start [lindex $cell 1] "pin *\\(\"?$pin_name\"?\\)" $text found]} {
+            error "cts: $master has no pin $pin_name in $library"
+        }
+        set start [lindex $found 0]
+        set end [string first "\n    \}\n" $text $start]
+        set pin_text [string range $text $start $end]
+        if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.e]+)} $pin_text -> value]} {
+            return 0.0
+        }
+        return $value
+    }
+    error "cts: no Liberty of $master at $corner"
 }
-puts "cts: [llength $sram_clocks] SRAM clock pins taken off the clock nets"
+
+# Take the SRAM clock pins off their nets
+# The tree builder would give the SRAMs a tree of their own, clocked apart from the flops
+# that feed them, which costs hold buffers on every macro input. A slice stays on the tree:
+# its view states its own insertion delay, and the builder makes the registers' tree that much
+# deeper than the slice's branch, so that the slice's flops are clocked with the top's.
+set macro_clocks {}
+set block_clocks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    foreach pin_name $macro_clock_pins {
+        set pin [$inst findITerm $pin_name]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        set insertion [clock_insertion [$master getName] $pin_name $corner]
+        if {$insertion > 0} {
+            lappend block_clocks [list $inst $pin_name [[$pin getNet] getName] $insertion]
+            continue
+        }
+        lappend macro_clocks [list $inst $pin_name [[$pin getNet] getName]]
+        $pin disconnect
+    }
+}
+puts "cts: [llength $macro_clocks] SRAM clock pins taken off the clock nets, [llength $block_clocks] block clock pins left on"
 
 # Build the trees
 # CTS_HOOK names a script of the layout tool that adds options of its own to the tree builder.
@@ -41,7 +71,7 @@ clock_tree_synthesis {*}$clock_tree_options
 # Find the tree buffers of each clock net
 # The walk stops at clock gates, so only buffers that run whenever the clock runs are found.
 set tree_buffers [dict create]
-foreach net_name [lsort -unique [lmap entry $sram_clocks {lindex $entry 1}]] {
+foreach net_name [lsort -unique [lmap entry $macro_clocks {lindex $entry 2}]] {
     set front [list [$block findNet $net_name]]
     set found {}
     while {[llength $front]} {
@@ -73,9 +103,9 @@ proc clock_arrival {pin corner} {
     return [expr {($early + $late) / 2}]
 }
 
-# Clock an SRAM pin from a copy of a tree buffer
-# The copy stands just west of the pin and is fed from the same net as the buffer. Returns
-# the copy and its net.
+# Clock a macro pin from a copy of a tree buffer
+# The copy stands just outside the macro beside the pin and is fed from the same net as the
+# buffer. Returns the copy and its net.
 proc hang_on_copy {pin buffer name} {
     set block [ord::get_db_block]
     set copy [odb::dbInst_create $block [$buffer getMaster] ${name}_buffer]
@@ -85,28 +115,38 @@ proc hang_on_copy {pin buffer name} {
     [$copy findITerm Y] connect $net
     $pin connect $net
     set box [$pin getBBox]
-    set x [expr {[$box xMin] - [[$copy getMaster] getWidth] - [$block getDbUnitsPerMicron]}]
+    set macro [[$pin getInst] getBBox]
+    set gap [$block getDbUnitsPerMicron]
+    if {[$box xMin] + [$box xMax] > [$macro xMin] + [$macro xMax]} {
+        set x [expr {[$macro xMax] + $gap}]
+    } else {
+        set x [expr {[$macro xMin] - [[$copy getMaster] getWidth] - $gap}]
+    }
     $copy setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
     $copy setPlacementStatus PLACED
     return [list $copy $net]
 }
 
 # Hang each SRAM on the register tree
-# The SRAM clock pins lie at the far corners of the banks, 40 um and more from the nearest
-# leaf. Each macro gets a copy of a tree buffer placed at its pin. Of the buffers nearest the
-# pin, the one whose copy brings the macro closest to the mean register latency at the main
-# corner is kept.
+# The SRAM clock pins lie 40 um and more from the nearest leaf. Each macro gets a copy of a
+# tree buffer placed at its pin. Of the buffers nearest the pin, the one whose copy brings the
+# macro closest to the mean register latency at the main corner is kept. The means are taken
+# before any macro is hung.
 set clock_tree_built 1
 estimate_parasitics -placement
+set means [dict create]
+foreach net_name [dict keys $tree_buffers] {
+    dict set means $net_name [mean_clock_arrival $net_name $corner]
+}
 set index 0
-foreach entry $sram_clocks {
-    lassign $entry inst net_name
-    set pin [$inst findITerm $sram_clock_pin]
-    set sta_pin [get_pins [$inst getName]/$sram_clock_pin]
+foreach entry $macro_clocks {
+    lassign $entry inst pin_name net_name
+    set pin [$inst findITerm $pin_name]
+    set sta_pin [get_pins [$inst getName]/$pin_name]
     set box [$pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set target [mean_clock_arrival $net_name $corner]
+    set target [dict get $means $net_name]
 
     # Rank the buffers by distance
     set ranked {}
@@ -117,7 +157,7 @@ foreach entry $sram_clocks {
 
     # Try the nearest ones
     set best ""
-    foreach candidate [lrange [lsort -integer -index 0 $ranked] 0 [expr {$sram_clock_candidates - 1}]] {
+    foreach candidate [lrange [lsort -integer -index 0 $ranked] 0 [expr {$macro_clock_candidates - 1}]] {
         set buffer [lindex $candidate 1]
         lassign [hang_on_copy $pin $buffer sram_clock_$index] copy net
         estimate_parasitics -placement
@@ -136,6 +176,17 @@ foreach entry $sram_clocks {
     puts [format "cts: %s on a copy of %s, latency %.1f ps against a mean of %.1f ps" \
         [$inst getName] [$buffer getName] $latency $target]
     incr index
+}
+
+# Report the slices' clocks
+# A block's registers see its pin's latency plus its own insertion delay.
+estimate_parasitics -placement
+foreach entry $block_clocks {
+    lassign $entry inst pin_name net_name insertion
+    set latency [clock_arrival [get_pins [$inst getName]/$pin_name] $corner]
+    set mean [expr {[dict exists $means $net_name] ? [dict get $means $net_name] : [mean_clock_arrival $net_name $corner]}]
+    puts [format "cts: %s/%s latency %.1f ps + %.1f ps inside = %.1f ps against a mean of %.1f ps" \
+        [$inst getName] $pin_name $latency $insertion [expr {$latency + $insertion}] $mean]
 }
 detailed_placement
 

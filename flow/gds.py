@@ -22,14 +22,21 @@ print(f"gds: read the DEF of {top} with {len(lefs.split())} LEFs")
 
 # Empty the cells that the LEFs drew
 # Their abstracts are replaced by the cells' own layouts. Vias stay as the DEF made them.
+# Emptied cells are marked as placeholders, so that each is filled by the first GDS that
+# holds it and a standard cell found again inside a block's GDS is not drawn twice.
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA"):
         cell.clear()
+        cell.ghost_cell = True
 
 # Merge the cell layouts
+merge_options = pya.LoadLayoutOptions()
+merge_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in gds_in.split():
-    layout.read(path)
+    layout.read(path, merge_options)
     print(f"gds: merged {path}")
+for cell in layout.each_cell():
+    cell.ghost_cell = False
 
 # Keep the top cell and what it uses
 merged = pya.Layout()

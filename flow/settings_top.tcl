@@ -108,3 +108,23 @@ set routing_layers M2-M7
 set partition_masters [list $slice_master]
 set place_density 0.6
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# Clock tree
+# The SRAMs leave the tree builder's sinks and are hung on the register tree afterwards. The
+# slices' clk and ring_clk pins stay on the trees, and the builder reaches each of them earlier
+# than the top's registers by the slice's own insertion delay (230 ps at SS for clk), so the
+# top's register tree ends near 390 ps at SS.
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_skew 40
+set macro_clock_pins {clk ring_clk}
+set macro_clock_candidates 16
+set setup_margin 20
+set hold_margin 5
+
+# Routing
+# Signals stay on M2 to M7, as M8 and M9 carry the grid. Buses to the far slices cross the
+# near slices on M6 through the corridors that the slice's abstract leaves open.
+set route_threads 8
+set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
