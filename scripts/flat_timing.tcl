@@ -1,0 +1,153 @@
+# Flat timing across the hierarchy
+
+# Read the settings
+proc flat_setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "flat_timing: FAIL no setting $name"
+        exit 1
+    }
+    return $::env($name)
+}
+proc flat_file {path} {
+    if {![file isfile $path] || [file size $path] == 0} {
+        puts "flat_timing: FAIL no file $path"
+        exit 1
+    }
+    return $path
+}
+set corner [flat_setting CORNER]
+set top [flat_setting TOP]
+set block [flat_setting BLOCK]
+set report [flat_setting REPORT]
+if {$corner ni {SS FF}} {
+    puts "flat_timing: FAIL corner $corner is neither SS nor FF"
+    exit 1
+}
+set check [expr {$corner eq "SS" ? "max" : "min"}]
+set check_name [expr {$corner eq "SS" ? "setup" : "hold"}]
+
+# Read the libraries
+foreach library [flat_setting LIBS] {
+    read_liberty [flat_file $library]
+}
+puts "flat_timing: $corner libraries read"
+
+# Read and link the netlists
+read_verilog [flat_file [flat_setting BLOCK_NETLIST]]
+read_verilog [flat_file [flat_setting TOP_NETLIST]]
+link_design $top
+set copies [get_cells * -filter "ref_name == $block"]
+if {![llength $copies]} {
+    puts "flat_timing: FAIL $top holds no $block"
+    exit 1
+}
+set copy_names [lsort [lmap copy $copies { get_full_name $copy }]]
+puts "flat_timing: $top linked with [llength $copies] copies of $block: $copy_names"
+
+# Read the parasitics
+# The placed top has no parasitics of its own, and TOP_SPEF=none says so explicitly, so that
+# a missing file of a routed top still fails.
+set top_spef [flat_setting TOP_SPEF]
+if {$top_spef eq "none"} {
+    puts "flat_timing: no parasitics for the nets of $top"
+} else {
+    read_spef [flat_file $top_spef]
+}
+set block_spef [flat_file [flat_setting BLOCK_SPEF]]
+foreach name $copy_names {
+    read_spef -path $name $block_spef
+    puts "flat_timing: parasitics of $name read"
+}
+
+# Read the functional constraints
+set ::SIGNOFF_MODE func
+read_sdc [flat_file [flat_setting SDC]]
+
+# Propagate the clocks
+# A placed top has no clock tree yet, and its clock nets would carry every sink unbuffered, so
+# its clocks stay ideal, the slices' trees included.
+if {$top_spef eq "none"} {
+    puts "flat_timing: clocks ideal, since $top has no clock tree"
+} else {
+    set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(EXTRA_TCL)] && $::env(EXTRA_TCL) ne ""} {
+    source [flat_file $::env(EXTRA_TCL)]
+    puts "flat_timing: extra constraints from $::env(EXTRA_TCL)"
+}
+puts "flat_timing: functional constraints read"
+
+# Collect the block pins
+set inputs {}
+set outputs {}
+foreach copy $copies {
+    foreach pin [get_pins -of_objects $copy] {
+        set direction [get_property $pin direction]
+        if {$direction eq "input"} {
+            lappend inputs $pin
+        } elseif {$direction eq "output"} {
+            lappend outputs $pin
+        }
+    }
+}
+puts "flat_timing: [llength $inputs] input and [llength $outputs] output pins on the block copies"
+
+# Report the worst paths
+set stream [open $report w]
+proc flat_write {stream text} {
+    puts $stream $text
+    flush $stream
+}
+flat_write $stream "Flat $check_name timing of $top at $corner"
+flat_write $stream "Netlists: $::env(TOP_NETLIST) and $::env(BLOCK_NETLIST) for $copy_names"
+flat_write $stream "Top parasitics: $top_spef"
+flat_write $stream ""
+close $stream
+
+set worst [worst_slack -$check]
+set total [total_negative_slack -$check]
+set paths_options [list -path_delay $check -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1]
+report_checks {*}$paths_options -group_path_count 5 -endpoint_path_count 1 > $report.all
+report_checks {*}$paths_options -group_path_count 5 -endpoint_path_count 1 -through $inputs > $report.into
+report_checks {*}$paths_options -group_path_count 5 -endpoint_path_count 1 -through $outputs > $report.out_of
+
+# Find the worst crossing slacks
+proc crossing_slack {check pins} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $check -through $pins -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+set into [crossing_slack $check $inputs]
+set out_of [crossing_slack $check $outputs]
+if {$into eq "" || $out_of eq ""} {
+    puts "flat_timing: FAIL no timed path crosses the $block boundary"
+    exit 1
+}
+
+# Write the summary
+set stream [open $report a]
+flat_write $stream [format "%-34s %10.1f ps" "worst $check_name slack" $worst]
+flat_write $stream [format "%-34s %10.1f ps" "total negative $check_name slack" $total]
+flat_write $stream [format "%-34s %10.1f ps" "worst path into $block" $into]
+flat_write $stream [format "%-34s %10.1f ps" "worst path out of $block" $out_of]
+foreach part {all into out_of} {
+    flat_write $stream ""
+    set source [open $report.$part]
+    flat_write $stream [read $source]
+    close $source
+    file delete $report.$part
+}
+close $stream
+puts [format "flat_timing: %s %s worst %.1f ps, total %.1f ps, into %s %.1f ps, out of %s %.1f ps" \
+    $corner $check_name $worst $total $block $into $block $out_of]
+puts "flat_timing: paths in $report"
+
+# Judge the slack
+if {$worst < 0} {
+    puts [format "flat_timing: FAIL %s %s slack %.1f ps" $corner $check_name $worst]
+    exit 1
+}
+puts "flat_timing: $corner $check_name met"
