@@ -81,8 +81,9 @@ set_input_delay {*}$outside -min 0 [get_ports port_down*]
 # Scan
 # Scan data moves only in shift mode, where the tester takes 40% of the 10 ns period. In the
 # functional and MBIST modes scan_en holds every chain off and the tester holds the scan ports
-# still, so they take no share of the 900 MHz period.
-set scan_budget [expr {$mode eq "shift" ? round(0.4 * $clk_period) : 0}]
+# still, so they take only 10% of the 900 MHz period, which leaves the wire from the north edge
+# to the far slices' chains its share.
+set scan_budget [expr {round(($mode eq "shift" ? 0.4 : 0.1) * $clk_period)}]
 set scan_inputs [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs

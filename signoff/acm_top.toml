@@ -70,7 +70,8 @@ name = ["egr_*", "ing_ready*", "crd_ready"]
 modes = ["shift"]
 output_ns = [0.0, 0.50]
 
-# Test ports: 40% of the shift period for the tester's wiring; held still in the other modes
+# Test ports: 40% of the shift period for the tester's wiring; 10% in the other modes, where
+# the tester holds them still
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["shift"]
@@ -80,8 +81,8 @@ output_pct = [0, 40]
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_pct = [0, 10]
+output_pct = [0, 10]
 
 [[timing.port]]
 name = ["*"]
