@@ -70,7 +70,16 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random",
+      "+test=lookup",
+      "+test=overflow",
+      "+test=window",
+      "+test=prune",
+      "+test=egress",
+      "+test=ring",
+      "+test=resets",
+      "+test=tap"
     ]
   },
   "spec": "doc/interface.rst",
