@@ -630,7 +630,9 @@ base from ``W2`` and a clear done map, to the job entry, and is answered when
 the entry is written. A write of ``W3`` is answered and ignored. Reads of
 ``W0`` and ``W1`` return the job entry, not the staging registers. To disable
 a job, write ``W1`` with enable 0 and then ``W2``. A timeout of 0 means 32767
-ticks. Ring accesses to the job entries wait until INIT is done.
+ticks. Ring accesses to the job entries wait until INIT is done. A core reset
+clears the staging registers, so a write of ``W2`` with no ``W0`` and ``W1``
+since the reset commits a disabled job with an empty child mask.
 
 Slice registers
 ===============

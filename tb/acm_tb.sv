@@ -319,6 +319,15 @@ module acm_tb;
     return packet;
   endfunction
 
+  // Scramble a stream's data and sideband while its valid is low
+  function automatic void scramble_stream(int stream);
+    stream_data[stream] <= {$urandom, $urandom, $urandom, $urandom};
+    stream_job[stream] <= 8'($urandom);
+    stream_chunk[stream] <= 16'($urandom);
+    stream_src[stream] <= 5'($urandom);
+    stream_beat[stream] <= 4'($urandom);
+  endfunction
+
   task automatic drive_packet(int stream, AcmPacket packet);
     longint epoch;
     epoch = core_reset_count;
@@ -329,12 +338,14 @@ module acm_tb;
       // Insert valid gaps
       while (packet.gap_percent > 0 && random.chance(packet.gap_percent)) begin
         stream_valid[stream] <= 1'b0;
+        scramble_stream(stream);
         @(posedge clk);
       end
 
       // Hold the packet where the test asks
       if (beat == packet.hold_beat) begin
         stream_valid[stream] <= 1'b0;
+        scramble_stream(stream);
         @(posedge clk);
         while (!packet.release_hold)
           @(posedge clk);
@@ -383,6 +394,8 @@ module acm_tb;
         packet = next_packet(stream);
       if (packet == null) begin
         stream_valid[stream] <= 1'b0;
+        if (rst_n === 1'b1)
+          scramble_stream(stream);
         @(posedge clk);
       end else begin
         drive_packet(stream, packet);
@@ -1351,6 +1364,39 @@ module acm_tb;
     pass($sformatf("overflow: a stall behind thirteen chunks of one set ends by timeout (%0d timeouts)", value));
     check_counters("overflow stall", 1'b0);
     set_tick_period(1024);
+
+    // Spares in ways 2 and 3 from frees, one per overflow entry
+    for (int job = 64; job <= 75; job++)
+      load_job(job, 32'h000000c0, 30, 0, 1'b1, 32);
+    load_job(95, 32'h00000020, 30, 0, 1'b1, 0);
+    ring_flush();
+    give_credits(30, 40);
+    wait_credits();
+    ring_read(0, OVERFLOW_COUNT, value);
+    firsts.delete();
+    for (int job = 64; job <= 75; job++)
+      firsts.push_back(make_packet(job, 32 + ((job ^ 8) & 31), 6));
+    for (int i = 0; i < 4; i++)
+      send(0, firsts[i]);
+    wait_streams(2000);
+    wait_cycles(60);
+    for (int i = 0; i < 8; i++) begin
+      egress_event_t record;
+      int chunk;
+      chunk = (i / 2) * 4 + (i % 2 == 0 ? 0 : 3);
+      send(1, make_packet(95, chunk, 5));
+      wait_egress(95, chunk, 400, record);
+      wait_cycles(60);
+      send(0, firsts[4 + i]);
+      wait_packet(firsts[4 + i], 400);
+      wait_cycles(40);
+    end
+    expect_register(0, OVERFLOW_COUNT, value + 8, 32'hffffffff, "OVERFLOW_COUNT after eight chunks on spares from ways 2 and 3");
+    for (int i = 0; i < 12; i++)
+      send(1 + i % 3, make_packet(64 + i, 32 + (((64 + i) ^ 8) & 31), 7));
+    wait_idle(6000, "overflow spares");
+    check_counters("overflow spares", 1'b0);
+    pass("overflow: siblings join chunks allocated on spares in ways 2 and 3");
   endtask
 
   // Window: duplicates, late packets, chunks beyond the window
@@ -1428,6 +1474,22 @@ module acm_tb;
     expect_register(0, STALE_COUNT, 3, 32'hffffffff, "STALE_COUNT after the late packet");
     set_tick_period(1024);
     pass("window: a chunk times out partial and the late packet after it is stale");
+
+    // TICK_PERIOD 0 ticks every cycle
+    set_tick_period(0);
+    load_job(43, 32'h00030000, 31, 3, 1'b1, 0);
+    ring_flush();
+    packet = make_packet(43, 0, 16);
+    send(0, packet);
+    wait_packet(packet, 200);
+    model.expect_chunk(8'd43, 16'd0, 32'h00010000, 1'b1);
+    wait_egress(43, 0, 2000, record);
+    $display("window: with TICK_PERIOD 0 a 3-tick timeout left %0d cycles after the first beat", record.t_first - packet.t_first);
+    if (record.t_first - packet.t_first > 3 + 512 + 100)
+      fail($sformatf("window: 3-tick timeout with TICK_PERIOD 0 left after %0d cycles", record.t_first - packet.t_first));
+    wait_idle(2000, "window tick 0");
+    set_tick_period(1024);
+    pass("window: TICK_PERIOD 0 acts as 1");
     check_counters("window", 1'b0);
   endtask
 
@@ -1443,6 +1505,9 @@ module acm_tb;
   endtask
 
   task automatic test_prune();
+    AcmPacket victims[12];
+    longint latency;
+    longint worst;
     int job;
     int lock_job;
     int chunk;
@@ -1605,6 +1670,41 @@ module acm_tb;
     check_counters("prune traffic", 1'b0);
     set_tick_period(1024);
     pass("prune: random traffic with port toggles and timeouts matches the model");
+
+    // Timeouts while frees keep the table port busy
+    set_tick_period(1);
+    load_job(90, 32'h00030000, 29, 200, 1'b1, 0);
+    load_job(91, 32'h00040000, 29, 0, 1'b1, 0);
+    ring_flush();
+    give_credits(29, 64);
+    wait_credits();
+    egress_auto_credit = 1'b1;
+    for (int chunk = 0; chunk < 160; chunk++)
+      send(2 + chunk % 2, make_packet(91, chunk, 18));
+    wait_cycles(100);
+    for (int chunk = 0; chunk < 12; chunk++) begin
+      victims[chunk] = make_packet(90, chunk, 16);
+      send(chunk % 2, victims[chunk]);
+    end
+    foreach (victims[i]) begin
+      wait_packet(victims[i], 400);
+      model.expect_chunk(8'd90, 16'(i), 32'h00010000, 1'b1);
+    end
+    worst = 0;
+    foreach (victims[i]) begin
+      wait_egress(90, i, 3000, record);
+      latency = record.t_first - victims[i].t_first;
+      if (latency > worst)
+        worst = latency;
+      if (latency > 200 + 512 + 150)
+        fail($sformatf("prune: chunk %0d with a 200-tick timeout left %0d cycles after its first beat", i, latency));
+    end
+    $display("prune: 200-tick timeouts beside frees left at most %0d cycles after the first beat", worst);
+    wait_idle(8000, "prune timeouts beside frees");
+    egress_auto_credit = 1'b0;
+    check_counters("prune timeouts beside frees", 1'b0);
+    set_tick_period(1024);
+    pass("prune: timeouts expire within T * TICK_PERIOD + 512 cycles while frees use the table");
   endtask
 
   // Egress: latency, credits, back-pressure, down parents
@@ -1707,6 +1807,33 @@ module acm_tb;
     end
     expect_register(0, DISCARD_COUNT, 1, 32'hffffffff, "DISCARD_COUNT after a down parent");
     expect_register(0, CREDIT_BASE + 16'd30, 2, 32'h000000ff, "CREDIT[30] after the discard");
+
+    // Discard four chunks in the same cycle
+    load_job(58, 32'h00000c00, 30, 0, 1'b1, 100);
+    ring_flush();
+    for (int chunk = 0; chunk < 4; chunk++)
+      send(chunk, make_packet(58, 100 + chunk, 10));
+    wait_streams(200);
+    wait_cycles(60);
+    for (int chunk = 0; chunk < 4; chunk++)
+      model.open[{8'd58, 16'(100 + chunk)}].discard_expected = 1'b1;
+    set_port(11, 1'b1);
+    wait_cycles(300);
+    for (int chunk = 0; chunk < 4; chunk++) begin
+      string error;
+      if (egress_log.exists({8'd58, 16'(100 + chunk)}))
+        fail($sformatf("credits: chunk %0d left for a down parent port", 100 + chunk));
+      error = model.retire(8'd58, 16'(100 + chunk), (58 + 100 + chunk) % 4);
+      if (error != "")
+        fail(error);
+    end
+    set_port(11, 1'b0);
+    expect_register(0, DISCARD_COUNT, 5, 32'hffffffff, "DISCARD_COUNT after four discards in one cycle");
+    expect_register(0, JOB_BASE + 16'(4 * 58 + 2), 104, 32'h0000ffff, "JOB[58] base after four frees in one cycle");
+    expect_register(0, JOB_BASE + 16'(4 * 58 + 3), 0, 32'hffffffff, "JOB[58] done map after four frees in one cycle");
+    for (int s = 1; s <= 4; s++)
+      expect_register(s, SLICE_STATUS, 0, 32'h00003f00, $sformatf("slice %0d open contexts after the discards", s - 1));
+    pass("credits: four chunks drained at once for a down parent are all discarded, counted and freed");
     set_port(30, 1'b0);
     wait_cycles(10);
     send(0, make_packet(59, 1, 7));
@@ -1736,6 +1863,22 @@ module acm_tb;
     egress_ready_percent = 100;
     check_counters("egress back-pressure", 1'b0);
     pass($sformatf("egress: random back-pressure, beats held while waiting, %0d chunks checked", model.chunks_checked));
+
+    // Fill every credit counter past 128, then to saturation
+    for (int p = 0; p < 32; p++)
+      if (model.credits[p] < 200)
+        give_credits(p, 200 - model.credits[p]);
+    wait_credits();
+    wait_cycles(10);
+    for (int p = 0; p < 32; p++)
+      expect_register(0, CREDIT_BASE + 16'(p), 32'(model.credits[p]), 32'h000000ff, $sformatf("CREDIT[%0d] after filling to 200", p));
+    for (int p = 0; p < 32; p++)
+      give_credits(p, 60);
+    wait_credits();
+    wait_cycles(10);
+    for (int p = 0; p < 32; p++)
+      expect_register(0, CREDIT_BASE + 16'(p), 255, 32'h000000ff, $sformatf("CREDIT[%0d] after 60 more", p));
+    pass("credits: every port counts past 128 and saturates at 255");
   endtask
 
   // Ring stations and register maps
@@ -2065,6 +2208,9 @@ module acm_tb;
     int job_ids[$];
     int counts[$];
     bit low_seen;
+    longint start_cycle;
+    bit [3:0] slice_done;
+    bit [31:0] value;
 
     tap_idle(2);
     tap_check_idcode("TAP after power-on");
@@ -2143,6 +2289,57 @@ module acm_tb;
     wait_idle(4000, "tap after mbist");
     check_counters("tap", 1'b0);
     pass("mbist: traffic after MBIST matches the model");
+
+    // Run MBIST again and time each slice
+    tap_shift_ir(IR_MBIST_CTRL, captured_ir);
+    tap_shift_dr(1, 64'd1, captured);
+    while (ing_ready != 4'h0)
+      @(posedge clk);
+    start_cycle = cycle;
+    slice_done = 4'h0;
+    while (slice_done != 4'hf) begin
+      for (int s = 0; s < 4; s++)
+        if (!slice_done[s]) begin
+          ring_read(s + 1, SLICE_STATUS, value);
+          if (value[0]) begin
+            slice_done[s] = 1'b1;
+            $display("mbist: slice %0d done %0d cycles after the second start", s, cycle - start_cycle);
+            if (cycle - start_cycle < 2500)
+              fail($sformatf("mbist: slice %0d done after %0d cycles, March C- needs at least 2563", s,
+                             cycle - start_cycle));
+            if (value[1])
+              fail($sformatf("mbist: slice %0d failed in the second run", s));
+          end
+        end
+      if (cycle - start_cycle > 20000)
+        fail($sformatf("mbist: slices done %b 20000 cycles after the second start", slice_done));
+    end
+    tap_shift_ir(IR_MBIST_STATUS, captured_ir);
+    polls = 0;
+    do begin
+      tap_shift_dr(6, 64'd0, captured);
+      polls++;
+      if (polls > 400)
+        fail("mbist: second run not done after 400 status polls");
+    end while (!captured[0]);
+    if (captured[5:1] !== 5'd0)
+      fail($sformatf("mbist: status %06b after the second run", captured[5:0]));
+    wait_engine_ready("after second MBIST");
+    model.core_reset();
+    pass("mbist: a second run takes the full March C- time on every slice");
+
+    // Core reset clears bist_done
+    @(posedge clk);
+    rst_n <= 1'b0;
+    core_reset_count++;
+    model.core_reset();
+    wait_cycles(8);
+    rst_n <= 1'b1;
+    wait_engine_ready("core reset after MBIST");
+    expect_register(0, TOP_STATUS, 32'h1, 32'h7, "STATUS bist_done and bist_fail cleared by core reset");
+    for (int s = 1; s <= 4; s++)
+      expect_register(s, SLICE_STATUS, 0, 32'h3, $sformatf("slice %0d STATUS bist_done cleared by core reset", s - 1));
+    pass("mbist: a core reset clears bist_done on the top and every slice");
   endtask
 
   // Test selection
