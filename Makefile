@@ -219,7 +219,7 @@ CI_SLICE = $(CI_FLOW)/acm_slice
 CI_TOP = $(CI_FLOW)/acm_top
 CI_THREADS ?= 8
 CI_SIGNOFF_THREADS ?= 4
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 CI_PARTS = ci-signoff ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-test
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(SETTINGS_acm_slice) \
   --top-settings $(SETTINGS_acm_top) --limits signoff/acm_slice.limits.toml \

@@ -71,6 +71,28 @@ or the figure was not measured in that run.
      - 34,676
      - 60.2%
 
+   * - r06
+     - acm_top
+     - routing and GDS
+     - +4.4
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 (router)
+     - 55,382
+     - 88.8% (48.3% outside the slices)
+   * - r07
+     - acm_top
+     - detailed routing, stopped
+     - +55.9
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 2 (router)
+     - 52,514
+     - 88.7%
+
 Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst>`_,
 `r03 top placement <r03_top_place.rst>`_,
-`r04 top placement <r04_top_place.rst>`_, `r05 slice routed <r05_slice_route.rst>`_.
+`r04 top placement <r04_top_place.rst>`_, `r05 slice routed <r05_slice_route.rst>`_,
+`r06 top routed <r06_top_route.rst>`_, `r07 top grid <r07_top_grid.rst>`_.
