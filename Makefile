@@ -302,3 +302,16 @@ ci-floorplan-test:
 	  || { echo "ci: the floorplan check missed a fault of tests/cases/floorplan_faults.sed" ; exit 1 ; }
 	@echo "ci: the floorplan check found both faults"
 include tools/checks.mk
+
+# Pictures for the documents
+# Smaller copies of the routed layouts, for the README.
+.PHONY: doc-pictures
+doc-pictures: doc/images/acm_slice_routed.png doc/images/acm_top_routed.png
+doc/images/acm_slice_routed.png: $(SLICE)/6_final.def flow/picture.tcl
+	@mkdir -p doc/images
+	@cd $(SLICE) && QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_acm_slice)" DEF=6_final.def \
+	  IMAGE=$(ROOT)/$@ RESOLUTION=0.3 openroad -no_init -no_splash -exit $(ROOT)/flow/picture.tcl > doc_picture.log 2>&1
+doc/images/acm_top_routed.png: $(BUILD)/acm_top/6_final.def flow/picture.tcl
+	@mkdir -p doc/images
+	@cd $(BUILD)/acm_top && QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_acm_top)" DEF=6_final.def \
+	  IMAGE=$(ROOT)/$@ RESOLUTION=0.6 openroad -no_init -no_splash -exit $(ROOT)/flow/picture.tcl > doc_picture.log 2>&1
