@@ -134,6 +134,9 @@ REPAIR_CORNERS = SS FF
 CELL_GDS = $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 GDS_acm_slice = $(CELL_GDS)
 GDS_acm_top = $(CELL_GDS) $(ROOT)/$(SLICE)/6_final.gds
+
+# The top's GDS names the slice's by its full path
+$(ROOT)/$(SLICE)/6_final.gds: $(SLICE)/6_final.gds
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 define routed_stages
@@ -315,3 +318,9 @@ doc/images/acm_top_routed.png: $(BUILD)/acm_top/6_final.def flow/picture.tcl
 	@mkdir -p doc/images
 	@cd $(BUILD)/acm_top && QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_acm_top)" DEF=6_final.def \
 	  IMAGE=$(ROOT)/$@ RESOLUTION=0.6 openroad -no_init -no_splash -exit $(ROOT)/flow/picture.tcl > doc_picture.log 2>&1
+
+# Bump sources for sign-off
+# The committed copy must match the grid as built: make bumps-config renews it.
+.PHONY: bumps-config
+bumps-config: $(BUILD)/acm_top/bumps.toml
+	@{ echo "# Generated from the top's power grid stage (flow/bumps.tcl), copied by make bumps-config" ; cat $< ; } > signoff/acm_top.bumps.toml

@@ -1,5 +1,5 @@
 # Glauconite-ACM top level
-include = "signoff/acm_top.limits.toml"
+include = ["signoff/acm_top.limits.toml", "signoff/acm_top.bumps.toml"]
 design = "design.json"
 
 # Build folder, which -D build=FOLDER moves
