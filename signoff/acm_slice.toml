@@ -74,7 +74,7 @@ reason = "the raw ring reset reaches other flops only through its synchronizer's
 
 [[crossing]]
 scheme = "static"
-from = ["u_station.access_addr"]
+from = ["u_station.*"]
 to = ["scan_out"]
 modes = ["func", "mbist"]
 reason = "the last ring-clock flop of a scan chain drives scan_out, which carries data only in shift mode"

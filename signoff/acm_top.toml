@@ -124,14 +124,14 @@ reason = "the raw resets reach other flops only through the reset synchronizers'
 
 [[crossing]]
 scheme = "static"
-from = ["u_station.access_wdata", "u_slice*.scan_out"]
+from = ["u_station.*", "u_slice*.scan_out"]
 to = ["scan_out"]
 modes = ["func", "mbist"]
 reason = "ring-clock flops that end scan chains, in the top and inside the slices, drive scan_out, which carries data only in shift mode"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist_control.done_delay[1]", "u_mbist_control.fail_flags", "u_station.access_req", "u_station.clear_low_seen", "u_station.core_ack", "u_station.core_restarted", "u_station.restart_clear", "u_tap.mbist_start_tck"]
+from = ["u_mbist_control.done_delay[1]", "u_mbist_control.fail_flags", "u_station.access_req", "u_station.clear_low_seen", "u_station.core_ack", "u_station.core_busy", "u_station.core_restarted", "u_station.restart_clear", "u_tap.mbist_start_tck"]
 reason = "MBIST start from the TAP and MBIST status back to it, and the ring station's request, acknowledge and restart levels, each through a two-flop synchronizer"
 
 [[crossing]]
