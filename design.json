@@ -86,6 +86,7 @@
       "+test=overflow",
       "+test=window",
       "+test=prune",
+      "+test=contexts",
       "+test=egress",
       "+test=ring",
       "+test=resets",

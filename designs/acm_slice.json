@@ -76,6 +76,7 @@
       "+test=overflow",
       "+test=window",
       "+test=prune",
+      "+test=contexts",
       "+test=egress",
       "+test=ring",
       "+test=resets",

@@ -780,7 +780,9 @@ below the base.
      - ``STALE_COUNT``
 
 A packet that passes hits its open context or allocates one. A new context
-gets the next generation of its directory slot (modulo 16) and the deadline
+takes the preferred way, ``(job[1:0] + chunk[1:0]) mod 4``, and when that way is
+taken the first free way of pref + 1, pref + 2 and pref + 3 (modulo 4). It gets
+the next generation of its directory slot (modulo 16) and the deadline
 ``now + timeout``. When the four ways of the set are taken, the packet is
 allocated through the overflow table to the one spare free context that the
 lookup holds. It retries, and its stream stalls, when all eight overflow

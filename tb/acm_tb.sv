@@ -1707,6 +1707,127 @@ module acm_tb;
     pass("prune: timeouts expire within T * TICK_PERIOD + 512 cycles while frees use the table");
   endtask
 
+  // Contexts: every set of slice 0
+
+  // Fill a packet with values near the bottom of the exponent range
+  function automatic void fill_tiny(AcmPacket packet);
+    foreach (packet.data[e]) begin
+      packet.data[e] = {random.next() % 2 == 1, 8'(random.range(1, 2)), 7'(random.next())};
+      packet.wide[e] = bf16_to_fp32(packet.data[e]);
+    end
+  endfunction
+
+  // Open a chunk in every set of slice 0 and let it time out
+  task automatic context_round(int round, ref int worst);
+    AcmPacket targets[32];
+    AcmPacket fillers[$];
+    int target_jobs[32];
+    int missing[32];
+    egress_event_t record;
+    longint latency;
+
+    // Load one target job per set
+    for (int set = 0; set < 32; set++) begin
+      int low;
+      int present;
+      low = (set % 4 == 0) ? 0 : (set % 4 == 2) ? 1 : set % 4;
+      target_jobs[set] = 128 + 4 * set + low;
+      missing[set] = (set + 7 + round) % 32;
+      present = (missing[set] + 1 + set % 5) % 32;
+      load_job(target_jobs[set], (32'd1 << missing[set]) | (32'd1 << present), 30, 300, 1'b1, 0);
+    end
+    for (int filler = 0; filler < 3; filler++)
+      load_job(96 + filler, 32'h00000003, 30, 300, 1'b1, 0);
+    ring_flush();
+
+    // Fill the ways ahead of way 0, then send the target
+    for (int set = 0; set < 32; set++) begin
+      int stream;
+      int ways_ahead;
+      int job;
+      stream = (set / 4) % 4;
+      ways_ahead = (set % 4 == 1) ? 3 : (set % 4 == 3) ? 1 : 0;
+      for (int filler = 0; filler < ways_ahead; filler++) begin
+        AcmPacket packet;
+        packet = make_packet(96 + filler, (96 + filler) % 32 ^ set, 0);
+        fillers.push_back(packet);
+        send(stream, packet);
+      end
+      job = target_jobs[set];
+      targets[set] = make_packet(job, (job % 32) ^ set, (missing[set] + 1 + set % 5) % 32);
+      if (set % 2 == 0)
+        fill_tiny(targets[set]);
+      send(stream, targets[set]);
+    end
+
+    // Expect partial chunks from the one child sent
+    foreach (fillers[i]) begin
+      wait_packet(fillers[i], 2000);
+      model.expect_chunk(fillers[i].job, fillers[i].chunk, 32'h00000001, 1'b1);
+    end
+    foreach (targets[set]) begin
+      wait_packet(targets[set], 2000);
+      model.expect_chunk(targets[set].job, targets[set].chunk, 32'd1 << targets[set].src, 1'b1);
+    end
+
+    // Check each target left slice 0 by timeout
+    foreach (targets[set]) begin
+      wait_egress(targets[set].job, targets[set].chunk, 3000, record);
+      latency = record.t_first - targets[set].t_first;
+      if (latency > worst)
+        worst = latency;
+      if (record.stream != 0)
+        fail($sformatf("contexts: set %0d target left slice %0d, expected 0", set, record.stream));
+      if (!record.partial)
+        fail($sformatf("contexts: set %0d target without child %0d left complete", set, missing[set]));
+      if (latency > 300 + 512 + 150)
+        fail($sformatf("contexts: set %0d with a 300-tick timeout left %0d cycles after its first beat", set, latency));
+    end
+    wait_idle(4000, $sformatf("contexts round %0d", round));
+  endtask
+
+  task automatic test_contexts();
+    int worst;
+    int rounds;
+    AcmPacket packet;
+
+    // Time out every context of slice 0
+    rounds = 4;
+    void'($value$plusargs("rounds=%d", rounds));
+    set_tick_period(1);
+    give_credits(30, 200);
+    wait_credits();
+    egress_auto_credit = 1'b1;
+    worst = 0;
+    for (int round = 0; round < rounds; round++)
+      context_round(round, worst);
+    $display("contexts: %0d rounds, timeouts left at most %0d cycles after the first beat", rounds, worst);
+    check_counters("contexts timeouts", 1'b1);
+    pass("contexts: every context of slice 0 times out, each with a different missing child");
+
+    // Sum tiny values of both signs
+    set_tick_period(1024);
+    load_job(100, 32'h0000000c, 30, 0, 1'b1, 0);
+    load_job(101, 32'h00000070, 30, 0, 1'b1, 0);
+    ring_flush();
+    for (int chunk = 0; chunk < 32; chunk++) begin
+      for (int child = 2; child < 4; child++) begin
+        packet = make_packet(100, chunk, child);
+        fill_tiny(packet);
+        send((chunk + child) % 4, packet);
+      end
+      for (int child = 4; child < 7; child++) begin
+        packet = make_packet(101, chunk, child);
+        fill_tiny(packet);
+        send((chunk + child) % 4, packet);
+      end
+    end
+    wait_idle(8000, "contexts tiny");
+    egress_auto_credit = 1'b0;
+    check_counters("contexts tiny", 1'b0);
+    pass("contexts: sums of values near the smallest normal match the model bit for bit");
+  endtask
+
   // Egress: latency, credits, back-pressure, down parents
 
   task automatic test_egress();
@@ -2381,6 +2502,7 @@ module acm_tb;
       "overflow": test_overflow();
       "window": test_window();
       "prune": test_prune();
+      "contexts": test_contexts();
       "egress": test_egress();
       "ring": test_ring();
       "resets": test_resets();
