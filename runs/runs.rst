@@ -92,7 +92,19 @@ or the figure was not measured in that run.
      - 52,514
      - 88.7%
 
+   * - r08
+     - both
+     - GDS and sign-off
+     - +44.9 / +26.9
+     - 0 / 0
+     - +6.4 / +10.3 (FF)
+     - 0 / 0
+     - 0 / 0 (router)
+     - 34,213 / 57,008
+     - 60.0% / 89.1%
+
 Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst>`_,
 `r03 top placement <r03_top_place.rst>`_,
 `r04 top placement <r04_top_place.rst>`_, `r05 slice routed <r05_slice_route.rst>`_,
-`r06 top routed <r06_top_route.rst>`_, `r07 top grid <r07_top_grid.rst>`_.
+`r06 top routed <r06_top_route.rst>`_, `r07 top grid <r07_top_grid.rst>`_,
+`r08 clean build and sign-off <r08_final_build.rst>`_. In r08 the slice figure comes first.
