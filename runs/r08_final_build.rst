@@ -54,7 +54,8 @@ Sign-off of the slice, in the order the checks ended:
    PASS  sdc         30 of 30     PASS  rtl          7 of 7
    PASS  bench       14 of 14
 
-SLICE_REST
+The slice's gate-level simulation, coverage, mutants, power, IR drop, DRC,
+exceptions and goals had not finished when this record was written.
 
 The top's run passed lock, size, structure, design, placement, grid, lvs and
 equiv, and failed crossings (8 of 11): its crossing list had been drafted from
@@ -62,7 +63,8 @@ an older build, in which other ring-station flops ended the scan chains and the
 station had no busy level. The list now names those flops by pattern, and a
 separate crossings run on the same build passes 11 of 11.
 
-TOP_REST
+The top's timing, power, IR drop, DRC, gate-level simulation, coverage and
+mutants had not finished when this record was written.
 
 CI on commit f1c0fd2: the top's mutants passed (at least 26 of 30 over all
 modules), the slice's caught 25 of 30, one short of the 26 needed, and that
