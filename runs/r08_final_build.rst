@@ -54,8 +54,22 @@ Sign-off of the slice, in the order the checks ended:
    PASS  sdc         30 of 30     PASS  rtl          7 of 7
    PASS  bench       14 of 14
 
-The slice's gate-level simulation, coverage, mutants, power, IR drop, DRC,
-exceptions and goals had not finished when this record was written.
+.. code-block:: text
+
+   PASS  exceptions   3 of 3      PASS  drc          3 of 3
+   PASS  coverage     3 of 3      PASS  gatesim     20 of 20
+   PASS  power        4 of 4      PASS  ir           2 of 2
+   FAIL  mutants      1 of 2
+         fail all: 83.333 % (at least 85), 25 of 30 caught
+   SIGNOFF FAIL acm_slice (not signed off): 26 passed; failed: mutants
+
+Sign-off's figures: setup slack +52.6 ps and hold slack +5.2 ps over every mode
+and corner, clock latency 229 ps and skew 53 ps, power 52.9 mW of which 44.8 mW
+is SRAM, IR drop 0.38% (2.63 mV). The SRAM figure counts the macros' Liberty
+clock power on top of the specification's 3 mW a macro, so power and IR drop
+are over-counts. The mutant survivors got a new run (``+test=contexts``), seen to
+catch two of them on a scratch copy of the RTL. ``--record`` wrote the figures to
+runs/signoff.csv.
 
 The top's run passed lock, size, structure, design, placement, grid, lvs and
 equiv, and failed crossings (8 of 11): its crossing list had been drafted from
@@ -63,8 +77,10 @@ an older build, in which other ring-station flops ended the scan chains and the
 station had no busy level. The list now names those flops by pattern, and a
 separate crossings run on the same build passes 11 of 11.
 
-The top's timing, power, IR drop, DRC, gate-level simulation, coverage and
-mutants had not finished when this record was written.
+The top's run had also passed slack (63 of 63) and corners, and failed
+electrical on one port, ``port_down[10]``, with no buffer before the logic. Its
+power, IR drop, DRC, gate-level simulation, coverage and mutants had not
+finished when this record was written.
 
 CI on commit f1c0fd2: the top's mutants passed (at least 26 of 30 over all
 modules), the slice's caught 25 of 30, one short of the 26 needed, and that

@@ -33,19 +33,19 @@ configuration of commit f1c0fd2. "Flow" marks the flow's own extraction,
 
 | Target (specification) | acm_slice | acm_top |
 |---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +44.9 ps (flow); sign-off slack passes in every mode and corner | +26.9 ps (flow); sign-off slack not finished at this commit |
-| Hold at SS and FF, 8 ps uncertainty | +6.4 ps at FF, +32.3 ps at SS (flow) | +10.3 ps at FF, +30.7 ps at SS (flow) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +52.6 ps (sign-off, worst of every mode); +44.9 ps (flow) | +26.9 ps (flow); sign-off slack passes, 63 of 63 items |
+| Hold at SS and FF, 8 ps uncertainty | +5.2 ps (sign-off, worst of every mode and corner); +6.4 ps at FF (flow) | +10.3 ps at FF, +30.7 ps at SS (flow) |
 | Port budgets: 550 ps `ing_*`, 450 ps `port_down`, 500 ps `egr_*`, 4 ns ring, 8 ns TAP | 40% of the period outside the slice on every pin (derived in the plan) | as specified; sign-off sdc not finished at this commit |
 | Cells, planned 26,000 per slice and 16,000 in the top | 28,537 synthesized, 34,213 routed | 41,645 synthesized, 57,008 routed |
 | SLVT at most 35% of cells at each level | 0% (RVT and LVT only) | 0% |
 | Slice utilization 54% | 60.0% routed (outline held, see open items) | \- |
 | Channels between slices at most 12 um | \- | 8.64 and 8.86 um |
 | Routing: slice M1 to M6 with a third of M6 left to the top; top to M7; M8 and M9 power | M2 to M6, two M6 corridors of a sixth of the height each | M2 to M7, M8 and M9 power only |
-| Static IR drop at 1.25 x peak power, 3% per rail (0.6% slice, 1.8% top at the peak workload) | not finished at this commit | not finished at this commit |
-| Sustained rate at least 90% of 4 x LANES (LANES = 4) | \- | 15.90 elements per cycle, 99% (`+test=workload`) |
+| Static IR drop at 1.25 x peak power, 3% per rail (0.6% slice, 1.8% top at the peak workload) | 0.38% at 52.9 mW (sign-off, workload run; SRAM power over-counted, see open items) | not finished at this commit |
+| Sustained rate at least 90% of 4 x LANES (LANES = 4) | 15.90 elements per cycle, 99% (sign-off bench) | 15.90 elements per cycle, 99% (`+test=workload`) |
 | First egress beat within 16 cycles of the last child's final beat | \- | 14 cycles (`+test=egress`) |
-| DRC and LVS | LVS passes (7 of 7; ASAP7 has no LVS deck, so sign-off traces the GDS metal to the cell pins); DRC not finished at this commit | LVS passes (7 of 7, traced as for the slice); DRC not finished at this commit |
-| Sign-off verdict | 19 checks passed so far, none failed; the run was not finished at this commit | 8 checks passed so far; crossings failed on a list drafted from an older build, now fixed (11 of 11 in its own run); not finished at this commit |
+| DRC and LVS | DRC passes (3 of 3); LVS passes (7 of 7: ASAP7 has no LVS deck, so sign-off traces the GDS metal to the cell pins) | LVS passes (7 of 7, traced as for the slice); DRC not finished at this commit |
+| Sign-off verdict | SIGNOFF FAIL: 26 checks pass and mutants fail (25 of 30, 26 needed); the miss was listed as pending after this run began | not finished at this commit; passed so far: lock, size, structure, design, placement, grid, lvs, equiv, slack, corners; failed: crossings, on a list drafted from an older build and now fixed (11 of 11 in its own run), and electrical (one port without a buffer) |
 
 
 ## Building
@@ -98,6 +98,14 @@ checks stand in [signoff/pending](signoff/pending).
 - The top's egress and ingress logic is 41,645 cells against the 16,000 that
   the plan estimated (the size check allows 48,000). The ingress FIFOs and the
   egress stores are most of it.
+- The SRAM power is counted twice in sign-off's power figure: the macros'
+  Liberty carries clock-pin power and sign-off adds the specification's 3 mW
+  per macro to it, so the slice's macro power reads 44.8 mW where 8 x 3 mW =
+  24 mW is meant (review finding R8). The SRAM timing views without internal
+  power that R8 calls for are not built yet, so the slice's IR drop of 0.38%
+  rests on an over-count and is an estimate on the safe side.
+- The top's electrical check found one port, `port_down[10]`, that meets
+  logic with no buffer between.
 - The raw ring reset (and at the top the core reset) reaches flops beyond
   their synchronizers through a consensus term that synthesis wrote into the
   test-mode bypass multiplexer. It is listed as a crossing with its reason, so
