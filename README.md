@@ -44,7 +44,7 @@ configuration of commit f1c0fd2. "Flow" marks the flow's own extraction,
 | Sustained rate at least 90% of 4 x LANES (LANES = 4) | 15.90 elements per cycle, 99% (sign-off bench) | 15.90 elements per cycle, 99% (`+test=workload`) |
 | First egress beat within 16 cycles of the last child's final beat | \- | 14 cycles (`+test=egress`) |
 | DRC and LVS | DRC passes (3 of 3); LVS passes (7 of 7: ASAP7 has no LVS deck, so sign-off traces the GDS metal to the cell pins) | LVS passes (7 of 7, traced as for the slice); DRC not finished at this commit |
-| Sign-off verdict | SIGNOFF FAIL: 26 checks pass and mutants failed (25 of 30, 26 needed); with the contexts run added afterwards the mutant check passes (28 of 30, commit ffbb69d) | not finished at this commit; passed so far: lock, size, structure, design, placement, grid, lvs, equiv, slack, corners; failed: crossings, on a list drafted from an older build and now fixed (11 of 11 in its own run), and electrical (one port without a buffer) |
+| Sign-off verdict | SIGNOFF FAIL: 26 checks pass and mutants failed (25 of 30, 26 needed); with the contexts run added afterwards the mutant check passes (28 of 30, commit ffbb69d) | not finished at this commit; passed so far: lock, size, structure, design, placement, grid, lvs, equiv, parasitics, rtl, slack, corners, coverage, macros, power, bench; failed: crossings, on a list drafted from an older build and now fixed (11 of 11 in its own run), and electrical (one port without a buffer) |
 
 
 ## Building
