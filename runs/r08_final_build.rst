@@ -77,10 +77,13 @@ an older build, in which other ring-station flops ended the scan chains and the
 station had no busy level. The list now names those flops by pattern, and a
 separate crossings run on the same build passes 11 of 11.
 
-The top's run had also passed slack (63 of 63) and corners, and failed
-electrical on one port, ``port_down[10]``, with no buffer before the logic. Its
-power, IR drop, DRC, gate-level simulation, coverage and mutants had not
-finished when this record was written.
+The top's run had also passed slack (63 of 63), corners, coverage, macros,
+power, bench, routing and IR drop, and failed electrical on one port,
+``port_down[10]``, with no buffer before the logic. The IR drop from the bump
+sources reads 1.78% on VDD and 1.39% on VSS against the top's 1.8% share, with
+the same SRAM power over-count as the slice, so the margin is thin and the
+figure an estimate. Its DRC, gate-level simulation, mutants, sdc, clocks and
+exceptions had not finished when this record was written.
 
 CI on commit f1c0fd2: the top's mutants passed (at least 26 of 30 over all
 modules), the slice's caught 25 of 30, one short of the 26 needed, and that

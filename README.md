@@ -40,11 +40,11 @@ configuration of commit f1c0fd2. "Flow" marks the flow's own extraction,
 | Slice utilization 54% | 60.0% routed (outline held, see open items) | \- |
 | Channels between slices at most 12 um | \- | 8.64 and 8.86 um |
 | Routing: slice M1 to M6 with a third of M6 left to the top; top to M7; M8 and M9 power | M2 to M6, two M6 corridors of a sixth of the height each | M2 to M7, M8 and M9 power only |
-| Static IR drop at 1.25 x peak power, 3% per rail (0.6% slice, 1.8% top at the peak workload) | 0.38% at 52.9 mW (sign-off, workload run; SRAM power over-counted, see open items) | not finished at this commit |
+| Static IR drop at 1.25 x peak power, 3% per rail (0.6% slice, 1.8% top at the peak workload) | 0.38% at 52.9 mW (sign-off, workload run; SRAM power over-counted, see open items) | VDD 1.78%, VSS 1.39% from the bump sources (sign-off ir passes, limit 1.8%; same SRAM over-count) |
 | Sustained rate at least 90% of 4 x LANES (LANES = 4) | 15.90 elements per cycle, 99% (sign-off bench) | 15.90 elements per cycle, 99% (`+test=workload`) |
 | First egress beat within 16 cycles of the last child's final beat | \- | 14 cycles (`+test=egress`) |
 | DRC and LVS | DRC passes (3 of 3); LVS passes (7 of 7: ASAP7 has no LVS deck, so sign-off traces the GDS metal to the cell pins) | LVS passes (7 of 7, traced as for the slice); DRC not finished at this commit |
-| Sign-off verdict | SIGNOFF FAIL: 26 checks pass and mutants failed (25 of 30, 26 needed); with the contexts run added afterwards the mutant check passes (28 of 30, commit ffbb69d) | not finished at this commit; passed so far: lock, size, structure, design, placement, grid, lvs, equiv, parasitics, rtl, slack, corners, coverage, macros, power, bench; failed: crossings, on a list drafted from an older build and now fixed (11 of 11 in its own run), and electrical (one port without a buffer) |
+| Sign-off verdict | SIGNOFF FAIL: 26 checks pass and mutants failed (25 of 30, 26 needed); with the contexts run added afterwards the mutant check passes (28 of 30, commit ffbb69d) | not finished at this commit; passed so far: lock, size, structure, design, placement, grid, lvs, equiv, parasitics, rtl, slack, corners, coverage, macros, power, bench, ir, routing; failed: crossings, on a list drafted from an older build and now fixed (11 of 11 in its own run), and electrical (one port without a buffer) |
 
 
 ## Building
