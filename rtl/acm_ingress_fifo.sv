@@ -62,6 +62,8 @@ module acm_ingress_fifo
 
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
+  logic [2:0] read_pointer_next;
+  logic [BEAT_W-1:0] head_beat_copy;
   logic [2:0] count;
   logic       push;
   logic       pop;
@@ -102,8 +104,11 @@ module acm_ingress_fifo
   // Head beat
   // The request registers still hold the head packet's key while its beat 0
   // is at the head, because they load again only after its beat 15 is stored.
+  // The head's beat number comes from its own register, which follows the slot
+  // at the read pointer, so that the crossbar's arbitration does not wait for
+  // the storage multiplexer.
   assign head_data  = data_mem[read_pointer];
-  assign head_beat  = beat_mem[read_pointer];
+  assign head_beat  = head_beat_copy;
   assign head_is_first = (head_beat == '0);
   assign head_is_last  = (head_beat == '1);
   assign head_job   = head_is_first ? request_job : current_job;
@@ -137,6 +142,10 @@ module acm_ingress_fifo
     if (push) begin
       write_pointer_next = (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
     end
+    read_pointer_next = read_pointer;
+    if (pop) begin
+      read_pointer_next = (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
+    end
   end
 
   // Store beats
@@ -152,6 +161,16 @@ module acm_ingress_fifo
     end
   end
 
+  // Copy the beat number of the next head slot
+  // The copy takes the pins when that slot is written in the same cycle.
+  always_ff @(posedge clk) begin
+    if (write_slot[read_pointer_next]) begin
+      head_beat_copy <= ing_beat;
+    end else begin
+      head_beat_copy <= beat_mem[read_pointer_next];
+    end
+  end
+
   // Pointers and ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,9 +181,7 @@ module acm_ingress_fifo
       write_slot    <= '0;
     end else begin
       write_pointer <= write_pointer_next;
-      if (pop) begin
-        read_pointer <= (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
-      end
+      read_pointer  <= read_pointer_next;
       count     <= count_next;
       ing_ready <= running & (count_next < 3'(DEPTH));
       for (int i = 0; i < DEPTH; i++) begin
