@@ -207,6 +207,34 @@ $(BUILD)/%/1_synth.equiv: $(BUILD)/%/1_synth.v
 $(BUILD)/acm_top/bumps.toml: $(BUILD)/acm_top/3_pdn.odb
 	@test -s $@
 
+# SRAM views for sign-off
+# Sign-off takes copies of the SRAM Liberty without their power groups, so that the
+# specification's power per macro is counted once.
+SRAM_VIEWS = $(foreach master,$(SRAM_MASTERS),$(BUILD)/views/$(master).lib)
+.PHONY: sram-views
+sram-views: $(SRAM_VIEWS)
+$(BUILD)/views/%.lib: $(LIB_DIR)/%.lib scripts/sram_views.py
+	@mkdir -p $(@D)
+	@python3 scripts/sram_views.py $< $@
+
+# Sign off both levels
+# The slice is judged first, since the top's levels check reads the slice's report. The
+# project's own checks follow on the same build.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_OUT = $(BUILD)/signoff
+.PHONY: signoff
+signoff: slice-routed top-routed sram-views
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0 ; \
+	for level in acm_slice acm_top ; do \
+	  echo "make: sign-off of $$level" ; \
+	  signoff run signoff/$$level.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$$level \
+	    > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1 ; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.log ; \
+	done ; \
+	$(MAKE) --no-print-directory checks BUILD=$(BUILD) TOP_STAGE=6_final || status=1 ; \
+	exit $$status
+
 clean-slice:
 	rm -rf $(SLICE)
 clean-top:
@@ -255,7 +283,7 @@ ci:
 	echo "ci: PASSED"
 
 # Check the RTL and bench
-ci-signoff:
+ci-signoff: sram-views
 	@mkdir -p $(CI)
 	@echo "ci: sign-off checks $(CI_CHECKS) of acm_slice and acm_top"
 	@$(call ci_signoff_levels,signoff-,--only $(CI_CHECKS),--only $(CI_CHECKS))

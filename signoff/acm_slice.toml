@@ -23,14 +23,18 @@ sdc = ["constraints/acm_slice.sdc"]
 name = "mbist"
 sdc = ["constraints/acm_slice.sdc"]
 
+# The SRAMs are timed from copies of their Liberty without power groups, which make sram-views
+# writes, so that the specification's power per macro is counted once
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
+lib = { typical = "$build/views/fakeram_256x64.lib" }
 
 # The slice is tested where it stands, so its bench also builds the top's directory SRAMs
 [[macro]]
 name = "fakeram_32x46"
 model = ["models/fakeram_32x46.v"]
+lib = { typical = "$build/views/fakeram_32x46.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

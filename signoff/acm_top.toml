@@ -23,13 +23,17 @@ sdc = ["constraints/acm_top.sdc"]
 name = "mbist"
 sdc = ["constraints/acm_top.sdc"]
 
+# The SRAMs are timed from copies of their Liberty without power groups, which make sram-views
+# writes, so that the specification's power per macro is counted once
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
+lib = { typical = "$build/views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram_32x46"
 model = ["models/fakeram_32x46.v"]
+lib = { typical = "$build/views/fakeram_32x46.lib" }
 
 [[macro]]
 name = "acm_slice"
