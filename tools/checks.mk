@@ -13,10 +13,10 @@ CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 PROJECT_MODELS = models/fakeram_256x64.v models/fakeram_32x46.v models/ICGx1_ASAP7_75t_R.sv
 
 .PHONY: checks checks-test scan-shift scan-shift-test control-outputs control-outputs-test \
-  flat-timing flat-timing-test
+  flat-timing flat-timing-test check-targets check-targets-test ir-maps
 
-checks: scan-shift control-outputs flat-timing
-checks-test: scan-shift-test control-outputs-test flat-timing-test
+checks: scan-shift control-outputs flat-timing check-targets
+checks-test: scan-shift-test control-outputs-test flat-timing-test check-targets-test
 
 # Run one simulation
 # Arguments: folder, file list, top module, options. Besides the simulator's exit code, the log
@@ -120,3 +120,49 @@ flat-timing-test:
 	  && grep -q 'flat_timing: FAIL SS setup' $(CHECKS)/flat_timing_test.log \
 	  || { echo "checks: flat timing missed the fault of tests/cases/flat_timing_faults.tcl" ; exit 1 ; }
 	@echo "checks: flat timing found the slow net into u_slice2"
+
+# Targets that sign-off does not measure
+# The IR item adds the drops of both levels from their sign-off reports.
+SIGNOFF_RUN_acm_slice ?= $(SIGNOFF_OUT)/acm_slice
+SIGNOFF_RUN_acm_top ?= $(SIGNOFF_OUT)/acm_top
+CHECK_TARGETS = python3 scripts/check_targets.py --slice-def $(SLICE)/6_final.def --slice-netlist $(SLICE)/1_synth.v \
+  --lef $(CELL_LEFS) $(SRAM_LEFS) $(SLICE)/acm_slice.lef \
+  --slice-settings $(SETTINGS_acm_slice) --top-settings $(SETTINGS_acm_top) \
+  --slice-report $(SIGNOFF_RUN_acm_slice)/report.json --top-report $(SIGNOFF_RUN_acm_top)/report.json
+
+check-targets:
+	@echo "checks: targets of the routed acm_slice and acm_top"
+	@mkdir -p $(CHECKS)/targets
+	@$(CHECK_TARGETS) --top-def $(BUILD)/acm_top/6_final.def 2>&1 | tee $(CHECKS)/targets/check.log
+
+# Show that the target check fails on a wide channel and a mirrored slice
+check-targets-test:
+	@echo "checks: targets of acm_top with tests/cases/targets_faults.sed"
+	@mkdir -p $(CHECKS)/targets_test
+	@sed -f tests/cases/targets_faults.sed $(BUILD)/acm_top/6_final.def > $(CHECKS)/targets_test/6_final.def
+	@! cmp -s $(BUILD)/acm_top/6_final.def $(CHECKS)/targets_test/6_final.def \
+	  || { echo "checks: tests/cases/targets_faults.sed changed nothing" ; exit 1 ; }
+	@if $(CHECK_TARGETS) --top-def $(CHECKS)/targets_test/6_final.def > $(CHECKS)/targets_test/check.log 2>&1 ; then \
+	  echo "checks: the target check passed tests/cases/targets_faults.sed" ; exit 1 ; fi
+	@grep -E 'FAIL|passed,' $(CHECKS)/targets_test/check.log
+	@grep -q 'FAIL channels: .*east-west channel of [0-9.]* um between u_slice0 and u_slice1' $(CHECKS)/targets_test/check.log \
+	  && grep -q 'FAIL slice_orientation: .*u_slice2 MY faces away from the spine' $(CHECKS)/targets_test/check.log \
+	  || { echo "checks: the target check missed a fault of tests/cases/targets_faults.sed" ; exit 1 ; }
+	@rm -f $(CHECKS)/targets_test/6_final.def
+	@echo "checks: the target check found the wide channel and the mirrored slice"
+
+# IR maps
+# The four maps in doc/images are drawn by make ir-maps from the voltage files and reports of
+# the last sign-off run of each level, and are committed with scripts/ir_map.py.
+IR_MAP_DIR ?= doc/images
+ir_map = python3 scripts/ir_map.py --level $(1) --net $(2) --voltages $(SIGNOFF_RUN_$(1))/ir/$(2).voltage.csv \
+  --report $(SIGNOFF_RUN_$(1))/report.json --out $(IR_MAP_DIR)/ir_$(1)_$(2).png
+
+ir-maps:
+	@mkdir -p $(IR_MAP_DIR)
+	@status=0 ; \
+	$(call ir_map,acm_slice,VDD) || status=1 ; \
+	$(call ir_map,acm_slice,VSS) || status=1 ; \
+	$(call ir_map,acm_top,VDD) || status=1 ; \
+	$(call ir_map,acm_top,VSS) || status=1 ; \
+	exit $$status
