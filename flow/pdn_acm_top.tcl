@@ -64,8 +64,10 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 # Slice grids
-# The M7 straps land on the slices' M6 straps, which are the slices' supply pins.
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master -halo {0 0 0 0}
+# The M7 straps land on the slices' M6 straps, which are the slices' supply pins. The halo
+# takes the top's own M6 straps off the ground next to each slice, since one that runs along a
+# slice edge can fall closer to the slice's M6 obstruction than the spacing rule allows.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master -halo $slice_grid_halo
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 # Build the grid

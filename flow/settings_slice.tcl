@@ -5,9 +5,8 @@
 # outline_frozen {width height} in microns.
 set outline_utilization 0.54
 set outline_aspect 1.5
-# Held at the outline with which the top's grid and routing came out clean. A slice 0.54 um
-# shorter put the top's M6 strap above the slice two router spacing faults from its edge.
-set outline_frozen {113.616 169.56}
+# Frozen with the RTL, at 54% of the synthesized cells and SRAMs.
+set outline_frozen {113.184 169.02}
 set core_margin 1.08
 set site asap7sc7p5t
 

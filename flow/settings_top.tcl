@@ -94,6 +94,7 @@ set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set sram_m5_width 0.312
 set sram_m5_pitch 3.456
+set slice_grid_halo {0.432 0.54 0.432 0.54}
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_points 3

@@ -39,6 +39,7 @@ lib = { typical = "$build/views/fakeram_32x46.lib" }
 name = "acm_slice"
 lef = "$build/acm_slice/acm_slice.lef"
 gds = "$build/acm_slice/6_final.gds"
+report = "$build/signoff/acm_slice/report.json"
 lib = { slow = "$build/acm_slice/acm_slice_SS.lib", typical = "$build/acm_slice/acm_slice_TT.lib", fast = "$build/acm_slice/acm_slice_FF.lib" }
 
 [[inserted]]
