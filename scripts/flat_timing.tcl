@@ -60,7 +60,12 @@ foreach name $copy_names {
 }
 
 # Read the functional constraints
+# The port budgets count from the registers' mean clock arrival, which the constraints measure
+# only with the tree marked as built, so a routed top sets the mark before they are read.
 set ::SIGNOFF_MODE func
+if {$top_spef ne "none"} {
+    set ::clock_tree_built 1
+}
 read_sdc [flat_file [flat_setting SDC]]
 
 # Propagate the clocks
@@ -92,6 +97,21 @@ foreach copy $copies {
 }
 puts "flat_timing: [llength $inputs] input and [llength $outputs] output pins on the block copies"
 
+# Collect the register paths
+# The port budgets count from the registers' mean clock arrival, and in the flat netlist the
+# slices' registers join that mean, which moves every port's budget. Paths from and to the top's
+# ports are therefore left to the top's own sign-off and reported here for information, and
+# only paths between registers and SRAMs are judged.
+set srams [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"]
+set starts [concat [all_registers -clock_pins] [get_pins -quiet -of_objects $srams -filter "name == clk"]]
+set ends [concat [all_registers -data_pins] \
+    [get_pins -quiet -of_objects $srams -filter "direction == input && name != clk"]]
+if {![llength $srams] || ![llength $starts] || ![llength $ends]} {
+    puts "flat_timing: FAIL no registers or SRAMs found"
+    exit 1
+}
+puts "flat_timing: [llength $starts] start and [llength $ends] end pins of registers and [llength $srams] SRAMs"
+
 # Report the worst paths
 set stream [open $report w]
 proc flat_write {stream text} {
@@ -101,38 +121,44 @@ proc flat_write {stream text} {
 flat_write $stream "Flat $check_name timing of $top at $corner"
 flat_write $stream "Netlists: $::env(TOP_NETLIST) and $::env(BLOCK_NETLIST) for $copy_names"
 flat_write $stream "Top parasitics: $top_spef"
+flat_write $stream "Judged: paths between registers and SRAMs. Ports: for information, judged by the top's sign-off."
 flat_write $stream ""
 close $stream
 
-set worst [worst_slack -$check]
-set total [total_negative_slack -$check]
+set internal [list -from $starts -to $ends]
 set paths_options [list -path_delay $check -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1]
-report_checks {*}$paths_options -group_path_count 5 -endpoint_path_count 1 > $report.all
-report_checks {*}$paths_options -group_path_count 5 -endpoint_path_count 1 -through $inputs > $report.into
-report_checks {*}$paths_options -group_path_count 5 -endpoint_path_count 1 -through $outputs > $report.out_of
+report_checks {*}$paths_options -group_path_count 5 -endpoint_path_count 1 {*}$internal > $report.all
+report_checks {*}$paths_options -group_path_count 5 -endpoint_path_count 1 -through $inputs {*}$internal > $report.into
+report_checks {*}$paths_options -group_path_count 5 -endpoint_path_count 1 -through $outputs {*}$internal > $report.out_of
 
-# Find the worst crossing slacks
-proc crossing_slack {check pins} {
+# Find the worst slacks
+proc path_slack {check args} {
     set worst ""
-    foreach path [find_timing_paths -path_delay $check -through $pins -group_path_count 1] {
+    foreach path [find_timing_paths -path_delay $check -group_path_count 1 {*}$args] {
         set slack [get_property $path slack]
         if {$worst eq "" || $slack < $worst} { set worst $slack }
     }
     return $worst
 }
-set into [crossing_slack $check $inputs]
-set out_of [crossing_slack $check $outputs]
-if {$into eq "" || $out_of eq ""} {
-    puts "flat_timing: FAIL no timed path crosses the $block boundary"
+set worst [path_slack $check {*}$internal]
+set into [path_slack $check -through $inputs {*}$internal]
+set out_of [path_slack $check -through $outputs {*}$internal]
+set from_ports [path_slack $check -from [all_inputs]]
+set to_ports [path_slack $check -to [all_outputs]]
+if {$worst eq "" || $into eq "" || $out_of eq ""} {
+    puts "flat_timing: FAIL no timed register path crosses the $block boundary"
     exit 1
 }
+set total [total_negative_slack -$check]
 
 # Write the summary
 set stream [open $report a]
 flat_write $stream [format "%-34s %10.1f ps" "worst $check_name slack" $worst]
-flat_write $stream [format "%-34s %10.1f ps" "total negative $check_name slack" $total]
 flat_write $stream [format "%-34s %10.1f ps" "worst path into $block" $into]
 flat_write $stream [format "%-34s %10.1f ps" "worst path out of $block" $out_of]
+flat_write $stream [format "%-34s %10s ps" "worst path from ports" [expr {$from_ports eq "" ? "none" : [format %.1f $from_ports]}]]
+flat_write $stream [format "%-34s %10s ps" "worst path to ports" [expr {$to_ports eq "" ? "none" : [format %.1f $to_ports]}]]
+flat_write $stream [format "%-34s %10.1f ps" "total negative slack, ports too" $total]
 foreach part {all into out_of} {
     flat_write $stream ""
     set source [open $report.$part]
@@ -141,8 +167,10 @@ foreach part {all into out_of} {
     file delete $report.$part
 }
 close $stream
-puts [format "flat_timing: %s %s worst %.1f ps, total %.1f ps, into %s %.1f ps, out of %s %.1f ps" \
-    $corner $check_name $worst $total $block $into $block $out_of]
+puts [format "flat_timing: %s %s worst %.1f ps between registers, into %s %.1f ps, out of %s %.1f ps" \
+    $corner $check_name $worst $block $into $block $out_of]
+puts "flat_timing: $corner $check_name from ports [expr {$from_ports eq "" ? "none" : [format %.1f $from_ports]}] ps,\
+ to ports [expr {$to_ports eq "" ? "none" : [format %.1f $to_ports]}] ps, for information"
 puts "flat_timing: paths in $report"
 
 # Judge the slack
