@@ -112,6 +112,7 @@ flat-timing:
 
 # Show that flat timing fails on a slow net into a slice
 flat-timing-test:
+	@mkdir -p $(CHECKS)
 	@if $(MAKE) --no-print-directory CHECKS=$(CHECKS)/flat_timing_test FLAT_EXTRA=tests/cases/flat_timing_faults.tcl \
 	  flat-timing > $(CHECKS)/flat_timing_test.log 2>&1 ; then \
 	  echo "checks: flat timing passed tests/cases/flat_timing_faults.tcl" ; exit 1 ; fi
