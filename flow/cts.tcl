@@ -198,7 +198,7 @@ estimate_parasitics -placement
 report_stage 5_cts_tree
 
 # Repair setup, then hold, at every corner
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

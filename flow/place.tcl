@@ -8,7 +8,17 @@ set_dont_use $dont_use
 # Several pin registers take a reset or enable gate ahead of their D pin, and some output
 # registers also feed logic inside. Sign-off wants a buffer between each switching port and
 # the logic behind it.
+set earlier_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set earlier_cells [$inst getName] 1
+}
 buffer_ports -inputs -outputs
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $earlier_cells [$inst getName]]} {
+        lappend port_buffers [$inst getName]
+    }
+}
 
 # Place for the scan order
 global_placement -density $place_density
@@ -17,6 +27,13 @@ if {$::env(SCAN_STITCH) ne ""} {
 } else {
     puts "place: no scan stitch script yet, chains stay open"
 }
+
+# Hold the port buffers
+# Setup repair takes out buffers that it finds useless, a port buffer among them, which then
+# leaves the port driving logic directly.
+set held [get_cells -quiet $port_buffers]
+set_dont_touch $held
+puts "place: [llength $held] of [llength $port_buffers] port buffers held"
 
 # Place for timing
 global_placement -timing_driven -skip_initial_place -density $place_density

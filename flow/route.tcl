@@ -16,7 +16,7 @@ report_stage 6_global
 
 # Repair timing on the global routes
 global_route -start_incremental
-repair_timing -setup -setup_margin [expr {$setup_margin / 2}] -skip_buffer_removal
+repair_timing -setup -setup_margin [expr {$setup_margin / 2}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file 6_route_congestion.rpt
