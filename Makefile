@@ -240,6 +240,24 @@ clean-slice:
 clean-top:
 	rm -rf $(BUILD)/acm_top
 
+# Hand-off views
+# make handoff gathers the views of both routed levels into BUILD/handoff, and make pin-order
+# renews the committed pin order in doc/ from the routed layouts.
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff pin-order
+handoff: slice-routed top-routed
+	@mkdir -p $(HANDOFF)
+	@cp $(SLICE_VIEWS) $(HANDOFF)/
+	@for level in acm_slice acm_top ; do \
+	  for kind in gds v spef ; do cp $(BUILD)/$$level/6_final.$$kind $(HANDOFF)/$$level.$$kind ; done ; \
+	  cp constraints/$$level.sdc $(HANDOFF)/$$level.sdc ; \
+	  python3 scripts/pin_order.py --def $(BUILD)/$$level/6_final.def --out $(HANDOFF)/$$level.pins.csv ; \
+	done
+	@echo "make: hand-off views in $(HANDOFF)"
+pin-order: $(SLICE)/6_final.def $(BUILD)/acm_top/6_final.def
+	@python3 scripts/pin_order.py --def $(SLICE)/6_final.def --out doc/pin_order_acm_slice.csv
+	@python3 scripts/pin_order.py --def $(BUILD)/acm_top/6_final.def --out doc/pin_order_acm_top.csv
+
 # Continuous integration
 # make ci runs the parts below in order, each into its own folder under build/ci, and fails
 # when any part fails. The slice is built through placement in build/ci/flow, apart from the

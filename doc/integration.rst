@@ -2,7 +2,7 @@
 Glauconite-ACM integration notes
 ==================================
 
-Glauconite-ACM is delivered as one hard block, ``acm_top``, 285.55 x 349.38 um,
+Glauconite-ACM is delivered as one hard block, ``acm_top``, 284.69 x 349.38 um,
 with four copies of the hardened slice ``acm_slice`` inside it. Switch traffic
 enters and leaves on the west edge. The ring, the TAP and the test ports are on
 the north edge. This note tells you what the switch and the chip must provide
@@ -160,4 +160,9 @@ Hand-off views
    * - IR maps with their power figures
      - drop per rail at the peak workload for the top and each slice
    * - pin order
-     - the position and layer of every pin of both levels
+     - the position and layer of every pin of both levels, committed as
+       ``doc/pin_order_acm_top.csv`` and ``doc/pin_order_acm_slice.csv``
+
+``make handoff`` gathers the routed views of both levels into
+``build/handoff``, and ``make ir-maps`` draws the IR maps into ``doc/images``
+from the last sign-off run of each level.
