@@ -219,8 +219,10 @@ $(BUILD)/views/%.lib: $(LIB_DIR)/%.lib scripts/sram_views.py
 
 # Sign off both levels
 # The slice is judged first, since the top's levels check reads the slice's report. The
-# project's own checks follow on the same build.
+# project's own checks follow on the same build. SIGNOFF_OPTIONS=--record renews
+# runs/signoff.csv after a change that moves the figures, to be committed with it.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_OPTIONS ?=
 SIGNOFF_OUT = $(BUILD)/signoff
 .PHONY: signoff
 signoff: slice-routed top-routed sram-views
@@ -228,7 +230,7 @@ signoff: slice-routed top-routed sram-views
 	@status=0 ; \
 	for level in acm_slice acm_top ; do \
 	  echo "make: sign-off of $$level" ; \
-	  signoff run signoff/$$level.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$$level \
+	  signoff run signoff/$$level.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$$level \
 	    > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1 ; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.log ; \
 	done ; \
