@@ -155,6 +155,10 @@ module acm_tb;
   localparam bit [15:0] CONTEXT_BASE = 16'h0100;
   localparam bit [15:0] REMAINING_BASE = 16'h0200;
 
+  // March C- on a 256-word macro, ten operations per address, and INIT
+  localparam longint MARCH_CYCLES = 10 * 256;
+  localparam longint INIT_CYCLES = 256;
+
   // TAP instructions
   localparam bit [3:0] IR_IDCODE = 4'b0001;
   localparam bit [3:0] IR_MBIST_CTRL = 4'b1000;
@@ -1964,6 +1968,46 @@ module acm_tb;
     expect_register(0, CREDIT_BASE + 16'd30, 1, 32'h000000ff, "CREDIT[30] after the next chunk");
     pass("credits: a chunk for a down parent is discarded without a credit, the next one takes one");
 
+    // Drain three chunks on every slice at once
+    // Twelve frees come faster than the top takes them, so the later frees of
+    // each slice are refused and offered again.
+    load_job(57, 32'h00003000, 27, 0, 1'b1, 200);
+    ring_flush();
+    give_credits(27, 12);
+    wait_credits();
+    for (int chunk = 200; chunk < 212; chunk++)
+      send(chunk % 4, make_packet(57, chunk, 12));
+    wait_streams(2000);
+    wait_cycles(60);
+    for (int chunk = 200; chunk < 212; chunk++)
+      model.expect_chunk(8'd57, 16'(chunk), 32'h00001000, 1'b1);
+    set_port(13, 1'b1);
+    for (int chunk = 200; chunk < 212; chunk++) begin
+      wait_egress(57, chunk, 2000, record);
+      if (record.stream != (57 + chunk) % 4)
+        fail($sformatf("frees: job 57 chunk %0d left slice %0d, expected %0d", chunk, record.stream, (57 + chunk) % 4));
+    end
+    set_port(13, 1'b0);
+    expect_register(0, JOB_BASE + 16'(4 * 57 + 2), 212, 32'h0000ffff, "JOB[57] base after twelve frees in a burst");
+    expect_register(0, JOB_BASE + 16'(4 * 57 + 3), 0, 32'hffffffff, "JOB[57] done map after twelve frees in a burst");
+
+    // Reuse every freed directory slot
+    for (int chunk = 232; chunk < 244; chunk++) begin
+      send(chunk % 4, make_packet(57, chunk, 12));
+      send((chunk + 1) % 4, make_packet(57, chunk, 13));
+    end
+    give_credits(27, 12);
+    for (int chunk = 232; chunk < 244; chunk++) begin
+      wait_egress(57, chunk, 3000, record);
+      if (record.partial || record.stream != (57 + chunk) % 4)
+        fail($sformatf("frees: job 57 chunk %0d in a reused slot left slice %0d partial %0d, expected slice %0d complete",
+                       chunk, record.stream, record.partial, (57 + chunk) % 4));
+    end
+    wait_idle(2000, "egress free burst");
+    for (int s = 1; s <= 4; s++)
+      expect_register(s, SLICE_STATUS, 0, 32'h00003f00, $sformatf("slice %0d open contexts after the free burst", s - 1));
+    pass("frees: twelve drains at once free every context, the window advances and each slot is reused in its own way");
+
     // Saturation
     give_credits(31, 260);
     wait_credits();
@@ -2010,10 +2054,13 @@ module acm_tb;
     AcmRingAccess access;
     int credit_count[32];
     bit [31:0] pattern;
+    bit [31:0] pattern_words[4];
     AcmPacket packet;
     int job;
     int slice;
     int set;
+
+    pattern_words = '{32'hffffffff, 32'h00000000, 32'haaaaaaaa, 32'h55555555};
 
     // Identification
     expect_register(0, TOP_ID, 32'h41434d54, 32'hffffffff, "top ID");
@@ -2101,7 +2148,22 @@ module acm_tb;
     ring_write(0, JOB_BASE + 16'd1023, 32'hffffffff);
     ring_flush();
     expect_register(0, JOB_BASE + 16'd1023, 0, 32'hffffffff, "JOB[255] done map after a write");
-    pass("ring: job load, staged words 0 and 1 commit only with word 2, job 255");
+
+    // Walk every field bit through the staging registers
+    foreach (pattern_words[i]) begin
+      bit [31:0] word0;
+      bit [31:0] word1;
+      word0 = pattern_words[i];
+      word1 = {word0[31], 11'd0, word0[19:0]};
+      load_job(199, word0, int'(word1[4:0]), int'(word1[19:5]), word1[31], int'(word0[15:0]));
+      ring_flush();
+      expect_register(0, JOB_BASE + 16'd796, word0, 32'hffffffff, $sformatf("JOB[199] word 0 after loading %08h", word0));
+      expect_register(0, JOB_BASE + 16'd797, word1, 32'h800fffff, $sformatf("JOB[199] word 1 after loading %08h", word1));
+      expect_register(0, JOB_BASE + 16'd798, word0[15:0], 32'h0000ffff, $sformatf("JOB[199] word 2 after loading %04h", word0[15:0]));
+    end
+    load_job(199, 32'd0, 0, 0, 1'b0, 0);
+    ring_flush();
+    pass("ring: job load, staged words 0 and 1 commit only with word 2, job 255, every field bit set and cleared");
 
     // Credit registers
     for (int p = 0; p < 32; p++) begin
@@ -2332,6 +2394,7 @@ module acm_tb;
     longint start_cycle;
     bit [3:0] slice_done;
     bit [31:0] value;
+    longint ready_cycle;
 
     tap_idle(2);
     tap_check_idcode("TAP after power-on");
@@ -2417,6 +2480,14 @@ module acm_tb;
     while (ing_ready != 4'h0)
       @(posedge clk);
     start_cycle = cycle;
+    ready_cycle = -1;
+    fork
+      begin
+        while (ing_ready !== 4'hf)
+          @(posedge clk);
+        ready_cycle = cycle;
+      end
+    join_none
     slice_done = 4'h0;
     while (slice_done != 4'hf) begin
       for (int s = 0; s < 4; s++)
@@ -2446,8 +2517,15 @@ module acm_tb;
     if (captured[5:1] !== 5'd0)
       fail($sformatf("mbist: status %06b after the second run", captured[5:0]));
     wait_engine_ready("after second MBIST");
+    wait_cycles(2);
+    if (ready_cycle < 0)
+      fail("mbist: the rise of ing_ready after the second run was not seen");
+    $display("mbist: ingress ready again %0d cycles after the second start", ready_cycle - start_cycle);
+    if (ready_cycle - start_cycle > MARCH_CYCLES + INIT_CYCLES + 64)
+      fail($sformatf("mbist: ingress ready again %0d cycles after the second start, expected at most %0d for March C- and INIT",
+                     ready_cycle - start_cycle, MARCH_CYCLES + INIT_CYCLES + 64));
     model.core_reset();
-    pass("mbist: a second run takes the full March C- time on every slice");
+    pass("mbist: a second run takes the full March C- time on every slice and no more");
 
     // Core reset clears bist_done
     @(posedge clk);
