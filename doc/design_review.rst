@@ -61,7 +61,7 @@ Findings on the plan
      - high
      - The slices are turned so that their long edge faces the spine. As
        built that edge is 169.0 um, which gives 880 corridor tracks, and the
-       die is 285.55 x 349.38 um.
+       die is 284.69 x 349.38 um.
      - Top global route with no M6 overflow over the near slices, and the
        corridor occupancy from the congestion report
    * - R5

@@ -528,16 +528,17 @@ Floorplan
     +------+-----------------+--+-----------------+
      west edge: ingress, egress, credits, port down
 
-The top's logic and its six SRAMs form a spine, 49.25 um wide, along the west
+The top's logic and its six SRAMs form a spine, 48.38 um wide, along the west
 edge for the full height of the die. The job table SRAMs stand one above the
 other at the middle of the spine's height, next to the lookup logic, and the
 directory SRAMs stand in a column west of them with their pins facing the same
 channel. The four slices sit east of the spine in two rows. All four have the
 same orientation, with the long edge on the west facing the spine and every
 pin on that edge. The channel between the slice columns is 8.64 um, and the
-one between the rows is 8.96 um after rounding to the placement grid. Soft placement blockages keep the top's logic out of the
-channels, so that its wires do not crowd them. With a 1.08 um core margin the
-die is 285.55 x 349.38 um, 0.0998 mm2.
+one between the rows is 8.96 um after rounding to the placement grid. Soft
+placement blockages keep the top's logic out of the channels, so that its wires
+do not crowd them. With a 1.08 um core margin the die is 284.69 x 349.38 um,
+0.0995 mm2.
 
 Each slice's two banks are rows of four 256x64 macros at the east end of the
 slice, bank 0 along the north edge and bank 1 (mirrored) along the south edge.
@@ -580,13 +581,15 @@ Area
 ----
 
 A 256x64 macro is 16.72 x 42.0 um, 702 um2, and a 32x46 macro is 6.08 x
-11.2 um, 68 um2. The slice outline is derived from its synthesized netlist.
-Its cells take 4,343.7 um2 and its eight SRAMs 5,617.9 um2, so at 54%
-utilization the core needs 18,447 um2. At a 3:2 ratio, rounded to the site and
-row grid, the core is 111.0 x 166.9 um, and with a 1.08 um margin on each side
-the die is 113.2 x 169.0 um. The utilization was 58.4% after placement and
-60.0% after routing, above the 54% target, because the outline was sized from
-the netlist before scan flops, taps and buffers were added.
+11.2 um, 68 um2. The slice outline is derived from its synthesized netlist and
+was frozen with the RTL. Utilization is counted as in the floorplan, the
+synthesized cells and the SRAMs over the core area. The frozen netlist's cells
+take 4,347.9 um2 and its eight SRAMs 5,617.9 um2, so at 54% utilization the
+core needs 18,455 um2. At a 3:2 ratio, rounded to the site and row grid, the
+core is 111.024 x 166.86 um (53.8%), and with a 1.08 um margin on each side the
+die is 113.184 x 169.02 um. Scan flops, taps, the clock tree and repair buffers
+come after the outline, so the same core is about 58% full after placement and
+60% after routing (run r09).
 
 The slice synthesized to about 28,000 cells. The top's own logic synthesized to
 about 41,400 cells after the egress store was cut down, against 16,000 in the

@@ -103,8 +103,31 @@ or the figure was not measured in that run.
      - 34,213 / 57,008
      - 60.0% / 89.1%
 
+   * - r09
+     - both
+     - GDS
+     - +35.8 / +32.0
+     - 0 / 0
+     - +9.5 / +8.2 (FF)
+     - 0 / 0
+     - 0 / 0 (router)
+     - 33,844 / 62,530
+     - 60.2% / 89.4%
+   * - r10
+     - both
+     - GDS and sign-off
+     - +49.5 / +12.9
+     - 0 / 0
+     - +7.2 / +9.4 (FF)
+     - 0 / 0
+     - 0 / 0 (router)
+     - 33,930 / 64,032
+     - 60.3% / 89.5%
+
 Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst>`_,
 `r03 top placement <r03_top_place.rst>`_,
 `r04 top placement <r04_top_place.rst>`_, `r05 slice routed <r05_slice_route.rst>`_,
 `r06 top routed <r06_top_route.rst>`_, `r07 top grid <r07_top_grid.rst>`_,
-`r08 clean build and sign-off <r08_final_build.rst>`_. In r08 the slice figure comes first.
+`r08 clean build and sign-off <r08_final_build.rst>`_,
+`r09 frozen outline <r09_frozen_outline.rst>`_, `r10 port buffers <r10_port_buffers.rst>`_.
+From r08 on the slice figure comes first.
