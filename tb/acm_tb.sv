@@ -2228,11 +2228,28 @@ module acm_tb;
     wait_cycles(60);
     send(2, make_packet(201, 0, 1));
     wait_idle(2000, "ring counters stale");
+
+    // Drop a duplicate in every slice
+    // The three packets of a chunk share a stream, so the duplicate reaches the
+    // slice after the first packet's arrival and before the completing packet.
+    give_credits(29, 4);
+    for (int chunk = 1; chunk <= 4; chunk++) begin
+      send(chunk % 4, make_packet(201, chunk, 0));
+      send(chunk % 4, make_packet(201, chunk, 0));
+      send(chunk % 4, make_packet(201, chunk, 1));
+    end
+    wait_idle(2000, "ring duplicates");
+    for (int s = 0; s < 4; s++) begin
+      AcmRange drops;
+      drops = model.slice_range(OUT_SLICE_DROP, s);
+      if (drops.low < 1)
+        fail($sformatf("ring: the model expects no certain drop in slice %0d after a duplicate", s));
+    end
     check_counters("ring", 1'b1);
     expect_register(0, DROP_COUNT, 0, 32'hffffffff, "DROP_COUNT after clear");
     for (int s = 1; s <= 4; s++)
       expect_register(s, PACKET_COUNT, 0, 32'hffffffff, $sformatf("slice %0d PACKET_COUNT after clear", s - 1));
-    pass("ring: counters count each kind of packet and clear on write");
+    pass("ring: counters count each kind of packet, a duplicate is dropped in every slice, counters clear on write");
   endtask
 
   // Each reset alone in mid-traffic
