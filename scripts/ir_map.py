@@ -207,7 +207,7 @@ def main():
 
     # Lay out the picture
     title = (f"{arguments.level} {arguments.net}, worst drop {worst:.2f} mV ({100.0 * worst / (1000.0 * arguments.supply):.3f}% "
-             f"of {arguments.supply:g} V), power {power:.1f} mW with {macro_power:.1f} mW in SRAMs")
+             f"of {arguments.supply:g} V), power {power:.1f} mW with {macro_power:.1f} mW in macros")
     caption = f"{arguments.bin:g} um squares showing their worst terminal, grey squares hold none"
     labels = [f"{value:.2f} mV" for value in (worst, (worst + best) / 2, best)]
     title_mask = text_mask(title)
