@@ -77,3 +77,17 @@ than in the design. The script read the constraints before the tree was marked
 as built, so the port budgets did not follow the registers' clock arrival and
 hold at the ingress ports read -222.1 ps at FF. Fixed, it reads +49.1 ps setup
 at SS and +5.6 ps hold at FF between registers across the hierarchy.
+
+Sign-off of the r09 slice (commit 357bb96, first run with the SRAM views
+without power) passed every check but record, whose figures still came from
+r08:
+
+.. code-block:: text
+
+   FAIL  record       22 of 24 items passed, 0 s
+         fail power_mw: 32.371, recorded as 52.876 (within 1.06)
+         fail wire_length_um: 2.9205e+05, recorded as 2.9885e+05 (within 5.98e+03)
+
+The slice's power fell from 52.9 to 32.4 mW, of which 24.4 mW is SRAM, the
+specification's 8 x 3 mW. ``make signoff`` now takes ``SIGNOFF_OPTIONS=--record``
+for a run after such a change.

@@ -66,3 +66,17 @@ buffers deep and runs 180 um trunks on M6 and M7 along the spine. Its latency
 at FF is about 60 ps later once the wires are routed than the tree stage
 estimated, and hold repair pays for the difference at every slice egress bit.
 The tree was not changed in this run and the count stands as an open item.
+
+Sign-off of the r10 top ran without a sign-off run of the r10 slice, so the
+checks that read the slice's report could not run:
+
+.. code-block:: text
+
+   ERROR power        error run: macro.report: there is no file .../r10/signoff/acm_slice/report.json
+   ERROR ir           (the same)
+   ERROR levels       (the same)
+   ERROR record       runs/signoff.csv has no row for acm_top: run once with --record, and commit it
+   SIGNOFF FAIL acm_top (not signed off): 26 passed; failed: power, ir, levels, record
+
+Every other check passed, the electrical check's port buffer item included.
+The release run r11 rebuilt the same layouts and signed off both levels.

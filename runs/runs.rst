@@ -115,12 +115,22 @@ or the figure was not measured in that run.
      - 60.2% / 89.4%
    * - r10
      - both
-     - GDS and sign-off
+     - GDS, sign-off of the top without a slice run
      - +49.5 / +12.9
      - 0 / 0
      - +7.2 / +9.4 (FF)
      - 0 / 0
      - 0 / 0 (router)
+     - 33,930 / 64,032
+     - 60.3% / 89.5%
+   * - r11
+     - both
+     - GDS and sign-off, release
+     - +72.0 / +1.9 (sign-off)
+     - 0 / 0
+     - +3.7 / +10.1 (FF, sign-off)
+     - 0 / 0
+     - 0 / 0 (sign-off)
      - 33,930 / 64,032
      - 60.3% / 89.5%
 
@@ -129,5 +139,6 @@ Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst
 `r04 top placement <r04_top_place.rst>`_, `r05 slice routed <r05_slice_route.rst>`_,
 `r06 top routed <r06_top_route.rst>`_, `r07 top grid <r07_top_grid.rst>`_,
 `r08 clean build and sign-off <r08_final_build.rst>`_,
-`r09 frozen outline <r09_frozen_outline.rst>`_, `r10 port buffers <r10_port_buffers.rst>`_.
+`r09 frozen outline <r09_frozen_outline.rst>`_, `r10 port buffers <r10_port_buffers.rst>`_,
+`r11 release <r11_release.rst>`_.
 From r08 on the slice figure comes first.

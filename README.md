@@ -12,40 +12,60 @@ SRAM macros in all.
 
 *The routed slice: the two partial-sum banks of four SRAMs along the north
 and south edges, the accumulate datapath between them, and all pins on the
-west edge. The routed top is in [doc/images/acm_top_routed.png](doc/images/acm_top_routed.png).
-Both pictures come from the final build of commit 579cc2b (`make doc-pictures`).*
+west edge. The routed top is in [doc/images/acm_top_routed.png](doc/images/acm_top_routed.png),
+and the IR-drop maps of both levels are beside it. The pictures come from
+the release run r11 (`make doc-pictures`, `make ir-maps`).*
 
 ## Status
 
-The design is **not signed off**. Both levels are built at full size from RTL to GDS
-by `make`, and the routed databases meet setup and hold at every corner in
-the flow's own extraction, with no router violations. Sign-off's run on each
-level is not clean yet: the items still open are listed at the end. The RTL is not frozen, and the slice's
-outline is held at 113.616 x 169.56 um rather than frozen at 54% utilization.
+Both levels are **signed off**. The release run r11 built `acm_slice` and
+`acm_top` from a clean checkout of commit 052dd23 into an empty folder, and
+`make signoff` gave `SIGNOFF PASS acm_slice` (27 checks passed) and
+`SIGNOFF PASS acm_top` (29 checks passed, the levels check included), and
+every one of the project's own checks passed. Later commits change the
+testbench and the documents only: commit 64218ca adds one check to the ring
+run, and its bench and mutant checks were run again in `make ci` (see the
+open items). Setup at the top is met by 1.9 ps at SS, so the margin is thin.
+
+The RTL is frozen at commit 709b626, and the slice outline with it at
+113.184 x 169.02 um (54% of the synthesized cells and SRAMs, rounded to the
+site grid). From then on an RTL change needs a reason from a report, a review
+or a failing test.
 
 ## Targets against results
 
-Figures come from the build of commit 579cc2b in a clean build folder
-(run r08 in [runs/runs.rst](runs/runs.rst)), judged by sign-off with the
-configuration of commit f1c0fd2. "Flow" marks the flow's own extraction,
-"sign-off" the `signoff` command's run.
+Figures come from the release run r11: a clean checkout of commit 052dd23,
+built into an empty folder and signed off with `make signoff` (see
+[runs/r11_release.rst](runs/r11_release.rst)). "Flow" marks the flow's own
+extraction, "sign-off" the `signoff` command's run.
 
 | Target (specification) | acm_slice | acm_top |
 |---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +52.6 ps (sign-off, worst of every mode); +44.9 ps (flow) | +26.9 ps (flow); sign-off slack passes, 63 of 63 items |
-| Hold at SS and FF, 8 ps uncertainty | +5.2 ps (sign-off, worst of every mode and corner); +6.4 ps at FF (flow) | +10.3 ps at FF, +30.7 ps at SS (flow) |
-| Port budgets: 550 ps `ing_*`, 450 ps `port_down`, 500 ps `egr_*`, 4 ns ring, 8 ns TAP | 40% of the period outside the slice on every pin (derived in the plan) | as specified; sign-off sdc not finished at this commit |
-| Cells, planned 26,000 per slice and 16,000 in the top | 28,537 synthesized, 34,213 routed | 41,645 synthesized, 57,008 routed |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty (sign-off, worst of every mode) | +72.0 ps; +49.5 ps in the flow | +1.9 ps; +12.9 ps in the flow; TNS 0 at both levels |
+| Hold at SS and FF, 8 ps uncertainty (sign-off) | +27.7 ps SS, +13.2 ps TT, +3.7 ps FF | +38.6 ps SS, +20.2 ps TT, +10.1 ps FF |
+| Flat timing across the hierarchy, registers and SRAMs (own check) | \- | +12.0 ps setup at SS, +3.4 ps hold at FF |
+| Port budgets: 550 ps `ing_*`, 450 ps `port_down`, 500 ps `egr_*`, 4 ns ring, 8 ns TAP | 40% of the period outside the slice on every pin (derived in the plan); port skew 18.7 ps | as specified; port skew 13.8 ps |
+| Cells, planned 26,000 per slice and 16,000 in the top | 28,529 synthesized, 33,930 routed | 41,760 synthesized, 64,032 routed |
 | SLVT at most 35% of cells at each level | 0% (RVT and LVT only) | 0% |
-| Slice utilization 54% | 60.0% routed (outline held, see open items) | \- |
-| Channels between slices at most 12 um | \- | 8.64 and 8.86 um |
+| Slice utilization 54%, outline frozen | 53.8% at synthesis in the frozen 113.184 x 169.02 um outline; 60.3% after routing | \- |
+| Channels between slices at most 12 um | \- | 8.64 and 8.96 um |
 | Routing: slice M1 to M6 with a third of M6 left to the top; top to M7; M8 and M9 power | M2 to M6, two M6 corridors of a sixth of the height each | M2 to M7, M8 and M9 power only |
-| Static IR drop at 1.25 x peak power, 3% per rail (0.6% slice, 1.8% top at the peak workload) | 0.38% at 52.9 mW (sign-off, workload run; SRAM power over-counted, see open items) | VDD 1.78%, VSS 1.39% from the bump sources (sign-off ir passes, limit 1.8%; same SRAM over-count) |
-| Sustained rate at least 90% of 4 x LANES (LANES = 4) | 15.90 elements per cycle, 99% (sign-off bench) | 15.90 elements per cycle, 99% (`+test=workload`) |
-| First egress beat within 16 cycles of the last child's final beat | \- | 14 cycles (`+test=egress`) |
-| DRC and LVS | DRC passes (3 of 3); LVS passes (7 of 7: ASAP7 has no LVS deck, so sign-off traces the GDS metal to the cell pins) | LVS passes (7 of 7, traced as for the slice); DRC not finished at this commit |
-| Sign-off verdict | SIGNOFF FAIL: 26 checks pass and mutants failed (25 of 30, 26 needed); with the contexts run added afterwards the mutant check passes (28 of 30, commit ffbb69d) | not finished at this commit; passed so far: lock, size, structure, design, placement, grid, lvs, equiv, parasitics, rtl, slack, corners, coverage, macros, power, bench, ir, routing; failed: crossings, on a list drafted from an older build and now fixed (11 of 11 in its own run), and electrical (one port without a buffer) |
+| Power at the peak workload (sign-off, TT, `+test=workload`) | 32.4 mW, of which 24.4 mW in the eight SRAMs | 165.1 mW, of which 138.9 mW in the slices and SRAMs |
+| Static IR drop at 1.25 x peak power, 3% per rail (0.6% slice and 1.8% top at the peak workload) | VDD 0.40%, VSS 0.22% | VDD 1.16%, VSS 1.28% from the bump sources; both levels added and scaled to 1.25x: VDD 1.95%, VSS 1.87% (own check) |
+| Sustained rate at least 90% of 4 x LANES (LANES = 4) | 15.90 elements per cycle, 99% | 15.90 elements per cycle, 99% |
+| First egress beat within 16 cycles of the last child's final beat | 14 cycles | 14 cycles |
+| DRC and LVS | 0 DRC violations (markers of the 16 rules that stock blocks break too are not judged); LVS 0 shorts, 0 of 34,906 nets open (ASAP7 has no LVS deck, so sign-off traces the GDS metal to the cell pins) | 0 DRC violations; LVS 0 shorts, 0 of 66,082 nets open, traced as for the slice |
+| Coverage and mutants | lines 99.7%, branches 98.6%; mutants 28 of 30, control 19 of 20 | lines 99.0%, branches 96.3%; mutants 30 of 30, control 17 of 20 |
+| Scan shift through every chain, final netlist (own check) | 4 chains pass | 20 chains pass (4 top, 16 in the slices) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS |
 
+The IR-drop maps are in `doc/images/ir_acm_slice_VDD.png`,
+`ir_acm_slice_VSS.png`, `ir_acm_top_VDD.png` and `ir_acm_top_VSS.png`, each
+with the worst drop and the power of its level. The SRAM power is the
+specification's 3 mW for each 256x64 and 0.8 mW for each 32x46 macro, since
+sign-off times the SRAMs from views without their Liberty power (review
+finding R8). The SRAM timing views are typical only, so the SRAM paths are
+estimates with a 10% derate.
 
 ## Building
 
@@ -58,14 +78,18 @@ folder before you start, since a full build takes several gigabytes.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench and mutant checks on both levels, the slice flow through placement with its checks, equivalence of the placed netlist, early sign-off of both levels and the floorplan check |
+| `make signoff` | both levels from synthesis to GDS, sign-off of the slice and then the top, and the project's own checks (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`) |
 | `make slice-routed` | the slice from synthesis to GDS, with its abstract and timing views |
 | `make top-routed` | the top from synthesis to GDS, with the slice's views |
-| `make checks` | the project's own checks: scan shift through every chain, control outputs known after reset, flat timing across the hierarchy |
-| `signoff run signoff/acm_slice.toml` | sign-off of the slice, then `signoff/acm_top.toml` for the top |
+| `make checks` | the project's own checks: scan shift through every chain, control outputs known after reset, flat timing across the hierarchy, and the targets that sign-off does not measure |
+| `make checks-test` | each own check fed a known fault from `tests/cases`, which it must find |
+| `make handoff` | the hand-off views of both levels (GDS, netlist, SPEF, SDC, the slice's LEF and Liberty, pin order) in `build/handoff` |
+| `make ir-maps` | the IR-drop maps of both levels from their last sign-off run |
 
 Every stage saves a database in `build/LEVEL/` and is redone only when the
 content of its inputs changes. `-D build=FOLDER` points sign-off at another
-build folder.
+build folder. A rebuild of commit 052dd23 from an empty folder gave layouts
+identical to those of run r10.
 
 ## Documents
 
@@ -79,44 +103,37 @@ build folder.
 
 Each item below is open, with its figure and cause.
 
-- Mutant survivors without a test yet. The slice's mutant check passes with
-  the contexts run (28 of 30 over all modules, 17 of 20 in control logic, run
-  of commit ffbb69d), and the top's passed at commit f1c0fd2. Five survivors
-  remain in the slice: the rounding lane's tiny-result test (no sum in the
-  bench reaches the subnormal range), the last pass of a beat, the snapshot
-  read at a context's opening, the free re-offer, and one MBIST element
-  condition. At the top: the scan grant against a table access, the staging
-  register's reset value, two slice context conditions, and the choice among
-  simultaneous frees.
-- The top's placed setup WNS in the final build is -58.5 ps, 3.5 ps beyond the
-  5% bound that placement is held to (it was -52.9 ps in run r04). The path is
-  the ingress FIFO's read pointer into the crossbar's output register, whose
-  fanout costs 495 ps of buffers. The clock-tree stage's repair closes it
-  (+26.9 ps routed). The RTL fix, a registered FIFO head, is not made yet.
-- Slice utilization is 60.0% after routing against the 54% target. The
-  outline is held at 113.616 x 169.56 um because a 0.54 um shorter slice put
-  the top's M6 VDD strap a spacing fault from a slice edge (run r07). Freezing
-  the outline for 54% needs a top grid that keeps its M6 straps clear of every
-  slice edge, and then the RTL freeze.
-- The top's egress and ingress logic is 41,645 cells against the 16,000 that
-  the plan estimated (the size check allows 48,000). The ingress FIFOs and the
-  egress stores are most of it.
-- The SRAM power is counted twice in sign-off's power figure: the macros'
-  Liberty carries clock-pin power and sign-off adds the specification's 3 mW
-  per macro to it, so the slice's macro power reads 44.8 mW where 8 x 3 mW =
-  24 mW is meant (review finding R8). The SRAM timing views without internal
-  power that R8 calls for are not built yet, so the slice's IR drop of 0.38%
-  rests on an over-count and is an estimate on the safe side.
-- The top's electrical check found one port, `port_down[10]`, that meets
-  logic with no buffer between.
-- The raw ring reset (and at the top the core reset) reaches flops beyond
-  their synchronizers through a consensus term that synthesis wrote into the
-  test-mode bypass multiplexer. It is listed as a crossing with its reason, so
-  sign-off does not verify it. Keeping that multiplexer whole in synthesis is
-  the fix.
+- The top's setup margin at SS is 1.9 ps in sign-off (+12.9 ps in the flow's
+  own extraction). The worst path runs from `ing_valid[2]`, with its 550 ps
+  budget, into an ingress FIFO's write-slot register, through five hold
+  buffers that the 0 ps minimum input delay calls for. The slice's hold margin
+  at FF is 3.7 ps, and flat hold across the hierarchy 3.4 ps.
+- Hold repair at the top's global route adds about 9,000 buffers at the slices'
+  egress outputs (1,700 in run r08). The spine's register tree is ten buffers
+  deep with trunks along the whole spine, and its routed latency at FF is
+  about 60 ps later than the tree stage estimated (run r10).
+- The release sign-off ran with the testbench of commit 052dd23. Commit
+  64218ca adds one check to the ring run (a duplicate dropped in every slice),
+  which catches a slice mutant that otherwise survives at the top. Its bench
+  and mutant checks ran in `make ci`; coverage and gate-level simulation were
+  not run again with it.
+- Five mutants survive and have no test. Three are judged equivalent
+  (the rounder's tiny-result test behind an adder that flushes tiny sums,
+  the snapshot read at a context's opening, and an extra SRAM read enable).
+  Two can't be told apart from the specification: the pass of beat 15 on
+  which an arrival clears its source bit, and the order in which held frees
+  are served.
+- The top's own logic is 41,760 cells against the 16,000 that the plan
+  estimated (the size check allows 48,000). The ingress FIFOs and the egress
+  stores are most of it.
+- The raw resets reach flops beyond their synchronizers through a consensus
+  term that synthesis wrote into the test-mode bypass multiplexer. It is
+  listed as a crossing with its reason, so sign-off does not verify it.
+  Keeping that multiplexer whole in synthesis is the fix.
 - The lookup's overflow table takes a spare context and retries without one,
   a known difference from the plan's rule (see the specification).
-- CI took 30 minutes for the sign-off part alone (bench and mutants of both
-  levels), against the 20 minutes aimed at.
-- Not yet run: sign-off of the top with a passing slice (the levels check
-  needs one), the IR maps as hand-off images, and the RTL freeze.
+- CI takes about 40 minutes, most of it in the mutant checks of both levels,
+  against the 20 minutes aimed at.
+- The slice's outline is the 54% outline at synthesis. Scan flops, taps and
+  repair buffers bring it to 60.3% after routing. The outline has not yet been
+  added to the limits as a goal.
