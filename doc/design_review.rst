@@ -101,9 +101,10 @@ Findings on the plan
        SRAMs would count 1.8 to 4 times their real power.
      - medium
      - Power analysis uses SRAM timing views without internal power, made at
-       run time outside the repository.
-     - Power report's macro power equal to 105.2 mW over both levels, recorded
-       with the IR maps
+       run time outside the repository (``make sram-views``).
+     - Sign-off's macro power in run r11: 24.4 mW in each slice (8 x 3 mW) and
+       9.3 mW in the top's own SRAMs (2 x 3 + 4 x 0.8 mW), 106.7 mW over both
+       levels against the 105.2 mW planned, given in the IR maps' titles
    * - R9
      - Directory writes hold the lookup for a cycle, so a four-beat ingress
        FIFO leaves no slack and the stream stalls.
