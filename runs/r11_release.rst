@@ -73,6 +73,15 @@ timing reported the ports' own paths for information (+27.6 ps setup from the
 inputs, +8.7 ps hold), since the top's sign-off judges them against the top's
 own registers.
 
-Not run in this release: the fault tests of the own checks (``make
-checks-test``) and CI, which ran separately on the later commits. The testbench
-change of commit 64218ca came after this run.
+``make checks-test`` ran afterwards on the same build, and each own check
+failed on its planted fault:
+
+.. code-block:: text
+
+   checks: the scan shift found the inverted chain
+   checks: the control output check found tdo unknown
+   checks: flat timing found the slow net into u_slice2
+   checks: the target check found the wide channel and the mirrored slice
+
+The testbench change of commit 64218ca came after this run, and CI ran
+separately on the later commits.
