@@ -85,3 +85,10 @@ failed on its planted fault:
 
 The testbench change of commit 64218ca came after this run, and CI ran
 separately on the later commits.
+
+With the ring check of commit 64218ca, the checks that read the testbench were
+run again on the release build with ``--only bench,coverage,gatesim,mutants``
+(a partial run, not a sign-off). All four passed at both levels: the slice's
+mutants 28 of 30 and 19 of 20 in control logic, the top's 30 of 30 and 18 of
+20. ``make ci`` on commit 85cf63a passed in 39 minutes from an empty folder
+and an empty HOME (sign-off checks 1,811 s, early checks 463 s).

@@ -23,8 +23,8 @@ Both levels are **signed off**. The release run r11 built `acm_slice` and
 `make signoff` gave `SIGNOFF PASS acm_slice` (27 checks passed) and
 `SIGNOFF PASS acm_top` (29 checks passed, the levels check included), and
 every one of the project's own checks passed. Later commits change the
-testbench and the documents only: commit 64218ca adds one check to the ring
-run, and its bench and mutant checks were run again in `make ci` (see the
+testbench, the documents and the IR maps' titles only: commit 64218ca adds one
+check to the ring run, and its bench and mutant checks were run again in `make ci` (see the
 open items). Setup at the top is met by 1.9 ps at SS, so the margin is thin.
 
 The RTL is frozen at commit 709b626, and the slice outline with it at
@@ -114,9 +114,14 @@ Each item below is open, with its figure and cause.
   about 60 ps later than the tree stage estimated (run r10).
 - The release sign-off ran with the testbench of commit 052dd23. Commit
   64218ca adds one check to the ring run (a duplicate dropped in every slice),
-  which catches a slice mutant that otherwise survives at the top. Its bench
-  and mutant checks ran in `make ci`; coverage and gate-level simulation were
-  not run again with it.
+  which catches a slice mutant that otherwise survives at the top. With it,
+  `make ci` on commit 85cf63a passed in 39 minutes from an empty folder and
+  HOME: the bench passes at both levels, and the mutant checks catch 30 of 30
+  and 18 of 20 in control logic at the top, 28 of 30 and 19 of 20 in the
+  slice. A sign-off run of the release build with `--only
+  bench,coverage,gatesim,mutants` and this testbench passed all four checks at
+  both levels (lines 99.7% and 99.0%, branches 98.6% and 96.3%), but it is a
+  partial run and not a sign-off.
 - Five mutants survive and have no test. Three are judged equivalent
   (the rounder's tiny-result test behind an adder that flushes tiny sums,
   the snapshot read at a context's opening, and an extra SRAM read enable).
@@ -132,8 +137,8 @@ Each item below is open, with its figure and cause.
   Keeping that multiplexer whole in synthesis is the fix.
 - The lookup's overflow table takes a spare context and retries without one,
   a known difference from the plan's rule (see the specification).
-- CI takes about 40 minutes, most of it in the mutant checks of both levels,
-  against the 20 minutes aimed at.
+- CI takes 39 minutes, 30 of them in the bench and mutant checks of both
+  levels, against the 20 minutes aimed at.
 - The slice's outline is the 54% outline at synthesis. Scan flops, taps and
   repair buffers bring it to 60.3% after routing. The outline has not yet been
   added to the limits as a goal.
