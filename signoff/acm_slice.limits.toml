@@ -32,3 +32,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 3.0
+
+# Outline frozen with the RTL: 113.184 x 169.02 um, 54% of the frozen netlist's cells and SRAMs
+[[goal]]
+figure = "die_area_um2"
+min = 19129.0
+max = 19131.0
