@@ -18,6 +18,18 @@ module acm_reset_sync (
   end
 
   // Hand reset control to the tester in test mode
-  assign rst_sync_n = test_mode ? rst_async_n : stage[1];
+  // The bypass is one AND-OR cell, kept as placed here. Written as a multiplexer, synthesis
+  // adds the consensus term of the raw and the synchronized reset, which lets the raw reset
+  // reach the core's flops while test_mode is low.
+  logic test_mode_n;
+  assign test_mode_n = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_async_n),
+    .B1 (test_mode_n),
+    .B2 (stage[1]),
+    .Y  (rst_sync_n)
+  );
 
 endmodule

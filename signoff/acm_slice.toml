@@ -71,12 +71,6 @@ modes = ["func", "mbist"]
 reason = "ring reset port into its two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["ring_rst_n"]
-modes = ["func", "mbist"]
-reason = "the raw ring reset reaches other flops only through its synchronizer's test-mode bypass, which test_mode = 0 holds off; synthesis wrote that bypass multiplexer with a consensus term, so the path stands in the netlist's structure but not in its function"
-
-[[crossing]]
 scheme = "static"
 from = ["u_station.*"]
 to = ["scan_out"]

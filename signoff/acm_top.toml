@@ -124,8 +124,9 @@ reason = "TAP reset port into the TAP's two-flop reset synchronizer"
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
+to = ["u_slice*.rst_n", "u_slice*.ring_rst_n"]
 modes = ["func", "mbist"]
-reason = "the raw resets reach other flops only through the reset synchronizers' test-mode bypass, which test_mode = 0 holds off; synthesis wrote that bypass multiplexer with a consensus term, so the path stands in the netlist's structure but not in its function"
+reason = "raw resets passed to the slices' reset pins, each into the slice's own two-flop reset synchronizer, which the slice's own crossings check verifies"
 
 [[crossing]]
 scheme = "static"
