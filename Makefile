@@ -197,6 +197,19 @@ $(SLICE)/acm_slice_FF.lib: $(SLICE)/5_abstract.sha
 	@echo "make: fast timing view of acm_slice"
 	@$(call layout,acm_slice,abstract,DB_IN=$(ROOT)/$(SLICE)/6_route.odb SPEF=$(ROOT)/$(SLICE)/6_final.spef VIEW=FF CORNER=FF SDC_FOR_VIEWS=1,5_abstract_FF)
 
+# Clock balance
+# Each corner is measured in a session of its own, from the routed level and its extracted
+# wires, and written to clock_balance_CORNER.txt in the level's folder.
+BALANCE_CORNERS = SS TT FF
+define clock_balance
+$(BUILD)/$(1)/clock_balance_%.txt: $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/6_final.spef flow/clock_balance.tcl
+	@echo "make: clock balance of $(1) at $$*"
+	@$$(call layout,$(1),clock_balance,DB_IN=$(ROOT)/$(BUILD)/$(1)/6_route.odb SPEF=$(ROOT)/$(BUILD)/$(1)/6_final.spef CORNER=$$*,7_clock_balance_$$*)
+endef
+$(foreach level,acm_slice acm_top,$(eval $(call clock_balance,$(level))))
+.PHONY: clock-balance
+clock-balance: $(foreach level,acm_slice acm_top,$(foreach corner,$(BALANCE_CORNERS),$(BUILD)/$(level)/clock_balance_$(corner).txt))
+
 # Prove the synthesized netlists
 $(BUILD)/%/1_synth.equiv: $(BUILD)/%/1_synth.v
 	@echo "make: equivalence of $*"

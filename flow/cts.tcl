@@ -12,10 +12,10 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Read a macro's own clock insertion from its Liberty
-# A hardened block's view states the latency from its clock pin to its registers as
-# max_clock_tree_path. The value at the sharpest input slew is taken, and 0 where the view
-# has none, as for the SRAMs.
-proc clock_insertion {master pin_name corner} {
+# A hardened block's view states the latency from its clock pin to its latest and earliest
+# registers as max_clock_tree_path and min_clock_tree_path. The value at the sharpest input
+# slew is taken, and 0 where the view has none, as for the SRAMs.
+proc clock_insertion {master pin_name corner {bound max}} {
     foreach library $::env(LIBS_$corner) {
         if {[file extension $library] eq ".gz"} continue
         set stream [open $library]
@@ -28,7 +28,8 @@ proc clock_insertion {master pin_name corner} {
         set start [lindex $found 0]
         set end [string first "\n    \}\n" $text $start]
         set pin_text [string range $text $start $end]
-        if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.e]+)} $pin_text -> value]} {
+        set pattern [format {%s_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.e]+)} $bound]
+        if {![regexp $pattern $pin_text -> value]} {
             return 0.0
         }
         return $value
@@ -51,7 +52,8 @@ foreach inst [$block getInsts] {
         if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
         set insertion [clock_insertion [$master getName] $pin_name $corner]
         if {$insertion > 0} {
-            lappend block_clocks [list $inst $pin_name [[$pin getNet] getName] $insertion]
+            set earliest [clock_insertion [$master getName] $pin_name $corner min]
+            lappend block_clocks [list $inst $pin_name [[$pin getNet] getName] $insertion $earliest]
             continue
         }
         lappend macro_clocks [list $inst $pin_name [[$pin getNet] getName]]
@@ -60,9 +62,22 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] SRAM clock pins taken off the clock nets, [llength $block_clocks] block clock pins left on"
 
+# Clock each block at the middle of its registers
+# A block's view gives the latency of its latest register as its insertion delay, and the
+# builder balances that against the mean of the top's registers, so the block's registers would
+# be clocked early by half their spread. Each block pin is asked to come that much later, as
+# skew that the builder builds and then takes off the pin.
+foreach entry $block_clocks {
+    lassign $entry inst pin_name net_name insertion earliest
+    set delay [expr {($insertion - $earliest) / 2}]
+    set_clock_latency $delay [get_pins [$inst getName]/$pin_name]
+    puts [format "cts: %s/%s asked %.1f ps later, half of its registers' spread from %.1f to %.1f ps" \
+        [$inst getName] $pin_name $delay $earliest $insertion]
+}
+
 # Build the trees
 # CTS_HOOK names a script of the layout tool that adds options of its own to the tree builder.
-set clock_tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers]
+set clock_tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr $clock_ndr]
 if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
     source $::env(CTS_HOOK)
 }
@@ -182,11 +197,12 @@ foreach entry $macro_clocks {
 # A block's registers see its pin's latency plus its own insertion delay.
 estimate_parasitics -placement
 foreach entry $block_clocks {
-    lassign $entry inst pin_name net_name insertion
+    lassign $entry inst pin_name net_name insertion earliest
     set latency [clock_arrival [get_pins [$inst getName]/$pin_name] $corner]
     set mean [expr {[dict exists $means $net_name] ? [dict get $means $net_name] : [mean_clock_arrival $net_name $corner]}]
-    puts [format "cts: %s/%s latency %.1f ps + %.1f ps inside = %.1f ps against a mean of %.1f ps" \
-        [$inst getName] $pin_name $latency $insertion [expr {$latency + $insertion}] $mean]
+    set middle [expr {($insertion + $earliest) / 2}]
+    puts [format "cts: %s/%s latency %.1f ps + %.1f ps inside (middle of %.1f to %.1f) = %.1f ps against a mean of %.1f ps" \
+        [$inst getName] $pin_name $latency $middle $earliest $insertion [expr {$latency + $middle}] $mean]
 }
 detailed_placement
 

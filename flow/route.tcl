@@ -4,7 +4,7 @@ set clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_dont_use $dont_use
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -20,6 +20,11 @@ repair_timing -setup -setup_margin [expr {$setup_margin / 2}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file 6_route_congestion.rpt
+
+# Route globally again
+# The incremental pass keeps the routes around the repair buffers and can leave overflow
+# beside them, which detailed routing then fails to clear. A whole pass spreads it.
+global_route -congestion_report_file 6_route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 6_repaired
 
@@ -57,6 +62,21 @@ write_db 6_route.odb
 write_def 6_final.def
 write_verilog -remove_cells $fill_masters 6_final.v
 puts "route: wrote 6_route.odb, 6_final.def and 6_final.v"
+
+# Give the vias their resistance
+# The technology LEF gives the cuts no resistance, so extraction would leave every via at
+# 0 ohm while the estimates before it count the platform's figures. The cuts take those
+# figures, which the RC settings give in kilohms.
+set rc_settings [open $::env(PLATFORM_DIR)/setRC.tcl]
+set via_figures [regexp -all -inline -line {^set_layer_rc -via (V[0-9]+) -resistance ([-0-9.eE+]+)} [read $rc_settings]]
+close $rc_settings
+if {![llength $via_figures]} {
+    error "route: no via resistance in $::env(PLATFORM_DIR)/setRC.tcl"
+}
+foreach {line via kilohms} $via_figures {
+    [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+}
+puts "route: [expr {[llength $via_figures] / 3}] via layers given their resistance for extraction"
 
 # Time the extracted wires
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -75,10 +75,12 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_skew 40
+set clock_routing_layers M2-M6
+set clock_ndr half
 set macro_clock_pins {clk}
 set macro_clock_candidates 24
 set setup_margin 20
-set hold_margin 5
+set hold_margin 10
 
 # Routing
 set route_threads 8

@@ -119,6 +119,12 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_skew 40
+# Clock wires are routed on M4 to M7, near the M5 figure that the tree is built with. Left on
+# M2 and M3, as the router chose, they made the spine's tree 50 to 60 ps later than built.
+set clock_routing_layers M4-M7
+# The trunks take no wider rule. At the slices' pins the doubled spacing of the trunks left
+# shorts on M5 and M6 that detailed routing could not clear.
+set clock_ndr none
 set macro_clock_pins {clk ring_clk}
 set macro_clock_candidates 16
 set setup_margin 20

@@ -82,6 +82,50 @@ if {[info exists ::env(EXTRA_TCL)] && $::env(EXTRA_TCL) ne ""} {
 }
 puts "flat_timing: functional constraints read"
 
+# Report the clock balance across the hierarchy
+# Each slice copy's registers are set against the top's own, by the mean of each register's
+# early and late rising clock arrival.
+proc flat_latency {pin} {
+    with_output_to_variable text {report_arrival -digits 3 $pin}
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return ""
+    }
+    return [expr {($early + $late) / 2}]
+}
+if {$top_spef ne "none"} {
+    set stream [open $report.clocks w]
+    foreach clock_name {clk ring_clk} {
+        set groups [dict create]
+        foreach pin [get_pins -quiet [all_registers -clock $clock_name -clock_pins]] {
+            set name [get_full_name $pin]
+            if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+            set latency [flat_latency $pin]
+            if {$latency eq ""} continue
+            set group $top
+            foreach copy $copy_names {
+                if {[string match $copy/* $name]} { set group $copy }
+            }
+            dict lappend groups $group $latency
+        }
+        if {![dict exists $groups $top]} {
+            puts "flat_timing: FAIL no register of $top on $clock_name"
+            exit 1
+        }
+        set top_values [dict get $groups $top]
+        set top_mean [expr {[tcl::mathop::+ {*}$top_values] / [llength $top_values]}]
+        foreach group [lsort [dict keys $groups]] {
+            set values [lsort -real [dict get $groups $group]]
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            set line [format "%s %s %s registers %d mean %.1f min %.1f max %.1f ps, %+.1f ps against %s" \
+                $corner $clock_name $group [llength $values] $mean [lindex $values 0] [lindex $values end] \
+                [expr {$mean - $top_mean}] $top]
+            puts $stream $line
+            puts "flat_timing: $line"
+        }
+    }
+    close $stream
+}
+
 # Collect the block pins
 set inputs {}
 set outputs {}
