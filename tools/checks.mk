@@ -68,7 +68,8 @@ scan-shift-slice:
 	@$(call scan_shift,acm_slice,$(CHECKS)/scan_shift/acm_slice,$(SLICE_NETLIST),$(SLICE)/scan_chains.txt)
 
 # Control outputs after reset
-CONTROL_SOURCES = $(RTL) $(PROJECT_MODELS) tests/control_outputs_tb.sv
+CONTROL_SOURCES = $(RTL) $(PROJECT_MODELS) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+  tests/control_outputs_tb.sv
 control-outputs:
 	@echo "checks: control outputs of acm_top after reset, RTL"
 	@rm -rf $(CHECKS)/control_outputs && mkdir -p $(CHECKS)/control_outputs
