@@ -90,7 +90,8 @@
       "+test=egress",
       "+test=ring",
       "+test=resets",
-      "+test=tap"
+      "+test=tap",
+      "+test=mbist_fault +sram_fault=u_slice2.u_accumulate.g_bank[1].g_macro[2]:90:37:1,u_lookup.g_directory[1]:19:20:0"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2558,6 +2558,76 @@ module acm_tb;
     pass("mbist: a core reset clears bist_done on the top and every slice");
   endtask
 
+  // MBIST with stuck bits planted in the SRAM models
+
+  task automatic run_mbist(string label, output bit [5:0] status);
+    bit [3:0] captured_ir;
+    bit [63:0] captured;
+    int polls;
+    bit low_seen;
+
+    // Start through the TAP and wait for the engine to stop
+    tap_shift_ir(IR_MBIST_CTRL, captured_ir);
+    tap_shift_dr(1, 64'd1, captured);
+    low_seen = 1'b0;
+    for (int i = 0; i < 200 && !low_seen; i++) begin
+      @(posedge clk);
+      if (ing_ready == 4'h0)
+        low_seen = 1'b1;
+    end
+    if (!low_seen)
+      fail($sformatf("%s: ing_ready stayed high after MBIST start", label));
+
+    // Poll the status register until done
+    tap_shift_ir(IR_MBIST_STATUS, captured_ir);
+    polls = 0;
+    do begin
+      tap_shift_dr(6, 64'd0, captured);
+      polls++;
+      if (polls > 400)
+        fail($sformatf("%s: MBIST not done after 400 status polls", label));
+    end while (!captured[0]);
+    status = captured[5:0];
+    $display("%s: MBIST done after %0d status polls, status %06b", label, polls, status);
+  endtask
+
+  task automatic test_mbist_fault();
+    bit [5:0] status;
+    bit [5:0] expected;
+    bit [31:0] value;
+
+    // The run's +sram_fault holds a bit of one SRAM of slice 2 and one of the top's directory
+    expected = {4'b0100, 1'b1, 1'b1};
+    if (!$test$plusargs("sram_fault="))
+      $display("mbist_fault: no +sram_fault given, every SRAM model is whole");
+
+    // Run March C- and read the status through the TAP
+    tap_reset_by_tms();
+    run_mbist("mbist_fault", status);
+    if (status[1] !== expected[1])
+      fail($sformatf("mbist_fault: top fail %0d, expected %0d", status[1], expected[1]));
+    for (int s = 0; s < 4; s++)
+      if (status[2 + s] !== expected[2 + s])
+        fail($sformatf("mbist_fault: slice %0d fail %0d, expected %0d", s, status[2 + s], expected[2 + s]));
+    pass("mbist_fault: MBIST_STATUS names the top and slice 2 as failed and the other slices as passed");
+
+    // Read the same result from the registers
+    ring_read(0, TOP_STATUS, value);
+    if (value[2:1] !== 2'b11)
+      fail($sformatf("mbist_fault: top STATUS %08h, expected bist_done and bist_fail", value));
+    for (int s = 0; s < 4; s++) begin
+      ring_read(s + 1, SLICE_STATUS, value);
+      if (value[1:0] !== {expected[2 + s], 1'b1})
+        fail($sformatf("mbist_fault: slice %0d STATUS %08h, expected bist_done with bist_fail %0d", s, value,
+                       expected[2 + s]));
+    end
+    pass("mbist_fault: the top and slice STATUS registers give the same result");
+
+    // Wait for INIT after the failed run
+    wait_engine_ready("after MBIST with faults");
+    pass("mbist_fault: the engine is ready again after a failed MBIST");
+  endtask
+
   // Test selection
   initial begin : main
     test_name = "workload";
@@ -2602,6 +2672,7 @@ module acm_tb;
       "ring": test_ring();
       "resets": test_resets();
       "tap": test_tap();
+      "mbist_fault": test_mbist_fault();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s: %0d checks passed, %0d chunks checked, %0d cycles", test_name, checks_passed,
