@@ -896,6 +896,13 @@ Where requests meet
        cycle
      - They are merged and the merged vector is tested for completion in that
        cycle. A bit cleared by the arrival does not set the partial flag.
+   * - A prune of a child whose final beat is being issued in the slice
+     - The packet is added. The slice issues the final beat in two cycles, and
+       the arrival falls in one of them, which the interface leaves open. A
+       prune that reaches the context in the first of these cycles may
+       therefore mark the chunk partial or not. Seen from the ports, a child
+       port that goes down close to the transfer of that child's final beat
+       can leave the chunk with or without the partial flag.
    * - A timeout command for another generation than the context's
      - It is ignored.
    * - A free and a lookup of the same directory slot
@@ -905,6 +912,11 @@ Where requests meet
    * - A free and an allocation in the same set
      - An allocation does not use a way written since its own read. It takes
        another free way or the overflow table.
+   * - Frees of several slices waiting in the top at once
+     - They are served one at a time, and every one is served. Their order is
+       not specified. It decides when each done bit is set and which free
+       context the lookup keeps as its spare, so it also decides the slice of
+       a chunk that is then allocated through the overflow table.
    * - A ring write to a job with packets in flight
      - Every lookup decided after the commit uses the new entry. A lookup that
        read the old entry and meets the commit in its last stage is repeated.
@@ -970,6 +982,11 @@ INIT again, so every job must be reloaded after MBIST. ``bist_done`` and
 ``bist_fail`` hold until the next start or reset. The start crosses from
 ``tck`` to ``clk`` as a level, so the ``tck`` period must be at least two
 ``clk`` periods.
+
+An SRAM that fails sets the fail flag of its engine. ``MBIST_STATUS`` and the
+top's ``STATUS`` give the top's two engines as one flag, and each slice's
+engine has its own flag there and in the slice's ``STATUS``. A failure
+therefore names the slice, or the top, but not the SRAM.
 
 Switch contract
 ===============

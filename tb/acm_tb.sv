@@ -926,6 +926,39 @@ module acm_tb;
     end
   endtask
 
+  // Context flags of every slice
+  // A context holds sums only while it is open, because the issue stage reads the sums of a
+  // context that it opens as if none were held. The reads are queued together, so that the sweep
+  // takes a few thousand cycles while the traffic goes on.
+  task automatic check_context_flags(string label);
+    AcmRingAccess reads[$];
+    int open_count;
+    int sums_count;
+
+    // Queue a read of every context
+    for (int s = 0; s < 4; s++)
+      for (int c = 0; c < 32; c++) begin
+        AcmRingAccess access;
+        access = new(2'b10, s + 1, CONTEXT_BASE + 16'(c), 32'd0);
+        ring_send_queue.push_back(access);
+        reads.push_back(access);
+      end
+
+    // Check each answer
+    open_count = 0;
+    sums_count = 0;
+    foreach (reads[i]) begin
+      ring_wait(reads[i]);
+      if (reads[i].result[6] && !reads[i].result[0])
+        fail($sformatf("%s: slice %0d CONTEXT[%0d] %08h has sums_valid without open", label, i / 32, i % 32,
+                       reads[i].result));
+      open_count += int'(reads[i].result[0]);
+      sums_count += int'(reads[i].result[6]);
+    end
+    pass($sformatf("%s: no closed context holds sums (%0d reads, %0d open, %0d with sums)", label, reads.size(),
+                   open_count, sums_count));
+  endtask
+
   // Reset sequences
 
   task automatic check_known(string label);
@@ -1183,6 +1216,7 @@ module acm_tb;
     measuring = 1'b0;
     window = cycle - measure_start;
     rate = 8.0 * measured_beats / window;
+    check_context_flags("random traffic");
     stop_traffic();
     wait_idle(20000, "random");
     check_counters("random", 1'b0);
@@ -1721,6 +1755,16 @@ module acm_tb;
     end
   endfunction
 
+  // Fill a packet so that its sums meet the single-bit exponents 4 to 128 in every element position
+  // Position e of beat b takes exponent 2^(2 + (e + b) mod 6) - 2 with the sign that the chunk gives
+  // the element, so three children sum to that exponent in five cases of six.
+  function automatic void fill_exponents(AcmPacket packet, bit [ELEMENTS-1:0] signs);
+    foreach (packet.data[i]) begin
+      packet.data[i] = {signs[i], 8'((1 << (2 + (i % 8 + i / 8) % 6)) - 2), 7'(random.next())};
+      packet.wide[i] = bf16_to_fp32(packet.data[i]);
+    end
+  endfunction
+
   // Open a chunk in every set of slice 0 and let it time out
   task automatic context_round(int round, ref int worst);
     AcmPacket targets[32];
@@ -1794,6 +1838,8 @@ module acm_tb;
     int worst;
     int rounds;
     AcmPacket packet;
+    int exponent_hits[4][8][8];
+    int exponent_jobs[2] = '{102, 118};
 
     // Time out every context of slice 0
     rounds = 4;
@@ -1827,9 +1873,42 @@ module acm_tb;
       end
     end
     wait_idle(8000, "contexts tiny");
-    egress_auto_credit = 1'b0;
     check_counters("contexts tiny", 1'b0);
     pass("contexts: sums of values near the smallest normal match the model bit for bit");
+
+    // Sum values at the single-bit exponents on every slice
+    load_job(102, 32'h00000380, 30, 0, 1'b1, 0);
+    load_job(118, 32'h00000380, 30, 0, 1'b1, 0);
+    ring_flush();
+    foreach (exponent_hits[s, e, k])
+      exponent_hits[s][e][k] = 0;
+    foreach (exponent_jobs[j])
+      for (int chunk = 0; chunk < 16; chunk++) begin
+        AcmPacket children[3];
+        bit [ELEMENTS-1:0] signs;
+        int slice;
+        signs = {random.next(), random.next(), random.next(), random.next()};
+        for (int child = 0; child < 3; child++) begin
+          children[child] = make_packet(exponent_jobs[j], chunk, 7 + child);
+          fill_exponents(children[child], signs);
+          send((chunk + child) % 4, children[child]);
+        end
+        slice = (exponent_jobs[j] + chunk) % 4;
+        for (int i = 0; i < ELEMENTS; i++) begin
+          fp32_t sum;
+          sum = fp32_add(fp32_add(children[0].wide[i], children[1].wide[i]), children[2].wide[i]);
+          for (int k = 2; k < 8; k++)
+            if (sum[30:23] == 8'(1 << k))
+              exponent_hits[slice][i % 8][k]++;
+        end
+      end
+    foreach (exponent_hits[s, e, k])
+      if (k >= 2 && exponent_hits[s][e][k] == 0)
+        fail($sformatf("contexts: no sum of element %0d on slice %0d has exponent %0d", e, s, 1 << k));
+    wait_idle(8000, "contexts exponents");
+    egress_auto_credit = 1'b0;
+    check_counters("contexts exponents", 1'b0);
+    pass("contexts: sums at the exponents 4 to 128 in every element position of every slice match the model");
   endtask
 
   // Egress: latency, credits, back-pressure, down parents
