@@ -168,3 +168,31 @@ ir-maps:
 	$(call ir_map,acm_top,VDD) || status=1 ; \
 	$(call ir_map,acm_top,VSS) || status=1 ; \
 	exit $$status
+
+# Unit sizes
+# Each level is synthesized twice more with the production settings, flat and with every
+# module kept. The flat build must match the production netlist's count, and the report counts
+# the kept build's cells by unit. The slice's timing view is read, not rebuilt.
+UNIT_SIZES ?= $(BUILD)/unit_sizes
+UNIT_RTL ?= rtl
+UNIT_SDC ?= constraints
+UNIT_THREADS ?= 2
+unit_synthesis = mkdir -p $(UNIT_SIZES)/$(1)_$(2) && PLATFORM_DIR=$(PLATFORM_DIR) \
+  gatesyn tools/unit_sizes.tcl $(1) $(UNIT_SIZES)/$(1)_$(2) $(UNIT_RTL) $(UNIT_SDC)/$(1).sdc $(2) \
+    $(SLICE)/acm_slice_SS.lib $(UNIT_THREADS) "$(VT_FLAVOURS)" > $(UNIT_SIZES)/$(1)_$(2)/synth.log 2>&1 \
+  || { tail -20 $(UNIT_SIZES)/$(1)_$(2)/synth.log ; exit 1 ; } ; \
+  grep -h 'FLOW-040' $(UNIT_SIZES)/$(1)_$(2)/synth.log
+
+.PHONY: unit-sizes
+unit-sizes:
+	@for file in $(SLICE)/acm_slice_SS.lib $(SLICE)/1_synth.v $(BUILD)/acm_top/1_synth.v ; do \
+	  test -s $$file || { echo "unit_sizes: no $$file" ; exit 1 ; } ; done
+	@for level in acm_slice acm_top ; do \
+	  for hierarchy in flat kept ; do \
+	    echo "unit_sizes: synthesis of $$level, $$hierarchy" ; \
+	    $(call unit_synthesis,$${level},$${hierarchy}) ; \
+	  done ; \
+	  python3 scripts/unit_sizes.py --level $$level --kept $(UNIT_SIZES)/$${level}_kept/netlist.v \
+	    --flat $(UNIT_SIZES)/$${level}_flat/netlist.v --production $(BUILD)/$$level/1_synth.v \
+	    --libs $(LIBS_SS) $(SLICE)/acm_slice_SS.lib --out $(UNIT_SIZES)/$$level.rst ; \
+	done
