@@ -256,19 +256,129 @@ clean-top:
 	rm -rf $(BUILD)/acm_top
 
 # Hand-off views
-# make handoff gathers the views of both routed levels into BUILD/handoff, and make pin-order
-# renews the committed pin order in doc/ from the routed layouts.
-HANDOFF = $(BUILD)/handoff
-.PHONY: handoff pin-order
-handoff: slice-routed top-routed
-	@mkdir -p $(HANDOFF)
-	@cp $(SLICE_VIEWS) $(HANDOFF)/
-	@for level in acm_slice acm_top ; do \
-	  for kind in gds v spef ; do cp $(BUILD)/$$level/6_final.$$kind $(HANDOFF)/$$level.$$kind ; done ; \
-	  cp constraints/$$level.sdc $(HANDOFF)/$$level.sdc ; \
-	  python3 scripts/pin_order.py --def $(BUILD)/$$level/6_final.def --out $(HANDOFF)/$$level.pins.csv ; \
-	done
+# make handoff writes the views of both routed levels into HANDOFF and checks the top's abstract
+# and timing views against the routed top, and make pin-order renews the committed pin order in
+# doc/ from the routed layouts. The top's views are written as the slice's are, each corner in a
+# session of its own. The constraints of each mode are read on the routed level with the tree
+# built and written out, so that a chip's timer reads them without the sign-off helper.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF)/work
+include tools/handoff.mk
+TOP = $(BUILD)/acm_top
+LEVELS = acm_slice acm_top
+MODES = func shift mbist
+VIEW_CORNERS = SS TT FF
+TOP_SUPPLY_LAYERS = M8 M9
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_VIEWS = $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level),.gds .v .spef .lef .pins.csv \
+  $(VIEW_CORNERS:%=_%.lib) $(MODES:%=.%.sdc)))
+.PHONY: handoff handoff-test pin-order
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.log
 	@echo "make: hand-off views in $(HANDOFF)"
+
+# Copy the routed layouts and the slice's views
+$(HANDOFF)/%.gds: $(BUILD)/%/6_final.gds
+	@mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/%.v: $(BUILD)/%/6_final.v
+	@mkdir -p $(@D) && cp $< $@
+$(addprefix $(HANDOFF)/,$(notdir $(SLICE_VIEWS))): $(HANDOFF)/%: $(SLICE)/%
+	@mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/%.pins.csv: $(BUILD)/%/6_final.def scripts/pin_order.py
+	@mkdir -p $(@D) && python3 scripts/pin_order.py --def $< --out $@
+
+# Parasitics
+# The kit's extraction rules hold one model, so the routed SPEF of each level serves every
+# corner. A kit with several would need one SPEF a corner, and stops the copy.
+$(HANDOFF)/%.spef: $(BUILD)/%/6_final.spef $(RCX_RULES)
+	@models=$$(grep -c '^DensityModel ' $(RCX_RULES)) ; test "$$models" = 1 \
+	  || { echo "make: $(RCX_RULES) holds $$models extraction models, not one" ; exit 1 ; }
+	@mkdir -p $(@D) && cp $< $@
+
+# Constraints of each mode
+define mode_constraints
+$(HANDOFF_WORK)/$(1)_sdc.sha: $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/6_final.spef $$(LAYOUT_INPUTS_$(1)) \
+  flow/mode_sdc.tcl tools/handoff.mk FORCE
+	$$(call stamp,$(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/6_final.spef $$(LAYOUT_INPUTS_$(1)) flow/mode_sdc.tcl \
+	  tools/handoff.mk,$$(VT_FLAVOURS))
+$(HANDOFF)/$(1).%.sdc: $(HANDOFF_WORK)/$(1)_sdc.sha
+	@echo "make: $$* constraints of $(1)"
+	@$$(call handoff_session,$(1),flow/mode_sdc.tcl,DB_IN=$(ROOT)/$(BUILD)/$(1)/6_route.odb \
+	  SPEF=$(ROOT)/$(BUILD)/$(1)/6_final.spef SIGNOFF_MODE=$$*,mode_sdc_$(1)_$$*,$(HANDOFF_WORK))
+	@mv $(HANDOFF_WORK)/$(1).$$*.sdc $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call mode_constraints,$(level))))
+
+# Top abstract and timing views
+TOP_VIEW_INPUTS = $(TOP)/6_route.odb $(TOP)/6_final.spef $(LAYOUT_INPUTS_acm_top) flow/top_views.tcl tools/handoff.mk
+$(HANDOFF_WORK)/top_views.sha: $(TOP_VIEW_INPUTS) FORCE
+	$(call stamp,$(TOP_VIEW_INPUTS),$(VT_FLAVOURS) $(TOP_SUPPLY_LAYERS))
+$(HANDOFF)/acm_top.lef: $(HANDOFF_WORK)/top_views.sha
+	@echo "make: abstract of acm_top"
+	@$(call handoff_session,acm_top,flow/top_views.tcl,DB_IN=$(ROOT)/$(TOP)/6_route.odb VIEW=lef \
+	  SDC_FOR_VIEWS=1 SUPPLY_LAYERS="$(TOP_SUPPLY_LAYERS)",top_views_lef,$(HANDOFF_WORK))
+	@mv $(HANDOFF_WORK)/acm_top.lef $@
+$(HANDOFF)/acm_top_%.lib: $(HANDOFF_WORK)/top_views.sha
+	@echo "make: $* timing view of acm_top"
+	@$(call handoff_session,acm_top,flow/top_views.tcl,DB_IN=$(ROOT)/$(TOP)/6_route.odb \
+	  SPEF=$(ROOT)/$(TOP)/6_final.spef VIEW=$* CORNER=$* SDC_FOR_VIEWS=1,top_views_$*,$(HANDOFF_WORK))
+	@mv $(HANDOFF_WORK)/acm_top_$*.lib $@
+
+# Check the views
+# At each corner the routed top is timed as its views were written, and its port timing is
+# compared with that of the views, read as a chip reads them. Every mode's constraints of both
+# levels are then read alone on the level's netlist.
+TOP_VIEWS = $(HANDOFF)/acm_top.lef $(VIEW_CORNERS:%=$(HANDOFF)/acm_top_%.lib)
+MODE_SDCS = $(foreach level,$(LEVELS),$(MODES:%=$(HANDOFF)/$(level).%.sdc))
+CHECK_INPUTS = $(TOP_VIEW_INPUTS) $(TOP_VIEWS) $(MODE_SDCS) $(LEVELS:%=$(HANDOFF)/%.v) scripts/check_views.tcl
+CHECK_DIR = $(HANDOFF_WORK)/check
+check_full = CHECK_SIDE=full CORNER=$(1) DB_IN=$(ROOT)/$(TOP)/6_route.odb SPEF=$(ROOT)/$(TOP)/6_final.spef \
+  SDC_FOR_VIEWS=1 TABLE=routed_$(1).tsv PORT_SDC=ports_$(1).sdc
+check_model = CHECK_SIDE=model CORNER=$(1) VIEW_LEF=$(abspath $(HANDOFF)/acm_top.lef) VIEW_LIB=$(2) \
+  SUPPLY_LAYERS="$(TOP_SUPPLY_LAYERS)" WRAPPER=chip_$(1).v TABLE=routed_$(1).tsv PORT_SDC=ports_$(1).sdc \
+  COMPARISON=$(3)
+check_constraints = CHECK_SIDE=constraints CORNER=SS SDC_FILE=$(abspath $(HANDOFF)/$(1).$(2).sdc) \
+  NETLIST=$(abspath $(HANDOFF)/$(1).v) WRITTEN_SDC=read_back_$(1)_$(2).sdc
+$(HANDOFF_WORK)/check.sha: $(CHECK_INPUTS) FORCE
+	$(call stamp,$(CHECK_INPUTS),$(VT_FLAVOURS) $(TOP_SUPPLY_LAYERS))
+$(HANDOFF_WORK)/check.log: $(HANDOFF_WORK)/check.sha
+	@echo "make: checking the views of acm_top against the routed top"
+	@rm -rf $(CHECK_DIR) && mkdir -p $(CHECK_DIR)
+	@status=0 ; \
+	$(foreach corner,$(VIEW_CORNERS),\
+	  ( $(call handoff_session,acm_top,scripts/check_views.tcl,$(call check_full,$(corner)),routed_$(corner),$(CHECK_DIR)) ) \
+	    && tail -1 $(CHECK_DIR)/routed_$(corner).log || status=1 ; \
+	  ( $(call handoff_check,acm_top,$(call check_model,$(corner),$(abspath $(HANDOFF)/acm_top_$(corner).lib),compare_$(corner).tsv),view_$(corner),$(CHECK_DIR)) ) \
+	    || status=1 ;) \
+	$(foreach level,$(LEVELS),$(foreach mode,$(MODES),\
+	  ( $(call handoff_check,$(level),$(call check_constraints,$(level),$(mode)),constraints_$(level)_$(mode),$(CHECK_DIR)) ) \
+	    || status=1 ;)) \
+	test $$status = 0 || { echo "make: the hand-off views failed their check, see $(CHECK_DIR)" ; exit 1 ; }
+	@cat $(CHECK_DIR)/view_*.log $(CHECK_DIR)/constraints_*.log | grep '^check_views:' > $@
+
+# Show that the view check fails on a faulty view and faulty constraints
+# tests/cases/handoff_view_faults.sed moves an output's launch and an input's checks to the falling
+# clock edge in the slow view, and tests/cases/handoff_sdc_faults.sed names a port that the top lacks.
+HANDOFF_TEST = $(HANDOFF_WORK)/test
+handoff-test: $(HANDOFF_WORK)/check.log
+	@echo "make: checking faulty copies of the slow view and the functional constraints of acm_top"
+	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)
+	@sed -f tests/cases/handoff_view_faults.sed $(HANDOFF)/acm_top_SS.lib > $(HANDOFF_TEST)/acm_top_SS.lib
+	@sed -f tests/cases/handoff_sdc_faults.sed $(HANDOFF)/acm_top.func.sdc > $(HANDOFF_TEST)/acm_top.func.sdc
+	@for file in acm_top_SS.lib acm_top.func.sdc ; do \
+	  ! cmp -s $(HANDOFF)/$$file $(HANDOFF_TEST)/$$file || { echo "make: the faults changed nothing in $$file" ; exit 1 ; } ; \
+	done
+	@cp $(CHECK_DIR)/routed_SS.tsv $(CHECK_DIR)/ports_SS.sdc $(HANDOFF_TEST)/
+	@if ( $(call handoff_check,acm_top,$(call check_model,SS,$(abspath $(HANDOFF_TEST)/acm_top_SS.lib),compare_SS.tsv),view_SS,$(HANDOFF_TEST)) ) ; then \
+	  echo "make: the view check passed tests/cases/handoff_view_faults.sed" ; exit 1 ; fi
+	@if ( $(call handoff_check,acm_top,CHECK_SIDE=constraints CORNER=SS SDC_FILE=$(abspath $(HANDOFF_TEST)/acm_top.func.sdc) \
+	  NETLIST=$(abspath $(HANDOFF)/acm_top.v) WRITTEN_SDC=read_back.sdc,constraints,$(HANDOFF_TEST)) ) ; then \
+	  echo "make: the constraints check passed tests/cases/handoff_sdc_faults.sed" ; exit 1 ; fi
+	@grep -q 'FAIL egr_data\[300\] output_max against clk/rise: .* in the view' $(HANDOFF_TEST)/view_SS.log \
+	  && grep -q 'FAIL egr_ready\[3\] setup against clk/fall' $(HANDOFF_TEST)/view_SS.log \
+	  && grep -q 'FAIL acm_top.func.sdc lost' $(HANDOFF_TEST)/constraints.log \
+	  || { echo "make: the view check missed a fault of tests/cases/handoff_*_faults.sed" ; exit 1 ; }
+	@echo "make: the view check found the moved edges and the missing port"
+
 pin-order: $(SLICE)/6_final.def $(BUILD)/acm_top/6_final.def
 	@python3 scripts/pin_order.py --def $(SLICE)/6_final.def --out doc/pin_order_acm_slice.csv
 	@python3 scripts/pin_order.py --def $(BUILD)/acm_top/6_final.def --out doc/pin_order_acm_top.csv
