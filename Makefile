@@ -384,52 +384,84 @@ pin-order: $(SLICE)/6_final.def $(BUILD)/acm_top/6_final.def
 	@python3 scripts/pin_order.py --def $(BUILD)/acm_top/6_final.def --out doc/pin_order_acm_top.csv
 
 # Continuous integration
-# make ci runs the parts below in order, each into its own folder under build/ci, and fails
-# when any part fails. The slice is built through placement in build/ci/flow, apart from the
-# working build, and the top is synthesized there for its early check.
+# make ci runs its parts in lanes side by side, each part into its own folder under build/ci,
+# and fails when any part fails. Each word of CI_LANES is a lane whose parts, joined by +, run in
+# order. The slice is built through placement in build/ci/flow, apart from the working build, and
+# the top is synthesized there for its early check.
 CI = $(BUILD)/ci
 CI_FLOW = $(CI)/flow
 CI_SLICE = $(CI_FLOW)/acm_slice
 CI_TOP = $(CI_FLOW)/acm_top
-CI_THREADS ?= 8
-CI_SIGNOFF_THREADS ?= 4
-CI_CHECKS ?= lock,design,bench,mutants
-CI_PARTS = ci-signoff ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-test
+CI_LEVELS = acm_slice acm_top
+CI_PARTS = $(foreach level,$(CI_LEVELS),ci-bench-$(level) ci-mutants-$(level) ci-early-$(level)) \
+  ci-flow ci-equiv ci-floorplan ci-floorplan-test
+CI_LANES ?= ci-mutants-acm_top ci-mutants-acm_slice ci-bench-acm_slice ci-bench-acm_top \
+  ci-flow+ci-equiv+ci-early-acm_slice+ci-floorplan+ci-floorplan-test ci-early-acm_top
+
+# Threads of the lanes
+# The defaults fill 15 cores. Sign-off builds the bench once for its bench check and once more,
+# mutated, for its mutant check, and each build holds every thread of its run for more than ten
+# minutes while one core compiles the bench. The bench and mutant checks of a level therefore
+# run as separate sign-off runs, so that the four builds overlap. Synthesis and equivalence take
+# four threads of their own for about a minute.
+CI_MUTANT_THREADS_acm_top ?= 6
+CI_MUTANT_THREADS_acm_slice ?= 4
+CI_BENCH_THREADS_acm_slice ?= 1
+CI_BENCH_THREADS_acm_top ?= 1
+CI_THREADS ?= 2
+CI_EARLY_THREADS_acm_slice ?= $(CI_THREADS)
+CI_EARLY_THREADS_acm_top ?= 1
+CI_BENCH_CHECKS = lock,design,bench
+CI_MUTANT_CHECKS = mutants
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(SETTINGS_acm_slice) \
   --top-settings $(SETTINGS_acm_top) --limits signoff/acm_slice.limits.toml \
   --top-limits signoff/acm_top.limits.toml --lef $(CELL_LEFS) $(SRAM_LEFS)
 
 # Run a sign-off command into its own folder
-# Arguments: configuration, output folder, options. The log goes beside the folder, which the
-# command empties first.
-ci_signoff = signoff run $(1) -j $(CI_SIGNOFF_THREADS) $(3) --out $(2) > $(2).log 2>&1 \
+# Arguments: configuration, output folder, threads, options. The log goes beside the folder,
+# which the command empties first.
+ci_signoff = signoff run $(1) -j $(3) $(4) --out $(2) > $(2).log 2>&1 \
   || { grep -E '^(FAIL|ERROR)|^ +fail|^SIGNOFF' $(2).log | cut -c1-400 ; exit 1 ; } ; \
   tail -1 $(2).log
 
-# Run the sign-off command on both levels side by side
-# Arguments: folder prefix, options of the slice, options of the top.
-ci_signoff_levels = ( $(call ci_signoff,signoff/acm_slice.toml,$(CI)/$(1)acm_slice,$(2)) ) & slice=$$! ; \
-  ( $(call ci_signoff,signoff/acm_top.toml,$(CI)/$(1)acm_top,$(3)) ) & top=$$! ; \
-  status=0 ; wait $$slice || status=1 ; wait $$top || status=1 ; exit $$status
-
+# Run the lanes
+# Each part writes into CI/PART.out, which is printed whole when the part ends. Every part must
+# stand in exactly one lane, and must report a verdict.
 .PHONY: ci $(CI_PARTS) ci-top-netlist
-ci:
-	@mkdir -p $(CI) && rm -f $(CI)/times.txt
-	@failed="" ; \
-	for part in $(CI_PARTS) ; do \
-	  start=$$(date +%s) ; \
-	  echo "ci: $$part" ; \
-	  if $(MAKE) --no-print-directory $$part ; then verdict=passed ; else verdict=FAILED ; failed="$$failed $$part" ; fi ; \
-	  echo "ci: $$part $$verdict in $$(( $$(date +%s) - start )) s" | tee -a $(CI)/times.txt ; \
+ci: sram-views
+	@mkdir -p $(CI) && rm -f $(CI)/times.txt $(CI)/*.out
+	@test "$$(printf '%s\n' $(subst +, ,$(CI_LANES)) | sort)" = "$$(printf '%s\n' $(CI_PARTS) | sort)" \
+	  || { echo "ci: CI_LANES must hold each of $(CI_PARTS) once" ; exit 1 ; }
+	@echo "ci: lanes $(CI_LANES)"
+	@start=$$(date +%s) ; \
+	for lane in $(CI_LANES) ; do \
+	  for part in $${lane//+/ } ; do \
+	    begin=$$(( $$(date +%s) - start )) ; \
+	    if $(MAKE) --no-print-directory $$part > $(CI)/$$part.out 2>&1 ; then verdict=passed ; else verdict=FAILED ; fi ; \
+	    end=$$(( $$(date +%s) - start )) ; \
+	    flock $(CI)/times.txt sh -c 'echo "ci: $$1" ; cat "$$2" ; echo "$$3" | tee -a "$$4"' print $$part $(CI)/$$part.out \
+	      "ci: $$part $$verdict in $$(( end - begin )) s, from $$begin to $$end s" $(CI)/times.txt ; \
+	  done & \
 	done ; \
-	if [ -n "$$failed" ] ; then echo "ci: FAILED:$$failed" ; exit 1 ; fi ; \
+	wait ; \
+	echo "ci: all lanes ended in $$(( $$(date +%s) - start )) s" | tee -a $(CI)/times.txt
+	@failed="$$(sed -n 's/^ci: \([^ ]*\) FAILED .*/\1/p' $(CI)/times.txt | xargs)" ; \
+	reported=$$(grep -c -E '^ci: [^ ]+ (passed|FAILED) in' $(CI)/times.txt) ; \
+	if [ "$$reported" != "$(words $(CI_PARTS))" ] ; then echo "ci: FAILED: $$reported of $(words $(CI_PARTS)) parts reported" ; exit 1 ; fi ; \
+	if [ -n "$$failed" ] ; then echo "ci: FAILED: $$failed" ; exit 1 ; fi ; \
 	echo "ci: PASSED"
 
 # Check the RTL and bench
-ci-signoff: sram-views
+$(addprefix ci-bench-,$(CI_LEVELS)): ci-bench-%: sram-views
 	@mkdir -p $(CI)
-	@echo "ci: sign-off checks $(CI_CHECKS) of acm_slice and acm_top"
-	@$(call ci_signoff_levels,signoff-,--only $(CI_CHECKS),--only $(CI_CHECKS))
+	@echo "ci: sign-off checks $(CI_BENCH_CHECKS) of $*"
+	@$(call ci_signoff,signoff/$*.toml,$(CI)/bench-$*,$(CI_BENCH_THREADS_$*),--only $(CI_BENCH_CHECKS))
+
+# Check that the bench catches mutants
+$(addprefix ci-mutants-,$(CI_LEVELS)): ci-mutants-%: sram-views
+	@mkdir -p $(CI)
+	@echo "ci: sign-off checks $(CI_MUTANT_CHECKS) of $*"
+	@$(call ci_signoff,signoff/$*.toml,$(CI)/mutants-$*,$(CI_MUTANT_THREADS_$*),--only $(CI_MUTANT_CHECKS))
 
 # Build the slice through placement
 # Placement itself fails on an unconstrained endpoint, an unconnected supply pin or an illegal
@@ -446,12 +478,15 @@ ci-equiv:
 # Check constraints and taps early
 # The top is synthesized with the slice as a black box, so that CI does not wait for the
 # slice's routing and views.
-ci-early:
+ci-early-acm_slice:
+	@echo "ci: early checks of acm_slice on its placed DEF"
+	@$(call ci_signoff,signoff/acm_slice.toml,$(CI)/early-acm_slice,$(CI_EARLY_THREADS_acm_slice),--early $(CI_SLICE)/4_place.def)
+ci-early-acm_top:
 	@echo "ci: synthesis of acm_top with the slice boxed"
 	@$(MAKE) --no-print-directory BUILD=$(CI_FLOW) SLICE=$(CI_FLOW)/boxed ci-top-netlist
 	@$(call sdc_unmatched,$(CI_TOP)/1_synth.log)
-	@echo "ci: early checks of acm_slice on its placed DEF and acm_top on its netlist"
-	@$(call ci_signoff_levels,early-,--early $(CI_SLICE)/4_place.def,--early $(CI_TOP)/1_synth.v)
+	@echo "ci: early checks of acm_top on its netlist"
+	@$(call ci_signoff,signoff/acm_top.toml,$(CI)/early-acm_top,$(CI_EARLY_THREADS_acm_top),--early $(CI_TOP)/1_synth.v)
 ci-top-netlist:
 	@test ! -e $(SLICE)/acm_slice_SS.lib || { echo "ci: $(SLICE) holds slice views, the top would not box it" ; exit 1 ; }
 	@$(call synthesize,acm_top)
