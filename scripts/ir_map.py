@@ -4,6 +4,7 @@
 import argparse
 import json
 import math
+import re
 import struct
 import sys
 import zlib
@@ -158,14 +159,30 @@ def main():
     parser.add_argument("--bin", type=float, default=1.0)
     arguments = parser.parse_args()
 
-    # Read the power figures
+    # Read the sign-off figures
+    # The title takes the worst drop of the net and the power of the workload run as the report
+    # of the same sign-off run gives them.
     try:
         with open(arguments.report) as stream:
-            figures = json.load(stream)["figures"]
+            report = json.load(stream)
+        figures = report["figures"]
         power = float(figures["power_mw"])
         macro_power = float(figures["macro_power_mw"])
+        drop_items = [item for item in report["checks"]["ir"]["items"] if item["name"] == f"drop/{arguments.net}"]
+        total_items = [item for item in report["checks"]["power"]["items"] if item["name"] == "total"]
     except (OSError, ValueError, KeyError, TypeError) as error:
-        fail(f"no power figures in {arguments.report} ({error}), the map is not drawn")
+        fail(f"no power and drop figures in {arguments.report} ({error}), the map is not drawn")
+    if len(drop_items) != 1 or len(total_items) != 1:
+        fail(f"{arguments.report} has {len(drop_items)} drop/{arguments.net} and {len(total_items)} power total items, not one each")
+    drop_match = re.match(r"([0-9.]+) % \(.*\), ([0-9.]+) mV at (\S+)", drop_items[0]["text"])
+    run_match = re.match(r"[0-9.]+ mW on the run (\S+), mode (\S+), corner (\S+)$", total_items[0]["text"])
+    if not drop_match or not run_match:
+        fail(f"unread items in {arguments.report}: '{drop_items[0]['text']}', '{total_items[0]['text']}'")
+    report_pct, report_mv = float(drop_match.group(1)), float(drop_match.group(2))
+    worst_place = drop_match.group(3)
+    run_name, corner = run_match.group(1), run_match.group(3)
+    print(f"ir_map: {arguments.report} gives {report_mv:.2f} mV ({report_pct:.3f}%) on {arguments.net}, "
+          f"{power:.1f} mW on {run_name}", flush=True)
 
     # Read the terminal voltages
     print(f"ir_map: reading {arguments.voltages}", flush=True)
@@ -190,6 +207,10 @@ def main():
     best = float(drop.min())
     print(f"ir_map: {len(drop)} terminals, drop {best:.3f} to {worst:.3f} mV", flush=True)
 
+    # Check that the voltages come from the reported run
+    if abs(worst - report_mv) > 0.01:
+        fail(f"{arguments.voltages} drops {worst:.3f} mV at worst, {arguments.report} {report_mv:.2f} mV: not one run")
+
     # Bin the worst drop per square
     columns_count = int(math.ceil(x.max() / arguments.bin)) + 1
     rows_count = int(math.ceil(y.max() / arguments.bin)) + 1
@@ -206,17 +227,17 @@ def main():
     map_height, map_width = tiles.shape[:2]
 
     # Lay out the picture
-    title = (f"{arguments.level} {arguments.net}, worst drop {worst:.2f} mV ({100.0 * worst / (1000.0 * arguments.supply):.3f}% "
-             f"of {arguments.supply:g} V), power {power:.1f} mW with {macro_power:.1f} mW in macros")
+    titles = [f"{arguments.level} {arguments.net}, worst drop {report_mv:.2f} mV ({report_pct:.3f}%) at {worst_place}",
+              f"power {power:.1f} mW with {macro_power:.1f} mW in macros, {run_name} at {corner}"]
     caption = f"{arguments.bin:g} um squares showing their worst terminal, grey squares hold none"
     labels = [f"{value:.2f} mV" for value in (worst, (worst + best) / 2, best)]
-    title_mask = text_mask(title)
+    title_masks = [text_mask(title) for title in titles]
     caption_mask = text_mask(caption)
     label_masks = [text_mask(label) for label in labels]
-    line = title_mask.shape[0]
+    line = title_masks[0].shape[0]
     map_top = MARGIN + 2 * line
     bar_left = MARGIN + map_width + 2 * MARGIN
-    width = max(MARGIN + title_mask.shape[1], bar_left + BAR_WIDTH + 8 + max(mask.shape[1] for mask in label_masks)) + MARGIN
+    width = max(MARGIN + max(mask.shape[1] for mask in title_masks + [caption_mask]), bar_left + BAR_WIDTH + 8 + max(mask.shape[1] for mask in label_masks)) + MARGIN
     height = map_top + map_height + line + 2 * MARGIN
     image = np.empty((height, width, 3))
     image[:] = PAPER
@@ -233,7 +254,8 @@ def main():
         stamp(image, mask, bar_left + BAR_WIDTH + 8, top)
 
     # Write the text and the file
-    stamp(image, title_mask, MARGIN, MARGIN // 2)
+    for index, mask in enumerate(title_masks):
+        stamp(image, mask, MARGIN, MARGIN // 2 + index * line)
     stamp(image, caption_mask, MARGIN, map_top + map_height + MARGIN // 2)
     write_png(arguments.out, image)
     print(f"ir_map: wrote {arguments.out}, {width} x {height} pixels, {scale} pixels to a {arguments.bin:g} um square", flush=True)
