@@ -155,10 +155,13 @@ check-targets-test:
 
 # IR maps
 # The four maps in doc/images are drawn by make ir-maps from the voltage files and reports of
-# the last sign-off run of each level, and are committed with scripts/ir_map.py.
+# one sign-off output folder, and are committed with scripts/ir_map.py. IR_SIGNOFF names the
+# folder, the last make signoff by default: make ir-maps IR_SIGNOFF=FOLDER redraws them from
+# another run, such as the release run.
 IR_MAP_DIR ?= doc/images
-ir_map = python3 scripts/ir_map.py --level $(1) --net $(2) --voltages $(SIGNOFF_RUN_$(1))/ir/$(2).voltage.csv \
-  --report $(SIGNOFF_RUN_$(1))/report.json --out $(IR_MAP_DIR)/ir_$(1)_$(2).png
+IR_SIGNOFF ?= $(SIGNOFF_OUT)
+ir_map = python3 scripts/ir_map.py --level $(1) --net $(2) --voltages $(IR_SIGNOFF)/$(1)/ir/$(2).voltage.csv \
+  --report $(IR_SIGNOFF)/$(1)/report.json --out $(IR_MAP_DIR)/ir_$(1)_$(2).png
 
 ir-maps:
 	@mkdir -p $(IR_MAP_DIR)
