@@ -1,6 +1,6 @@
 #!/bin/bash
 # Equivalence of a mutated level with its RTL
-# Usage: tools/mutant_equivalence.sh LEVEL SED_FILE OUT_FOLDER [THREADS]
+# Usage: tools/mutant_equivalence.sh LEVEL SED_FILE OUT_FOLDER [THREADS] [BUDGET_S]
 # The mutant comes from SED_FILE applied to a copy of rtl/. It is synthesized with synth.tcl and
 # proved against a reference of the unchanged RTL, from reset, as the level's own netlist is.
 set -euo pipefail
@@ -9,6 +9,7 @@ level=$1
 mutation=$2
 out=$(realpath -m "$3")
 threads=${4:-2}
+budget=${5:-2400}
 echo "mutant_equivalence: $level with $mutation in $out"
 
 # Mutate a copy of the RTL
@@ -40,7 +41,7 @@ cp "$out/mutant/equiv/netlist.v" "$out/inputs/mutant.v"
 cp -r "$out/mutant/equiv/stages" "$out/inputs/stages"
 sed -e "s|equiv/reference.v|inputs/reference.v|g" -e "s|equiv/netlist.v|inputs/mutant.v|" \
   -e "s|'equiv/stages'|'inputs/stages'|" -e "s/^threads: .*/threads: $threads/" \
-  -e "s/^budget_wall_s: .*/budget_wall_s: 2400/" "$out/mutant/equiv/job.yaml" > "$out/job.yaml"
+  -e "s/^budget_wall_s: .*/budget_wall_s: $budget/" "$out/mutant/equiv/job.yaml" > "$out/job.yaml"
 cd "$out"
 status=0
 eqcheck --config job.yaml > equiv.log 2>&1 || status=$?
