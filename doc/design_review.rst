@@ -51,9 +51,10 @@ Findings on the plan
        The fifth finds all four ways taken and stalls the stream, so the
        siblings never arrive and timeouts prune healthy children.
      - high
-     - An eight-entry overflow table maps a key of a full set to any free
-       context. Only with the table full does the stream stall, and the
-       timeout bounds the stall.
+     - An eight-entry overflow table maps a key of a full set to the spare
+       free context that the lookup holds. The stream waits only while no
+       spare is held or the table is full, and the timeout scan and the
+       timeouts bound the wait.
      - ``+test=overflow`` (five and thirteen chunks of one set)
    * - R4
      - About 580 wires to each far slice must cross the near slice in a third

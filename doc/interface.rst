@@ -785,11 +785,12 @@ taken the first free way of pref + 1, pref + 2 and pref + 3 (modulo 4). It gets
 the next generation of its directory slot (modulo 16) and the deadline
 ``now + timeout``. When the four ways of the set are taken, the packet is
 allocated through the overflow table to the one spare free context that the
-lookup holds. It retries, and its stream stalls, when all eight overflow
-entries are taken or when no spare is held. The second condition departs from
-the plan, which stalls only on a full table. It matters when two new chunks of
-one full set arrive close together, because the second then waits until a free
-or a read of a set with a free way refills the spare.
+lookup holds. It retries, and its stream waits, when no spare is held or all
+eight overflow entries are taken. A free sets the spare at once, and while a
+directory slot is free the timeout scan sets it within 512 cycles of the last
+spare being taken. With every slot taken or the table full, the wait ends with
+the next free, which the timeouts guarantee. The rule and its bound are
+derived in the Glauconite-ACM specification (Lookup section).
 
 Window
 ------

@@ -203,16 +203,34 @@ another set. That context's own directory slot is written valid with the
 overflow flag, so its deadline is kept there and the timeout sweep covers it.
 A directory compare skips slots with the overflow flag.
 
-The overflow table does not search for a free context. The lookup holds one
-spare free context with its generation, so that an overflow allocation needs no
-further read. The spare is refilled by every free and by any lookup or timeout
-scan that reads a set with a free way, and after INIT it is way 3 of set 31.
-When no spare is held, a packet that needs the overflow table retries and its
-stream stalls, even if the table has free entries. This is a known difference
-from the plan, which lets a packet retry only when the overflow table is full.
-It matters when two new chunks of one full set arrive close together. The
-first takes the spare, and the second retries until a free arrives or a lookup
-or the scan (one set every 16 cycles) reads a set with a free way.
+An overflow allocation takes the spare context that the lookup holds, so that
+it needs no search and no further read. The lookup holds at most one spare, a
+free directory slot with its generation. Every free makes the slot that it
+clears the spare. While no spare is held, every lookup or timeout scan that
+finds a free way in its set in ``t+4`` takes the lowest such way as the spare.
+After INIT the spare is way 3 of set 31. The spare is given up when an
+overflow allocation or an ordinary allocation takes its slot. A packet whose
+set is full retries, and its stream waits, while no spare is held or all eight
+overflow entries are taken.
+
+The wait is bounded. A retrying packet is looked up again every five cycles or
+more. While any of the 128 directory slots is free and the table has a free
+entry, a spare is set within one sweep of the timeout scan, 512 cycles after
+the last spare was taken, plus the few cycles that the scan's read waits for
+the port. A free sets it sooner. When every slot is taken or the table is
+full, the wait lasts until the next free, and the timeouts guarantee that free.
+A context allocated with a timeout of ``T`` ticks loses its remaining children
+at most ``T * TICK_PERIOD + 512`` cycles after its allocation, and it is freed
+once its drained chunk has left the engine, which needs a parent credit and
+``egr_ready``, or a down parent. Under the switch contract at most four open chunks share a set
+index, so a set is full only while the free of a chunk that has already left
+is on its way, and that free ends the wait.
+
+When several streams wait at once, each spare goes to the first of them whose
+lookup reaches ``t+4`` after it was set, and the others wait for the next.
+Every spare serves one waiting packet, so the waiting streams as a whole keep
+moving, but no bound has been shown for one stream among several waiting
+ones.
 
 Crossbar
 --------
@@ -392,7 +410,8 @@ cycle, an estimate from the known saturation of such a switch). The
 records.
 
 ``LANES`` was chosen by trial synthesis of the slice at both legal values,
-taking the one whose cell count is nearest the planned 26,000 cells per slice.
+taking the one whose cell count is nearest the first estimate of 26,000 cells
+per slice.
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +420,7 @@ taking the one whose cell count is nearest the planned 26,000 cells per slice.
    * - ``LANES``
      - Cells
      - Flops
-     - Against the plan
+     - Against 26,000
    * - 4
      - 27,532
      - 7,176
@@ -441,11 +460,95 @@ Clocking
 The three clocks are asynchronous to each other. ``clk`` and ``ring_clk``
 enter the top and are passed to every slice pin. Each slice has its own clock
 trees, and the top's tree is balanced to the slices' clock pins with the
-insertion delay from the slice timing model. A ring access crosses between
+insertion delay from the slice timing model, as described under Top clock
+distribution. A ring access crosses between
 ``ring_clk`` and ``clk`` by a four-phase request and acknowledge through
 ``acm_sync`` with the address and data held stable. MBIST control and status
 cross between ``tck`` and ``clk`` through ``acm_sync`` in the top. Clock gates
 are instantiated only through ``acm_clock_gate``.
+
+
+Top clock distribution
+----------------------
+
+The top's ``clk`` tree has two kinds of sink. The spine holds 11,490 flops and
+six SRAMs in a strip 48.4 um wide and 349 um tall along the west edge. The four
+slice clock pins are on the slices' west edges at y = 273.8 um (``u_slice0``,
+``u_slice1``) and y = 95.8 um (``u_slice2``, ``u_slice3``), at x = 48.4 um for
+the near slices and x = 170.2 um, in the channel between the slice columns, for
+the far ones. The root is the ``clk`` pin at the middle of the west edge
+(y = 222.4 um), so the far pins lie 221 and 297 um from it.
+
+A slice's registers are clocked well after its pin. The slice view gives the
+spread of its registers at each corner, and the tree is balanced to its middle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Slice registers after the pin (view)
+     - Middle
+   * - SS
+     - 189.0 to 268.3 ps
+     - 228.6 ps
+   * - TT
+     - 138.3 to 205.6 ps
+     - 172.0 ps
+   * - FF
+     - 108.5 to 169.8 ps
+     - 139.1 ps
+
+The spine's flops must therefore be clocked about 229 ps (SS) after the
+slice pins, so the tree reaches the pins first and the spine's branches are
+built that much deeper. The builder balances against the view's latest register,
+so each slice pin is asked half of the spread later (39.6 ps at SS), which puts
+the middle of the slice's registers on the spine's mean.
+
+The tree is built from BUFx4 to BUFx12 LVT buffers, with a BUFx12 root, for
+at most 40 ps of skew. Wires are estimated at M5's resistance (19 ohm/um), and
+the router keeps every clock net of the top on M4 to M7 (12 to 20 ohm/um) at
+minimum width, so that the routed tree keeps the built latencies. With the
+clock left free to take M2 and M3 (36 to 46 ohm/um), 64% of its wire went
+there and the routed spine came 50 to 60 ps later than built, against the
+slices, which hold repair then paid for at every slice output. A wider rule on
+the trunks left shorts at the slice pins that detailed routing could not clear.
+The slice pins are five buffer levels from the root, about 210 ps at SS, and the
+spine flops ten levels, 438 ps on average. Each SRAM takes its clock from a copy
+of the leaf buffer that brings it nearest the spine's mean latency, placed at
+its clock pin.
+
+Larger buffers were tried for the path to the slice pins (BUFx16f and BUFx24
+with a BUFx24 root). The builder then reached the pins later (245 to 250 ps at
+SS against 200 to 220), and the top overflowed at global route next to the
+slice pins, so they are not used. A skew limit of 25 ps was tried as well. It
+cost 517 more hold buffers than 40 ps and is not used.
+
+Measured on the routed top of run r15, the balance holds at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Spine flops, mean
+     - Slice pin plus middle, against the spine
+     - Slice registers in flat timing, against the spine
+   * - SS
+     - 437.9 ps
+     - -2.3 to +10.3 ps
+     - -13.5 to -0.9 ps
+   * - TT
+     - 325.0 ps
+     - +3.0 to +9.5 ps
+     - not run
+   * - FF
+     - 260.3 ps
+     - +5.5 to +8.8 ps
+     - -6.5 to -3.2 ps
+
+The slices' cell-dominated trees and the top's buffered branches scale alike
+between corners, so the balance set at SS holds at TT and FF within 10 ps.
+``ring_clk`` is built the same way. Its slice pins reach 0 to 26 ps before the
+top's 164 ring flops, which is harmless on a 10 ns clock.
 
 Resets
 ======
@@ -574,8 +677,208 @@ The spine uses the same followpins and M5 and M6 straps.
 Sizes and margins
 =================
 
-Figures in this section marked as estimates rest on the planned cell counts or
-on the typical-only SRAM model. The others come from synthesis and layout runs.
+Figures in this section marked as estimates rest on the first estimate of the
+cell counts or on the typical-only SRAM model. The others come from synthesis
+and layout runs.
+
+Planned size
+------------
+
+The planned size is the synthesized size of the frozen RTL, as the production
+synthesis builds it flat (release run r11). The top's own logic is 41,760
+cells with 11,713 flops, and the slice is 28,529 cells with 7,739 flops. This
+replaces the first estimate of 16,000 cells for the top and 26,000 for the
+slice. The sign-off limits still plan 32,000 cells for the top and 52,000 for
+the slice, so the size check allows 48,000 and 78,000 cells.
+
+The release build of run r18 synthesizes the top to 42,402 cells with the same
+11,713 flops. The top is synthesized against the slice's timing view, which
+changed with the slice's layout, and synthesis added 112 buffers and moved
+more cells to LVT. The slice is 28,530 cells.
+
+The split by unit comes from a second synthesis of the same RTL with every
+module kept (``make unit-sizes``, run r12), because the flat netlist names
+only its flops by unit. Kept borders stop synthesis from merging logic across
+them, mostly inverters, so the kept build is larger than the flat one by 1,343
+cells (3.2%) at the top and 1,999 cells (7.0%) in the slice. Its flops match
+the flat netlist's, except for eight bits of the ingress FIFOs' held routes
+that flat synthesis finds unread.
+
+.. list-table:: Top's own logic, units kept (run r12)
+   :header-rows: 1
+   :widths: 24 10 9 57
+
+   * - Unit
+     - Cells
+     - Flops
+     - What sets the size
+   * - ingress FIFOs (4)
+     - 12,377
+     - 3,388
+     - 4 streams x 5 beats x 132 bits (data and beat index), each bit with a
+       write enable and a five-way read multiplexer, and per stream two
+       50-bit routes and the 29-bit key, 847 flops
+   * - egress stores and credits
+     - 11,614
+     - 3,983
+     - per slice a 162-bit spine register, a four-beat store of 132 bits
+       with two 30-bit headers and a 161-bit output register, 911 flops, and
+       32 eight-bit credit counters chosen by parent port
+   * - crossbar
+     - 7,961
+     - 1,692
+     - 4 slices x 2 registers (output and skid) x 208 bits, each loaded from
+       a four-way stream select. A beat is 128 data bits and 80 bits of
+       sideband, 32 of them the live mask.
+   * - lookup
+     - 3,537
+     - 860
+     - three pipeline stages, with four 46-bit directory words and the
+       101-bit job entry registered in stage 2, the write record and its
+       forwarding compares
+   * - table access
+     - 2,023
+     - 599
+     - a spine and a held register of 33 bits per slice for the frees, two
+       64-bit entry registers, the 101-bit ring read-back and the window
+       update
+   * - top registers
+     - 1,808
+     - 354
+     - six 32-bit counters, the job staging registers and the read
+       multiplexer over the 32 credit counters
+   * - overflow table
+     - 1,235
+     - 288
+     - 8 entries of 36 bits (valid, key, way, set, generation) and eight
+       24-bit key compares
+   * - ring station
+     - 865
+     - 253
+     - frame registers of both clocks and the core handshake
+   * - prune and timeout
+     - 635
+     - 174
+     - two 32-bit port-down stages, the tick counter and the timeout
+       registers of four slices
+   * - MBIST engines (2)
+     - 374
+     - 43
+     - March C- control and compare of 2 x 64 and 4 x 46 bits
+   * - table SRAM wrappers (6)
+     - 366
+     - 0
+     - test multiplexers at the macro inputs
+   * - TAP
+     - 212
+     - 60
+     - 32-bit data register, instruction register and status synchronizers
+   * - top glue
+     - 50
+     - 12
+     - discard events and the slices' test results
+   * - MBIST control
+     - 34
+     - 11
+     - start and done crossing
+   * - reset synchronizers (2)
+     - 12
+     - 4
+     - two stages each
+   * - total, units kept
+     - 43,103
+     - 11,721
+     -
+   * - production netlist, flat
+     - 41,760
+     - 11,713
+     - the planned size
+
+.. list-table:: Slice, units kept (run r12)
+   :header-rows: 1
+   :widths: 24 10 9 57
+
+   * - Unit
+     - Cells
+     - Flops
+     - What sets the size
+   * - context state (32)
+     - 10,684
+     - 2,240
+     - 32 contexts x 70 bits (remaining 32, chunk 16, job 8, parent 5,
+       generation 4, five flags), the prune and arrival logic of 32 x 32
+       remaining bits, and 32-way reads for egress, frees and registers
+   * - FP32 lanes (4)
+     - 3,799
+     - 440
+     - ``LANES`` three-stage FP32 adders with alignment shift, leading-zero
+       count, normalization and rounding
+   * - accumulate pipeline
+     - 3,347
+     - 1,256
+     - the 256-bit read data register, three 128-bit pass stages and two
+       256-bit write-back words
+   * - input buffer and issue
+     - 3,051
+     - 1,064
+     - four 208-bit buffer entries and the 208-bit issue stage
+   * - egress skid buffer
+     - 2,737
+     - 1,669
+     - 12 entries of 138 bits (``HOLD_BEATS + floor((PASSES + 5) / PASSES) +
+       1`` entries of beat, context, index and hold flag)
+   * - pin, egress and free registers
+     - 1,985
+     - 463
+     - 209 accumulate pin bits, 42 prune pin bits, 168 egress pin bits and
+       the free offer
+   * - slice registers
+     - 1,598
+     - 203
+     - four 32-bit counters and the read multiplexer over 32 contexts
+   * - drain and rounding
+     - 1,418
+     - 119
+     - eight BF16 rounders and the 32-bit pending and free vectors
+   * - ring station
+     - 878
+     - 253
+     - as at the top
+   * - bank SRAM wrappers (8)
+     - 608
+     - 0
+     - test multiplexers at the macro inputs
+   * - MBIST engine
+     - 411
+     - 28
+     - March C- control and compare of 8 x 64 bits
+   * - reset synchronizers (2)
+     - 12
+     - 4
+     - two stages each
+   * - total, units kept
+     - 30,528
+     - 7,739
+     -
+   * - production netlist, flat
+     - 28,529
+     - 7,739
+     - the planned size
+
+The top's size is set by the beat-wide storage. Between the west-edge pins and
+the slice pins and back, a beat with its sideband is registered 13 times (five
+FIFO slots, the crossbar's output and skid registers, the spine register, four
+store slots and the output register), and each of these registers is built
+four times, once for each stream or slice. The ingress FIFOs, the
+crossbar and the egress stores hold 9,063 of the 11,721 flops and 74% of the
+cells. Each stored bit costs about three cells, the flop, its load multiplexer
+and an inverter, because the kit's scan-ready flops have only an inverted
+output and synthesis keeps every register's stored polarity. The flat netlist
+has 9,008 inverters, 7,083 of them right behind a flop. In the slice the 32
+contexts' state is a third of the cells.
+
+No cell of either netlist lacks a reader. The only cells without a function of
+their own are 16 duplicated flops at the top and one in the slice (run r12).
 
 Area
 ----
@@ -591,13 +894,9 @@ die is 113.184 x 169.02 um. Scan flops, taps, the clock tree and repair buffers
 come after the outline, so the same core is about 58% full after placement and
 60% after routing (run r09).
 
-The slice synthesized to about 28,000 cells. The top's own logic synthesized to
-about 41,400 cells after the egress store was cut down, against 16,000 in the
-plan and the 48,000 that the size check allows. About 11,700 of them are
-flops, mostly in the ingress FIFOs, the crossbar and the egress stores. The
-spine's width is set by the top's cell and SRAM area at 50% utilization over
-the spine's height of two slices and their channel, and is at least the width
-of the SRAM column.
+The spine's width is set by the top's cell and SRAM area at 50% utilization
+over the spine's height of two slices and their channel, and is at least the
+width of the SRAM column.
 
 Pins against the edge
 ---------------------
