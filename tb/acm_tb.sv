@@ -2707,6 +2707,109 @@ module acm_tb;
     pass("mbist_fault: the engine is ready again after a failed MBIST");
   endtask
 
+  // Test processes
+  // Each test has a process of its own that starts once main has powered on the engine. With
+  // every test called from main, the simulator's compiler got one function of 5 MB and took
+  // 13 minutes over it.
+  bit test_started = 1'b0;
+  bit test_ended = 1'b0;
+
+  initial begin : run_workload
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin : run_random
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin : run_lookup
+    wait (test_started);
+    if (test_name == "lookup") begin
+      test_lookup();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin : run_overflow
+    wait (test_started);
+    if (test_name == "overflow") begin
+      test_overflow();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin : run_window
+    wait (test_started);
+    if (test_name == "window") begin
+      test_window();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin : run_prune
+    wait (test_started);
+    if (test_name == "prune") begin
+      test_prune();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin : run_contexts
+    wait (test_started);
+    if (test_name == "contexts") begin
+      test_contexts();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin : run_egress
+    wait (test_started);
+    if (test_name == "egress") begin
+      test_egress();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin : run_ring
+    wait (test_started);
+    if (test_name == "ring") begin
+      test_ring();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin : run_resets
+    wait (test_started);
+    if (test_name == "resets") begin
+      test_resets();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin : run_tap
+    wait (test_started);
+    if (test_name == "tap") begin
+      test_tap();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin : run_mbist_fault
+    wait (test_started);
+    if (test_name == "mbist_fault") begin
+      test_mbist_fault();
+      test_ended = 1'b1;
+    end
+  end
+
   // Test selection
   initial begin : main
     test_name = "workload";
@@ -2740,18 +2843,11 @@ module acm_tb;
     start_bench();
     power_on();
     case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "lookup": test_lookup();
-      "overflow": test_overflow();
-      "window": test_window();
-      "prune": test_prune();
-      "contexts": test_contexts();
-      "egress": test_egress();
-      "ring": test_ring();
-      "resets": test_resets();
-      "tap": test_tap();
-      "mbist_fault": test_mbist_fault();
+      "workload", "random", "lookup", "overflow", "window", "prune", "contexts", "egress", "ring", "resets",
+        "tap", "mbist_fault": begin
+        test_started = 1'b1;
+        wait (test_ended);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s: %0d checks passed, %0d chunks checked, %0d cycles", test_name, checks_passed,
