@@ -209,6 +209,7 @@ module acm_tb;
   // Throughput measurement
   bit measuring;
   longint measured_beats;
+  longint ingress_beats;
   longint measure_start;
   longint last_beat_of_port[32];
 
@@ -381,6 +382,7 @@ module acm_tb;
       end
       if (measuring && packet.counted)
         measured_beats++;
+      ingress_beats++;
       last_beat_of_port[packet.src] = cycle;
       if (beat == 15)
         model.packet_end(packet, cycle);
@@ -1192,6 +1194,68 @@ module acm_tb;
     source_mode = SOURCE_TRAFFIC;
   endtask
 
+  // Resend the traffic chunks that the lookup consumed whole
+  // A chunk whose every packet met its port down at the lookup never opens, so its job's window
+  // stays at that chunk. The traffic counts open chunks by window and would run dry behind it.
+  // Where the lookup may have passed a packet, wait until such a context would have timed out
+  // and left.
+  task automatic resend_lost_chunks();
+    int lost_keys[$];
+    foreach (model.open[key]) begin
+      AcmChunk record;
+      bit [31:0] sources;
+      bit ours;
+      bit lost;
+      bit certain;
+      longint latest;
+      record = model.open[key];
+      ours = 1'b0;
+      foreach (traffic.job_ids[j])
+        if (traffic.job_ids[j] == int'(record.job))
+          ours = 1'b1;
+      if (!ours)
+        continue;
+
+      // Test every packet of the chunk against its port at the lookup
+      sources = 0;
+      lost = 1'b1;
+      certain = 1'b1;
+      latest = 0;
+      foreach (record.packets[i]) begin
+        AcmPacket packet;
+        packet = record.packets[i];
+        sources[packet.src] = 1'b1;
+        if (packet.t_first > latest)
+          latest = packet.t_first;
+        if (packet.forced || !model.ports[packet.src].down_within(packet.t_first - LOOKUP_BEFORE, packet.t_first + LOOKUP_AFTER))
+          lost = 1'b0;
+        if (!model.ports[packet.src].down_throughout(packet.t_first - LOOKUP_BEFORE, packet.t_first + LOOKUP_AFTER))
+          certain = 1'b0;
+      end
+      if (!certain)
+        latest += model.timeout_cycles(record.job) + model.tick_period + 1024;
+      if (lost && sources == record.child_mask && cycle > latest + LOOKUP_AFTER)
+        lost_keys.push_back(key);
+    end
+
+    // Queue copies and drop the model's record, so the copies open a new one
+    foreach (lost_keys[k]) begin
+      AcmChunk record;
+      record = model.open[lost_keys[k]];
+      model.open.delete(lost_keys[k]);
+      foreach (record.packets[i]) begin
+        AcmPacket copy;
+        record.packets[i].outcome = OUT_TOP_DROP;
+        copy = new(next_packet_id++, record.job, record.chunk, record.packets[i].src);
+        copy.data = record.packets[i].data;
+        copy.wide = record.packets[i].wide;
+        copy.gap_percent = record.packets[i].gap_percent;
+        traffic.pending.push_back(copy);
+      end
+      $display("cycle %0d: resend %s, consumed at the lookup while its port was down", cycle, record.name());
+    end
+  endtask
+
   task automatic stop_traffic();
     traffic.stop = 1'b1;
     while (traffic.pending.size() > 0)
@@ -1558,6 +1622,10 @@ module acm_tb;
     egress_event_t record;
     int job_ids[$];
     int counts[$];
+    int port;
+    int chunks;
+    longint fewest_beats;
+    int fewest_chunks;
 
     job = 33;
     lock_job = 50;
@@ -1694,16 +1762,49 @@ module acm_tb;
     load_random_jobs(job_ids, 8, 0, 15, 28, 31, 60, counts);
     credits_for_jobs(job_ids, 16);
     start_traffic(job_ids, 8, 10);
+    fewest_beats = -1;
+    fewest_chunks = -1;
     for (int round = 0; round < 12; round++) begin
-      int port;
+      longint beats;
       wait_cycles(random.range(100, 400));
+      resend_lost_chunks();
+
+      // Check that chunks left after the previous toggle
+      if (round > 0) begin
+        chunks = model.chunks_checked - chunks;
+        if (chunks == 0)
+          fail($sformatf("prune: no chunk left the engine after round %0d toggled port %0d", round - 1, port));
+        if (fewest_chunks < 0 || chunks < fewest_chunks)
+          fewest_chunks = chunks;
+      end
+
       port = random.range(0, 15);
       set_port(port, 1'b1);
+      beats = ingress_beats;
+      chunks = model.chunks_checked;
       wait_cycles(random.range(20, 300));
       set_port(port, 1'b0);
+
+      // Check that the toggle met traffic
+      beats = ingress_beats - beats;
+      if (beats == 0)
+        fail($sformatf("prune: no ingress beat taken while port %0d was down (round %0d)", port, round));
+      if (fewest_beats < 0 || beats < fewest_beats)
+        fewest_beats = beats;
     end
+
+    // Resend what the last toggle lost
+    wait_cycles(2 * LOOKUP_AFTER);
+    resend_lost_chunks();
     stop_traffic();
     wait_idle(8000, "prune traffic");
+    chunks = model.chunks_checked - chunks;
+    if (chunks == 0)
+      fail($sformatf("prune: no chunk left the engine after round 11 toggled port %0d", port));
+    if (chunks < fewest_chunks)
+      fewest_chunks = chunks;
+    pass($sformatf("prune: traffic flowed through every toggle (at least %0d ingress beats while down, %0d chunks after it)",
+                   fewest_beats, fewest_chunks));
     $display("prune: %0d chunks checked, %0d partial", model.chunks_checked, model.partial_chunks);
     check_counters("prune traffic", 1'b0);
     set_tick_period(1024);
@@ -2823,6 +2924,7 @@ module acm_tb;
     checks_passed = 0;
     measuring = 1'b0;
     measured_beats = 0;
+    ingress_beats = 0;
     egress_auto_credit = 1'b0;
     ring_sending = 1'b0;
     credits_returned = 0;
