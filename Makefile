@@ -411,7 +411,7 @@ CI_BENCH_THREADS_acm_top ?= 1
 CI_THREADS ?= 2
 CI_EARLY_THREADS_acm_slice ?= $(CI_THREADS)
 CI_EARLY_THREADS_acm_top ?= 1
-CI_BENCH_CHECKS = lock,design,bench
+CI_BENCH_CHECKS = lock,design,bench,coverage
 CI_MUTANT_CHECKS = mutants
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(SETTINGS_acm_slice) \
   --top-settings $(SETTINGS_acm_top) --limits signoff/acm_slice.limits.toml \
