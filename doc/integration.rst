@@ -5,9 +5,11 @@ Glauconite-ACM integration notes
 Glauconite-ACM is delivered as one hard block, ``acm_top``, 284.69 x 349.38 um,
 with four copies of the hardened slice ``acm_slice`` inside it. Switch traffic
 enters and leaves on the west edge. The ring, the TAP and the test ports are on
-the north edge. This note tells you what the switch and the chip must provide
-around the block. The ports, registers and rules are specified in the
-Glauconite-ACM interface.
+the north edge, and both supplies come from bumps over the whole block. This
+note tells you what the switch and the chip must provide around the block. The
+ports, registers and rules are specified in the Glauconite-ACM interface.
+Figures measured on a build are collected once, under Release figures, with
+the run that made them.
 
 Switch contract
 ===============
@@ -37,47 +39,163 @@ The counters ``DROP_COUNT``, ``STALE_COUNT`` and ``PROTO_ERR_COUNT`` show
 packets that the engine consumed without using them. A rising
 ``PROTO_ERR_COUNT`` means the switch broke the window rule.
 
-A packet that needs the overflow table can also stall its stream for a while
-when the lookup holds no spare context, even though the table has room. Keeping
-to four open chunks per set index avoids it.
+A new chunk whose set is full goes through the overflow table and takes the
+spare context that the lookup holds. Without a spare its stream waits, at most
+one timeout-scan sweep of 512 cycles while any directory slot is free, and
+otherwise until the next free. With four open chunks per set index at most, a
+set is full only until the free of a chunk that has already left clears its
+slot, so the wait is short.
 
-Clocks and resets
-=================
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 70
+   :widths: 12 18 22 48
 
    * - Clock
      - Period
-     - Notes
+     - Pin
+     - Logic
    * - ``clk``
-     - 1.111 ns
-     - 10 ns in scan shift. Every west-edge port and the scan ports are timed
-       to it.
+     - 1.111 ns, 10 ns in scan shift
+     - west edge, M4, y = 222.444 um
+     - datapath, lookup, slices, MBIST, scan
    * - ``ring_clk``
      - 10 ns
-     - Register ring, both levels. Asynchronous to ``clk``.
+     - north edge, M5, x = 23.196 um
+     - register ring of both levels
    * - ``tck``
      - 20 ns
-     - TAP only. Asynchronous to both other clocks.
+     - north edge, M5, x = 5.052 um
+     - TAP
 
-The three clocks come from the chip as ports and need no phase relation.
-``port_down`` comes from the link monitors and must be synchronous to
-``clk``. The block's timing assumes an input delay of 550 ps on the ingress
-ports, 450 ps on ``port_down``, an output delay of 500 ps on the egress ports,
-4 ns on the ring ports and 8 ns on ``tms``, ``tdi``, ``tdo`` and ``trst_n``.
+The three clocks are asynchronous to each other and need no phase relation.
+Each has its own tree inside the block, and the top's ``clk`` and
+``ring_clk`` trees are balanced to the slices' clock pins with the slices' own
+insertion delay. Seen from the chip, each clock pin therefore has one
+insertion delay per corner, the mean arrival at the block's port registers,
+listed under Release figures. The slice's timing views state it as the clock
+pin's ``max_clock_tree_path``, and the top's are to do the same.
+
+You must balance the chip's clock to each pin as to a sink with that latency.
+For ``clk`` that means the switch registers that drive the block's inputs and
+take its outputs must see the edge when the block's registers do, because the
+port budgets count from that arrival. The same holds for the ring controller
+or the neighbouring ring station on ``ring_clk``, and for the chip's TAP chain
+on ``tck``. The block's port registers lie close to the mean arrival (the port
+register spread under Release figures, against a limit of 5% of the period,
+55.6 ps at ``clk``).
+
+Port budgets
+============
+
+Every input and output delay below is measured from the mean arrival of its
+clock at the block's port registers at each corner, not from the clock pin.
+The constraints set it with the sign-off helper's reference to the mean clock
+arrival. A maximum delay is the share of the period that the chip may use
+outside the block. Every minimum delay is 0, so an input must not change
+before the block's mean clock arrival, and an output changes no earlier than
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 14 28
+
+   * - Ports
+     - Clock
+     - Direction
+     - Maximum delay outside
+   * - ``ing_*``, ``egr_ready``, ``crd_valid``, ``crd_port``
+     - ``clk``
+     - in
+     - 550 ps
+   * - ``port_down``
+     - ``clk``
+     - in
+     - 450 ps
+   * - ``ing_ready``, ``crd_ready``, ``egr_*``
+     - ``clk``
+     - out
+     - 500 ps
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+     - ``clk``
+     - in, out
+     - 4 ns in shift, 111 ps in the functional and MBIST modes
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``
+     - ``ring_clk``
+     - in
+     - 4 ns
+   * - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - out
+     - 4 ns
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - in
+     - 8 ns
+   * - ``tdo``
+     - ``tck``
+     - out
+     - 8 ns, launched on the falling edge
+   * - ``rst_n``, ``ring_rst_n``, ``trst_n``
+     - none
+     - in
+     - asynchronous
+
+The block assumes that each input is driven by a ``BUFx4`` and that each
+output drives 10 fF, about 50 um of wire and one cell input. ``port_down``
+must be synchronous to ``clk``. In the functional and MBIST modes the tester
+holds the scan ports still, which is why they get only a tenth of the period.
+
+Resets
+======
 
 ``rst_n``, ``ring_rst_n`` and ``trst_n`` are active low and may be asserted
-asynchronously. The block synchronizes their release to its own clock in each
-domain, so you need not align them. Each reset can be applied alone. Hold a
-reset for at least four cycles of its clock with the clock running, because
-every flop except the synchronizers takes the reset synchronously. While a
-domain is in reset its ready outputs are low, so you may keep offering
-transfers. After a core reset the engine initializes its memories for 256
-cycles before ``ing_ready`` and ``crd_ready`` rise, and every job must be
-reloaded before its packets are used. After ``trst_n`` rises, hold ``tms`` high
-for five ``tck`` cycles before the first instruction.
+asynchronously. The block releases each one synchronously to its own clock,
+in the top and again in each slice, so you need not align them. Hold a reset
+for at least four cycles of its clock with the clock running, because every
+flop except the synchronizers takes the reset synchronously. While a domain is
+in reset its ready outputs are low, so you may keep offering transfers.
+
+At power-up, start the three clocks, assert the three resets together for
+four cycles of the slowest clock (80 ns of ``tck``) and release them in any
+order. Wait until ``ing_ready`` and ``crd_ready`` rise (``STATUS.init_done``
+on the ring), return one credit for each free parent buffer, load the jobs
+over the ring, and then send traffic.
+
+Each reset can also be applied alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset alone
+     - Effect
+     - After the release
+   * - ``rst_n``
+     - clears the ``clk`` state of the top and the slices: FIFOs, lookup,
+       overflow table, free queue, credit counters (to 0), counters,
+       ``TICK_PERIOD`` and the slices' contexts. The SRAMs keep their
+       contents. Ring frames to the core wait in the stations and are not
+       lost.
+     - INIT writes zeros to every directory set and job entry for 256
+       cycles, then ``ing_ready`` and ``crd_ready`` rise. Return the credits
+       and reload every job.
+   * - ``ring_rst_n``
+     - clears the ring stations of both levels. A frame in flight on the
+       ring is lost, and an access already handed to the core completes with
+       its answer dropped. The core keeps running.
+     - ``ring_in_ready`` rises two ``ring_clk`` cycles after the release.
+       Resend any request that was not answered.
+   * - ``trst_n``
+     - puts the TAP in Test-Logic-Reset with IDCODE selected. An MBIST run
+       in progress continues.
+     - Hold ``tms`` high for five ``tck`` cycles before the first
+       instruction.
+
+In test mode (``test_mode`` = 1) the synchronizers pass the reset ports
+straight through, so the tester controls every reset directly.
 
 Register ring
 =============
@@ -94,11 +212,29 @@ A station holds the ring while it waits for the core, so a request to a block
 whose core is in reset or initializing delays the frames behind it but loses
 none of them.
 
-Scan and test
-=============
+Test access
+===========
 
-Each slice has four scan chains and the top has four. They share the
-``scan_in[19:0]`` and ``scan_out[19:0]`` ports as follows.
+TAP and MBIST
+-------------
+
+The TAP follows IEEE 1149.1 and has no boundary-scan register, because the
+pads are outside this block. Chain it with the chip's other TAPs as a 4-bit
+instruction register. IDCODE reads ``0x0ACE0001``, and the instructions are
+listed in the Glauconite-ACM interface (TAP instructions section).
+
+MBIST tests all 38 SRAMs at speed with March C-, in six engines at once. To run
+it, stop all traffic, load MBIST_CTRL and update a 1, then poll MBIST_STATUS
+until the done bit is set and read the fail bits (top, and one per slice). The
+run takes about 2,600 ``clk`` cycles. The start crosses to ``clk`` as a level,
+so keep the ``tck`` period at least two ``clk`` periods. After MBIST the block
+initializes its memories again, and the jobs must be reloaded.
+
+Scan
+----
+
+The scan chains are stitched in the layout. Each slice has four chains and the
+top has four, 20 in all, on the ``scan_in`` and ``scan_out`` ports.
 
 .. list-table::
    :header-rows: 1
@@ -111,58 +247,202 @@ Each slice has four scan chains and the top has four. They share the
    * - ``scan_in[4+4*s +: 4]``, ``scan_out[4+4*s +: 4]``
      - slice ``s`` (0 to 3)
 
-The slice chains pass straight through the top to these ports. Shift with
-``scan_en`` = 1 and ``test_mode`` = 1, with ``clk`` and ``ring_clk`` at
-100 MHz. In test mode the reset synchronizers pass the reset ports through.
-The TAP is not on the chains. Hold
-``scan_en`` and ``test_mode`` at 0 in functional use and during MBIST.
+The slice chains pass straight through the top to these ports. The chain
+lengths are under Release figures. Each level has one chain that runs from
+``clk`` flops into ``ring_clk`` flops through a lockup latch, so that a skew
+between the two shift clocks cannot break hold. The TAP, the reset
+synchronizers and the first stage of each clock-crossing synchronizer are not
+on the chains.
 
-TAP
-===
-
-The TAP follows IEEE 1149.1 and has no boundary-scan register, because the
-pads are outside this block. Chain it with the chip's other TAPs as a 4-bit
-instruction register. IDCODE reads ``0x0ACE0001``. To run MBIST, stop all
-traffic, load MBIST_CTRL and update a 1, then poll MBIST_STATUS until the done
-bit is set and read the fail bits. The run takes about 2,600 ``clk`` cycles.
-After MBIST the block initializes its memories again and the jobs must be
-reloaded. The start crosses to ``clk`` as a level, so keep the ``tck`` period
-at least two ``clk`` periods.
+To shift, set ``scan_en`` = 1 and ``test_mode`` = 1, and run ``clk`` and
+``ring_clk`` at 100 MHz. ``test_mode`` also opens every clock gate and passes
+the reset ports through the synchronizers. ``scan_en`` fans out inside the
+block through buffer trees. Hold ``scan_en`` and ``test_mode`` at 0 in
+functional use and during MBIST.
 
 Power
 =====
 
-The block is powered only from bumps at a 50 um pitch, VDD and VSS
-alternating, landing on M9 over the whole block. It uses every layer from M1
-to M9 (signals up to M7, power on M8 and M9), so the chip routes no wires
-over it.
+The block is powered only from bumps in a 5 x 6 array at a 50 um pitch,
+centred on the die. Each bump is a 16 um pad on the M9 straps of its own net,
+and VDD and VSS alternate in both directions, 15 of each. The block uses every
+layer from M1 to M9 (signals up to M7, power on M8 and M9), so the chip routes
+no wires over it.
 
-The static IR drop of the block stays within 3% per rail at 1.25 times its
-peak workload power. The peak workload is the sustained testbench run, with
-every slice accumulating. The hand-off IR maps give the drop and the
-power figures at that workload.
+.. list-table:: Bump centres in um, rows at y, columns at x, north row first
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - y
+     - 42.344
+     - 92.344
+     - 142.344
+     - 192.344
+     - 242.344
+   * - 299.690
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 249.690
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 199.690
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 149.690
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 99.690
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 49.690
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+The grid expects its supply exactly there. M9 and M8 straps, 1.6 um wide at a
+5.4 um pitch for each net, carry it down through M7 to the slices' M6 straps
+and to the spine's followpins. Each pad covers three M9 straps of its net, and
+the IR analysis feeds each pad at three points on each of them, 135 points per
+net, as ideal sources. Any drop in your bumps and package comes on top of the
+block's own drop. The bump sources are committed in
+``signoff/acm_top.bumps.toml``, made from the grid by ``flow/bumps.tcl``.
+
+The peak workload is the sustained testbench run, with every slice
+accumulating. The same current enters through VDD and leaves through VSS, so
+each rail carries the block's whole power. The power, the rail current and
+the static IR drop at that workload are under Release figures. The static drop
+of both levels together must stay within 3% per rail at 1.25 times the peak
+workload power. The SRAMs count at the specified 3 mW (256x64) and 0.8 mW
+(32x46) each, because the power analysis reads them from views without their
+Liberty power, so the power and drop are estimates in that part.
 
 Hand-off views
 ==============
 
+``make handoff`` writes the views of both routed levels into
+``build/handoff`` and checks the top's abstract and timing views against the
+routed top. Each timing view is written in a session of its own with one
+corner loaded, from the constraints without input drivers.
+
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 36 64
 
-   * - View
+   * - File
      - Use
-   * - slice abstract (LEF) and timing model (Liberty)
+   * - ``acm_top.gds``, ``acm_slice.gds``
+     - the merged layout of each level, with the slice's cells in the top's
+   * - ``acm_top.v``, ``acm_slice.v``
+     - the routed netlist of each level, scan chains stitched
+   * - ``acm_top.spef``, ``acm_slice.spef``
+     - the parasitics of each level. The kit's extraction rules hold one
+       model, so one file serves SS, TT and FF
+   * - ``acm_top.func.sdc``, ``.shift.sdc``, ``.mbist.sdc`` and the same for
+       the slice
+     - the constraints of each mode, read on the routed level with the tree
+       built and written out, with every port delay as a number. They name
+       internal register clock pins as the ports' reference pins, so they
+       read against the netlist, not against the abstract alone
+   * - ``acm_top.lef``
+     - the top's abstract for the chip's floorplan, with the M8 and M9 straps
+       as pins of ``VDD`` and ``VSS``
+   * - ``acm_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the top's timing model at each corner, with the clock insertion delays
+       and the resets as recovery and removal checks
+   * - ``acm_slice.lef``, ``acm_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - the slice as a macro for top-level work, with its M6 corridors open
-   * - top and slice GDS
-     - the merged layout of each level
-   * - top and slice netlists, SPEF and SDC
-     - timing of the block in the chip
-   * - IR maps with their power figures
-     - drop per rail at the peak workload for the top and each slice
-   * - pin order
-     - the position and layer of every pin of both levels, committed as
+   * - ``acm_top.pins.csv``, ``acm_slice.pins.csv``
+     - the position and layer of every pin of both levels, also committed as
        ``doc/pin_order_acm_top.csv`` and ``doc/pin_order_acm_slice.csv``
 
-``make handoff`` gathers the routed views of both levels into
-``build/handoff``, and ``make ir-maps`` draws the IR maps into ``doc/images``
-from the last sign-off run of each level.
+The check loads the top's LEF and Liberty as a chip would and compares every
+port's setup and hold checks and clock-to-output times with the routed top's
+own timing at the same corner. A figure may differ by 1% or 5 ps, whichever
+is larger. ``make handoff-test`` feeds the check a view with moved arcs and a
+constraint file with a renamed port, and both must fail.
+
+When you time the top through its model, note the following:
+
+* Time the model with propagated clocks. With ideal clocks the timer counts the
+  view's clock insertion as a negative network delay (-357 ps on ``clk`` at SS
+  in run r11).
+* The model's delay arcs carry no derate, while its check values include the
+  top's. Apply the same 5% cell derate as the top's constraints.
+* A ``set_max_delay -ignore_clock_latency`` bound on a reset through the model
+  cannot take out the top's internal clock arrival.
+* ``write_timing_model`` leaves out exceptions given with ``-to``, such as the
+  top's bound on ``u_slice*/rst_n``.
+
+``make ir-maps IR_SIGNOFF=FOLDER`` draws the IR maps of both levels into
+``doc/images`` from a sign-off run, each titled with its worst drop and the
+level's power at the workload.
+
+Release figures
+===============
+
+These figures come from run r19, which built both levels from a clean
+checkout and signed them off. The insertion delays per corner come from
+``make clock-balance`` on the same layout: the mean of the top's flops, and
+for the slice the middle of its view's register spread. Rows marked r11 were not measured again. Corners
+are SS (0.63 V, 100 C), TT (0.7 V) and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure (r19)
+     - ``acm_top``
+     - ``acm_slice``
+   * - ``clk`` insertion delay, SS, TT, FF
+     - 438, 325, 260 ps
+     - 229, 172, 139 ps
+   * - ``ring_clk`` insertion delay, SS, TT, FF
+     - 358, 270, 218 ps
+     - 63, 47, 38 ps
+   * - ``tck`` insertion delay, SS, TT, FF (r11)
+     - 92, 65, 51 ps
+     - \-
+   * - ``clk`` skew between registers
+     - 32 ps
+     - 66 ps
+   * - Port register spread from the mean arrival, worst corner
+     - 17.4 ps
+     - 31.7 ps
+   * - Setup slack at SS, hold slack at FF
+     - +62.4 ps, +5.3 ps
+     - +69.4 ps, +8.6 ps
+   * - Power at TT on the workload run
+     - 165.5 mW, of which 140.0 mW in the slices and the top's SRAMs
+     - 32.7 mW, of which 24.4 mW in the SRAMs
+   * - Current in each of VDD and VSS at 0.7 V (power over voltage)
+     - 236 mA, about 16 mA per bump
+     - 47 mA
+   * - Static IR drop at the workload, VDD and VSS
+     - 1.17% (8.17 mV), 1.29% (9.02 mV), bumps to the slices' pins
+     - 0.33% (2.28 mV), 0.24% (1.65 mV), pins to cells
+   * - Both levels added, at 1.25 times the workload power
+     - VDD 1.87%, VSS 1.91%
+     - \-
+   * - Scan chain lengths in flops
+     - 2,911, 2,911, 2,911, 2,909
+     - 1,933, 1,933, 1,933, 1,930
+   * - ``scan_en`` buffers (r11)
+     - 1,092 in three levels
+     - 546 in three levels

@@ -523,7 +523,9 @@ SS against 200 to 220), and the top overflowed at global route next to the
 slice pins, so they are not used. A skew limit of 25 ps was tried as well. It
 cost 517 more hold buffers than 40 ps and is not used.
 
-Measured on the routed top of run r15, the balance holds at every corner:
+Measured on the routed top of run r15, and again with the same figures on the
+layout rebuilt from a clean checkout in run r19, the balance holds at every
+corner:
 
 .. list-table::
    :header-rows: 1
@@ -685,26 +687,25 @@ Planned size
 ------------
 
 The planned size is the synthesized size of the frozen RTL, as the production
-synthesis builds it flat (release run r11). The top's own logic is 41,760
-cells with 11,713 flops, and the slice is 28,529 cells with 7,739 flops. This
-replaces the first estimate of 16,000 cells for the top and 26,000 for the
-slice. The sign-off limits still plan 32,000 cells for the top and 52,000 for
+synthesis builds it flat in the build of run r19. The top's own logic is
+42,402 cells with 11,713 flops, and the slice is 28,530 cells with 7,739
+flops. This replaces the first estimate of 16,000 cells for the top and 26,000
+for the slice. The top is synthesized against the routed slice's timing view,
+so its count moves with the slice's layout: against the view of run r11 it was
+41,760 cells with the same flops (run r12), 112 buffers fewer and fewer cells
+in LVT. The sign-off limits still plan 32,000 cells for the top and 52,000 for
 the slice, so the size check allows 48,000 and 78,000 cells.
 
-The release build of run r18 synthesizes the top to 42,402 cells with the same
-11,713 flops. The top is synthesized against the slice's timing view, which
-changed with the slice's layout, and synthesis added 112 buffers and moved
-more cells to LVT. The slice is 28,530 cells.
-
 The split by unit comes from a second synthesis of the same RTL with every
-module kept (``make unit-sizes``, run r12), because the flat netlist names
-only its flops by unit. Kept borders stop synthesis from merging logic across
-them, mostly inverters, so the kept build is larger than the flat one by 1,343
-cells (3.2%) at the top and 1,999 cells (7.0%) in the slice. Its flops match
-the flat netlist's, except for eight bits of the ingress FIFOs' held routes
-that flat synthesis finds unread.
+module kept (``make unit-sizes`` on the build of run r19), because the flat
+netlist names only its flops by unit. The same command synthesizes the flat
+netlist again and finds it equal to the production netlist. Kept borders stop
+synthesis from merging logic across them, mostly inverters, so the kept build
+is larger than the flat one by 450 cells (1.1%) at the top and 1,846 cells
+(6.5%) in the slice. Its flops match the flat netlist's, except for eight bits
+of the ingress FIFOs' held routes that flat synthesis finds unread.
 
-.. list-table:: Top's own logic, units kept (run r12)
+.. list-table:: Top's own logic, units kept (run r19)
    :header-rows: 1
    :widths: 24 10 9 57
 
@@ -713,37 +714,37 @@ that flat synthesis finds unread.
      - Flops
      - What sets the size
    * - ingress FIFOs (4)
-     - 12,377
+     - 12,376
      - 3,388
      - 4 streams x 5 beats x 132 bits (data and beat index), each bit with a
        write enable and a five-way read multiplexer, and per stream two
        50-bit routes and the 29-bit key, 847 flops
    * - egress stores and credits
-     - 11,614
+     - 11,495
      - 3,983
      - per slice a 162-bit spine register, a four-beat store of 132 bits
        with two 30-bit headers and a 161-bit output register, 911 flops, and
        32 eight-bit credit counters chosen by parent port
    * - crossbar
-     - 7,961
+     - 7,891
      - 1,692
      - 4 slices x 2 registers (output and skid) x 208 bits, each loaded from
        a four-way stream select. A beat is 128 data bits and 80 bits of
        sideband, 32 of them the live mask.
    * - lookup
-     - 3,537
+     - 3,489
      - 860
      - three pipeline stages, with four 46-bit directory words and the
        101-bit job entry registered in stage 2, the write record and its
        forwarding compares
    * - table access
-     - 2,023
+     - 2,034
      - 599
      - a spine and a held register of 33 bits per slice for the frees, two
        64-bit entry registers, the 101-bit ring read-back and the window
        update
    * - top registers
-     - 1,808
+     - 1,796
      - 354
      - six 32-bit counters, the job staging registers and the read
        multiplexer over the 32 credit counters
@@ -753,16 +754,16 @@ that flat synthesis finds unread.
      - 8 entries of 36 bits (valid, key, way, set, generation) and eight
        24-bit key compares
    * - ring station
-     - 865
+     - 864
      - 253
      - frame registers of both clocks and the core handshake
    * - prune and timeout
-     - 635
+     - 618
      - 174
      - two 32-bit port-down stages, the tick counter and the timeout
        registers of four slices
    * - MBIST engines (2)
-     - 374
+     - 372
      - 43
      - March C- control and compare of 2 x 64 and 4 x 46 bits
    * - table SRAM wrappers (6)
@@ -770,11 +771,11 @@ that flat synthesis finds unread.
      - 0
      - test multiplexers at the macro inputs
    * - TAP
-     - 212
+     - 217
      - 60
      - 32-bit data register, instruction register and status synchronizers
    * - top glue
-     - 50
+     - 53
      - 12
      - discard events and the slices' test results
    * - MBIST control
@@ -786,15 +787,15 @@ that flat synthesis finds unread.
      - 4
      - two stages each
    * - total, units kept
-     - 43,103
+     - 42,852
      - 11,721
      -
    * - production netlist, flat
-     - 41,760
+     - 42,402
      - 11,713
      - the planned size
 
-.. list-table:: Slice, units kept (run r12)
+.. list-table:: Slice, units kept (run r19)
    :header-rows: 1
    :widths: 24 10 9 57
 
@@ -803,53 +804,53 @@ that flat synthesis finds unread.
      - Flops
      - What sets the size
    * - context state (32)
-     - 10,684
+     - 10,686
      - 2,240
      - 32 contexts x 70 bits (remaining 32, chunk 16, job 8, parent 5,
        generation 4, five flags), the prune and arrival logic of 32 x 32
        remaining bits, and 32-way reads for egress, frees and registers
    * - FP32 lanes (4)
-     - 3,799
+     - 3,695
      - 440
      - ``LANES`` three-stage FP32 adders with alignment shift, leading-zero
        count, normalization and rounding
    * - accumulate pipeline
-     - 3,347
+     - 3,356
      - 1,256
      - the 256-bit read data register, three 128-bit pass stages and two
        256-bit write-back words
    * - input buffer and issue
-     - 3,051
+     - 2,991
      - 1,064
      - four 208-bit buffer entries and the 208-bit issue stage
    * - egress skid buffer
-     - 2,737
+     - 2,738
      - 1,669
      - 12 entries of 138 bits (``HOLD_BEATS + floor((PASSES + 5) / PASSES) +
        1`` entries of beat, context, index and hold flag)
    * - pin, egress and free registers
-     - 1,985
+     - 1,986
      - 463
      - 209 accumulate pin bits, 42 prune pin bits, 168 egress pin bits and
        the free offer
    * - slice registers
-     - 1,598
+     - 1,601
      - 203
      - four 32-bit counters and the read multiplexer over 32 contexts
    * - drain and rounding
-     - 1,418
+     - 1,420
      - 119
      - eight BF16 rounders and the 32-bit pending and free vectors
    * - ring station
-     - 878
+     - 875
      - 253
      - as at the top
    * - bank SRAM wrappers (8)
-     - 608
+     - 604
      - 0
      - test multiplexers at the macro inputs
    * - MBIST engine
-     - 411
+     - 412
      - 28
      - March C- control and compare of 8 x 64 bits
    * - reset synchronizers (2)
@@ -857,11 +858,11 @@ that flat synthesis finds unread.
      - 4
      - two stages each
    * - total, units kept
-     - 30,528
+     - 30,376
      - 7,739
      -
    * - production netlist, flat
-     - 28,529
+     - 28,530
      - 7,739
      - the planned size
 
@@ -874,11 +875,11 @@ crossbar and the egress stores hold 9,063 of the 11,721 flops and 74% of the
 cells. Each stored bit costs about three cells, the flop, its load multiplexer
 and an inverter, because the kit's scan-ready flops have only an inverted
 output and synthesis keeps every register's stored polarity. The flat netlist
-has 9,008 inverters, 7,083 of them right behind a flop. In the slice the 32
+has 9,422 inverters, 7,713 of them right behind a flop. In the slice the 32
 contexts' state is a third of the cells.
 
 No cell of either netlist lacks a reader. The only cells without a function of
-their own are 16 duplicated flops at the top and one in the slice (run r12).
+their own are 16 duplicated flops at the top and one in the slice (run r19).
 
 Area
 ----

@@ -133,6 +133,86 @@ or the figure was not measured in that run.
      - 0 / 0 (sign-off)
      - 33,930 / 64,032
      - 60.3% / 89.5%
+   * - r12
+     - both
+     - synthesis with every module kept, and flat
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 28,529 / 41,760 flat (30,528 / 43,103 kept)
+     - \-
+   * - r13
+     - both
+     - bench, coverage, mutants and gatesim (no layout)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r14
+     - both
+     - GDS, sign-off of the top's slack
+     - +57.5 / +34.3 (flow); top +55.6 (sign-off)
+     - 0 / 0
+     - +8.1 / +5.3 (FF, flow); top +5.0 (sign-off)
+     - 0 / 0
+     - 0 / 0 (router)
+     - 36,896 / 55,028
+     - 61.6% / 88.8%
+   * - r15
+     - both
+     - GDS, sign-off of both levels' slack
+     - +69.4 / +62.4 (sign-off)
+     - 0 / 0
+     - +8.6 / +5.3 (FF, sign-off)
+     - 0 / 0
+     - 0 / 0 (router)
+     - 36,896 / 53,986
+     - 61.6% / 88.7%
+   * - r16
+     - acm_top
+     - global route, stopped by congestion
+     - \-
+     - \-
+     - \-
+     - 155% near (47.9, 133.4) um
+     - \-
+     - \-
+     - \-
+   * - r17
+     - acm_top
+     - GDS
+     - +38.7 (flow)
+     - 0
+     - +10.2 (FF, flow)
+     - 0
+     - 0 (router)
+     - 54,060
+     - 88.7%
+   * - r18
+     - both
+     - bench, prune run traffic (no layout)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r19
+     - both
+     - clean build, GDS and sign-off, figures recorded
+     - +69.4 / +62.4 (sign-off)
+     - 0 / 0
+     - +8.6 / +5.3 (FF, sign-off)
+     - 0 / 0
+     - 0 / 0 (sign-off)
+     - 36,896 / 53,986
+     - 61.6% / 88.7%
 
 Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst>`_,
 `r03 top placement <r03_top_place.rst>`_,
@@ -140,5 +220,8 @@ Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst
 `r06 top routed <r06_top_route.rst>`_, `r07 top grid <r07_top_grid.rst>`_,
 `r08 clean build and sign-off <r08_final_build.rst>`_,
 `r09 frozen outline <r09_frozen_outline.rst>`_, `r10 port buffers <r10_port_buffers.rst>`_,
-`r11 release <r11_release.rst>`_.
+`r11 release <r11_release.rst>`_, `r12 planned size <r12_planned_size.rst>`_,
+`r13 mutant survivors and MBIST <r13_mutants_mbist.rst>`_,
+`r14 to r17 top clock <r14_top_clock.rst>`_, `r18 prune traffic <r18_prune_traffic.rst>`_,
+`r19 clean build and recorded figures <r19_record.rst>`_.
 From r08 on the slice figure comes first.
