@@ -8,64 +8,74 @@ or been pruned. It is built in ASAP7 at 900 MHz as one top level (`acm_top`)
 with four identical hardened slices (`acm_slice`, four FP32 lanes each), 38
 SRAM macros in all.
 
-![Routed slice](doc/images/acm_slice_routed.png)
+![Routed top](doc/images/acm_top_routed.png)
 
-*The routed slice: the two partial-sum banks of four SRAMs along the north
-and south edges, the accumulate datapath between them, and all pins on the
-west edge. The routed top is in [doc/images/acm_top_routed.png](doc/images/acm_top_routed.png),
-and the IR-drop maps of both levels are beside it. The pictures come from
-the release run r11 (`make doc-pictures`, `make ir-maps`).*
+*The routed top: the spine of top logic and six SRAMs along the west edge, and
+the four slices east of it. The routed slice is in
+[doc/images/acm_slice_routed.png](doc/images/acm_slice_routed.png), and the
+IR-drop maps of both levels are beside it. The pictures and maps come from
+run r19 (`make doc-pictures`, `make ir-maps IR_SIGNOFF=build/signoff`).*
 
-## Status
+## Release 1.0
 
-Both levels are **signed off**. The release run r11 built `acm_slice` and
-`acm_top` from a clean checkout of commit 052dd23 into an empty folder, and
-`make signoff` gave `SIGNOFF PASS acm_slice` (27 checks passed) and
-`SIGNOFF PASS acm_top` (29 checks passed, the levels check included), and
-every one of the project's own checks passed. Later commits change the
-testbench, the documents and the IR maps' titles only: commit 64218ca adds one
-check to the ring run, and its bench and mutant checks were run again in `make ci` (see the
-open items). Setup at the top is met by 1.9 ps at SS, so the margin is thin.
+Release 1.0 is made from this commit with the release run below, from a clean
+checkout into an empty build folder. Its layouts are those of run r19, which
+built both levels from a clean checkout of commit b52529a, whose layout
+inputs are the same, and signed them off:
 
-The RTL is frozen at commit 709b626, and the slice outline with it at
-113.184 x 169.02 um (54% of the synthesized cells and SRAMs, rounded to the
-site grid). From then on an RTL change needs a reason from a report, a review
-or a failing test.
+    SIGNOFF PASS acm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS acm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every one of the project's own checks passed on that build. Run r19 also
+recorded `runs/signoff.csv`, which the release run's `record` check compares
+against, since `--release` refuses `--record`. The release run is
+
+    make THREADS=8 SIGNOFF_THREADS=14 SIGNOFF_OPTIONS=--release signoff
+    make THREADS=8 handoff handoff-test checks-test
+
+The run is recorded in [runs/r19_record.rst](runs/r19_record.rst), the
+release notes are in [doc/release_notes.rst](doc/release_notes.rst), and the
+integration notes for a chip team in [doc/integration.rst](doc/integration.rst).
+
+The RTL is frozen. Since run r11 it changed once: the reset synchronizer's
+test bypass is an instantiated AND-OR cell, so that synthesis keeps it whole
+(commit f15710b).
 
 ## Targets against results
 
-Figures come from the release run r11: a clean checkout of commit 052dd23,
-built into an empty folder and signed off with `make signoff` (see
-[runs/r11_release.rst](runs/r11_release.rst)). "Flow" marks the flow's own
-extraction, "sign-off" the `signoff` command's run.
+Figures come from run r19 on commit b52529a (sign-off, worst of the modes
+func, shift and mbist) unless marked otherwise. The figures of the first sign-off,
+run r11, are in [runs/r11_release.rst](runs/r11_release.rst).
 
 | Target (specification) | acm_slice | acm_top |
 |---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty (sign-off, worst of every mode) | +72.0 ps; +49.5 ps in the flow | +1.9 ps; +12.9 ps in the flow; TNS 0 at both levels |
-| Hold at SS and FF, 8 ps uncertainty (sign-off) | +27.7 ps SS, +13.2 ps TT, +3.7 ps FF | +38.6 ps SS, +20.2 ps TT, +10.1 ps FF |
-| Flat timing across the hierarchy, registers and SRAMs (own check) | \- | +12.0 ps setup at SS, +3.4 ps hold at FF |
-| Port budgets: 550 ps `ing_*`, 450 ps `port_down`, 500 ps `egr_*`, 4 ns ring, 8 ns TAP | 40% of the period outside the slice on every pin (derived in the plan); port skew 18.7 ps | as specified; port skew 13.8 ps |
-| Cells, planned 26,000 per slice and 16,000 in the top | 28,529 synthesized, 33,930 routed | 41,760 synthesized, 64,032 routed |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +69.4 ps (+57.5 ps in the flow) | +62.4 ps (+43.8 ps in the flow); TNS 0 at both levels |
+| Hold at SS, TT, FF, 8 ps uncertainty | +26.1, +17.1, +8.6 ps | +21.3, +12.2, +5.3 ps |
+| Flat timing across the hierarchy, registers and SRAMs (own check) | \- | +43.8 ps setup at SS, +9.4 ps hold at FF |
+| Port budgets: 550 ps `ing_*`, 450 ps `port_down`, 500 ps `egr_*`, 4 ns ring, 8 ns TAP | 40% of the period outside the slice on every pin (derived in the plan); port skew 31.7 ps (limit 55.6 ps) | as specified; port skew 17.4 ps |
+| Clock insertion at SS (sign-off), skew between registers | 236 ps, 66 ps | 439 ps, 32 ps |
+| Cells, planned 28,530 per slice and 42,402 in the top (synthesis of run r19) | 28,530 synthesized, 36,896 routed | 42,402 synthesized, 53,986 routed, of which 1,934 hold buffers |
 | SLVT at most 35% of cells at each level | 0% (RVT and LVT only) | 0% |
-| Slice utilization 54%, outline frozen | 53.8% at synthesis in the frozen 113.184 x 169.02 um outline; 60.3% after routing | \- |
+| Slice utilization 54%, outline 113.184 x 169.02 um (die area goal 19,129 to 19,131 um2) | 53.8% at synthesis, die 19,130.4 um2; 61.6% after routing | \- |
 | Channels between slices at most 12 um | \- | 8.64 and 8.96 um |
-| Routing: slice M1 to M6 with a third of M6 left to the top; top to M7; M8 and M9 power | M2 to M6, two M6 corridors of a sixth of the height each | M2 to M7, M8 and M9 power only |
-| Power at the peak workload (sign-off, TT, `+test=workload`) | 32.4 mW, of which 24.4 mW in the eight SRAMs | 165.1 mW, of which 138.9 mW in the slices and SRAMs |
-| Static IR drop at 1.25 x peak power, 3% per rail (0.6% slice and 1.8% top at the peak workload) | VDD 0.40%, VSS 0.22% | VDD 1.16%, VSS 1.28% from the bump sources; both levels added and scaled to 1.25x: VDD 1.95%, VSS 1.87% (own check) |
+| Routing: slice M1 to M6 with a third of M6 left to the top; top to M7; M8 and M9 power | M2 to M6, two M6 corridors of a sixth of the height each | M2 to M7, clock on M4 to M7, M8 and M9 power only |
+| Power at the peak workload (sign-off, TT, `+test=workload`) | 32.7 mW, of which 24.4 mW in the eight SRAMs | 165.5 mW, of which 140.0 mW in the slices and SRAMs |
+| Static IR drop at 1.25 x peak power, 3% per rail (0.6% slice and 1.8% top at the peak workload) | VDD 0.33%, VSS 0.24% | VDD 1.17%, VSS 1.29% from the bump sources; both levels added and scaled to 1.25x: VDD 1.87%, VSS 1.91% (own check) |
 | Sustained rate at least 90% of 4 x LANES (LANES = 4) | 15.90 elements per cycle, 99% | 15.90 elements per cycle, 99% |
 | First egress beat within 16 cycles of the last child's final beat | 14 cycles | 14 cycles |
-| DRC and LVS | 0 DRC violations (markers of the 16 rules that stock blocks break too are not judged); LVS 0 shorts, 0 of 34,906 nets open (ASAP7 has no LVS deck, so sign-off traces the GDS metal to the cell pins) | 0 DRC violations; LVS 0 shorts, 0 of 66,082 nets open, traced as for the slice |
-| Coverage and mutants | lines 99.7%, branches 98.6%; mutants 28 of 30, control 19 of 20 | lines 99.0%, branches 96.3%; mutants 30 of 30, control 17 of 20 |
+| DRC and LVS | 0 DRC violations (markers of the rules that stock blocks break too are not judged); LVS 0 shorts, 0 of 37,883 nets open | 0 DRC violations; LVS 0 shorts, 0 of 56,049 nets open, 1,468 of 1,468 port labels |
+| Coverage and mutants | lines 99.7%, branches 99.0%; mutants 28 of 30, control 19 of 20 | lines 99.0%, branches 96.4%; mutants 30 of 30, control 18 of 20 |
 | Scan shift through every chain, final netlist (own check) | 4 chains pass | 20 chains pass (4 top, 16 in the slices) |
+| MBIST finds a stuck SRAM bit (bench `+test=mbist_fault`) | RTL and both netlists | RTL and both netlists |
+| CI (`.ci/run`, empty build folder, 15 cores), aim 20 minutes | \- | 8 min 52 s, passed |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS |
 
-The IR-drop maps are in `doc/images/ir_acm_slice_VDD.png`,
-`ir_acm_slice_VSS.png`, `ir_acm_top_VDD.png` and `ir_acm_top_VSS.png`, each
-with the worst drop and the power of its level. The SRAM power is the
-specification's 3 mW for each 256x64 and 0.8 mW for each 32x46 macro, since
-sign-off times the SRAMs from views without their Liberty power (review
-finding R8). The SRAM timing views are typical only, so the SRAM paths are
-estimates with a 10% derate.
+The SRAM power is the specification's 3 mW for each 256x64 and 0.8 mW for
+each 32x46 macro, since sign-off times the SRAMs from views without their
+Liberty power (review finding R8). The SRAM timing views are typical only, so
+paths through the SRAMs are estimates with a 10% derate. ASAP7 has no LVS
+deck, so sign-off traces the GDS metal to the cell pins and extracts no
+devices.
 
 ## Building
 
@@ -77,68 +87,128 @@ folder before you start, since a full build takes several gigabytes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks on both levels, the slice flow through placement with its checks, equivalence of the placed netlist, early sign-off of both levels and the floorplan check |
-| `make signoff` | both levels from synthesis to GDS, sign-off of the slice and then the top, and the project's own checks (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the slice flow through placement with its checks, equivalence of the placed netlist, early sign-off of both levels and the floorplan check, in lanes side by side (see tools/README.rst for its time) |
+| `make signoff` | both levels from synthesis to GDS, sign-off of the slice and then the top, and the project's own checks (`SIGNOFF_OPTIONS=--release` for a release, `--record` to renew `runs/signoff.csv`) |
 | `make slice-routed` | the slice from synthesis to GDS, with its abstract and timing views |
 | `make top-routed` | the top from synthesis to GDS, with the slice's views |
-| `make checks` | the project's own checks: scan shift through every chain, control outputs known after reset, flat timing across the hierarchy, and the targets that sign-off does not measure |
+| `make checks` | the project's own checks: scan shift through every chain, control outputs known after reset, flat timing and clock balance across the hierarchy, and the targets that sign-off does not measure |
 | `make checks-test` | each own check fed a known fault from `tests/cases`, which it must find |
-| `make handoff` | the hand-off views of both levels (GDS, netlist, SPEF, SDC, the slice's LEF and Liberty, pin order) in `build/handoff` |
-| `make ir-maps` | the IR-drop maps of both levels from their last sign-off run |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, with the check of the top's abstract and timing model against the routed top (`make handoff-test` shows the check failing on planted faults) |
+| `make clock-balance` | each level's clock balance per corner, and for the top each slice pin against the spine |
+| `make unit-sizes` | cells and flops by unit, from a synthesis that keeps every module |
+| `make ir-maps IR_SIGNOFF=FOLDER` | the IR-drop maps of both levels from a sign-off run |
+| `make pin-order` | the committed pin order in `doc/` from the routed layouts |
 
 Every stage saves a database in `build/LEVEL/` and is redone only when the
 content of its inputs changes. `-D build=FOLDER` points sign-off at another
-build folder. A rebuild of commit 052dd23 from an empty folder gave layouts
-identical to those of run r10.
+build folder. With the thread count pinned the flow repeats exactly: run r19
+gave the same routed DEF files as an earlier build of the same layout inputs.
 
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking and the derived sizes and margins
 - [doc/interface.rst](doc/interface.rst): ports, registers and the rules at every boundary
+- [doc/integration.rst](doc/integration.rst): integration notes for a chip team, with the hand-off views
+- [doc/release_notes.rst](doc/release_notes.rst): what release 1.0 contains and its known limits
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
-- [doc/integration.rst](doc/integration.rst): integration notes for the chip
 - [runs/runs.rst](runs/runs.rst): the run table and the record of each run that decided something
+
+## Closed since the first sign-off
+
+- **Outline in the limits.** The locked limits hold the slice's die area as a
+  goal (19,129 to 19,131 um2), and the release run measures 19,130.4 um2.
+- **Top clock distribution.** Clock wires of the top are routed on M4 to M7,
+  each slice pin is balanced by the middle of its register spread, and the
+  flow's extraction counts via resistance. Hold repair at the top adds 1,934
+  buffers (10,326 in r11), and the routed top has 53,986 cells (64,032). In
+  flat timing the slices' registers sit 1 to 14 ps before the spine's at SS
+  and 3 to 7 ps at FF (24 to 53 and 20 to 45 ps before). The derivation is in
+  the plan's clocking section, the runs in
+  [runs/r14_top_clock.rst](runs/r14_top_clock.rst).
+- **Top setup margin.** The cause of the thin margin was hold repair at global
+  route against a clock that the final extraction, lacking via resistance,
+  made earlier: the five hold buffers on `ing_valid[2]` held with 66 to 81 ps
+  to spare. Setup at SS is now +62.4 ps at the top and +69.4 ps in the slice,
+  and +43.8 ps in flat timing; hold at FF +5.3, +8.6 and +9.4 ps. The flow's
+  timing lies within 1 ps of sign-off's for hold and is pessimistic for setup,
+  which the route stage's margins cover.
+- **Reset bypass.** The test-mode bypass of `acm_reset_sync` is an
+  instantiated AND-OR cell, so the raw resets reach only their synchronizers,
+  and the `other` entry for it is gone. The crossings check passes at both
+  levels. The top lists the raw resets into the slices' reset pins as an
+  entry of their own, since a block pin is no flip-flop for the check; each
+  enters the slice's own synchronizer, which the slice's check verifies.
+- **Mutants and MBIST that can fail.** Mutants 9 (the rounder's tiny-result test) and 106 (an extra SRAM
+  read enable) rest on properties proved in `tb/formal` with SBY (commit
+  2555e67), each shown to fail on a planted fault. Mutant 90 (the snapshot read
+  at a context's opening) is equivalent by argument only: neither the
+  equivalence checker (no answer after 28 minutes) nor a model check (16
+  minutes) decided it, and the random run now samples the fact behind it,
+  that no closed context holds sums. The two outcomes that the specification
+  left open are settled in the interface as free: a prune that meets a
+  child's final beat may or may not mark the chunk partial (mutant 18), and
+  held frees are served in an unspecified order (mutant 104). A new run,
+  `+test=mbist_fault`, plants a stuck bit in one SRAM of slice 2 and one of the
+  top in the memory models and checks through the TAP that MBIST names exactly
+  those two; it passes on RTL and on both netlists of both levels in r19.
+  Sign-off catches 28 of 30 mutants and 19 of 20 in control logic at the
+  slice, 30 of 30 and 18 of 20 at the top (r19).
+- **Planned size.** The plan gives the planned size as the synthesized size
+  of the frozen RTL (42,402 cells at the top, 28,530 in the slice), and the
+  size of each unit from a synthesis that keeps every module (`make
+  unit-sizes` on the build of run r19), and says what sets the size of each
+  large unit. The only cells without a function of their own are 16
+  duplicated flops at the top and one in the slice, and none was cut. The
+  locked limits still plan 32,000 cells for the top, so the size check allows
+  48,000.
+- **Specification wording.** The overflow table's spare-context rule is the
+  design's own, with its bound: a stream waits at most one timeout-scan sweep
+  of 512 cycles while a directory slot is free, else until the next free.
+- **CI time.** `.ci/run` passed in 8 min 52 s on 15 cores from an empty
+  build folder (commit 8a6a1b4), with coverage added to what it judges. Its
+  parts run in lanes side by side, with each level's bench and mutant checks
+  as separate sign-off runs. Each bench test now runs in a process of its
+  own: the bench with every test in `main` was one 5 MB C++ function, whose
+  build took 710 s on one core, and the slice's bench check now takes 77 s.
+  [tools/README.rst](tools/README.rst) says what takes the time.
+- **Prune run traffic.** The random traffic of the prune run could stall
+  behind a chunk that the lookup consumed whole while its child's port was
+  down, which the specification allows, so that later port toggles met an
+  idle engine (9 of the first 80 seeds; not seed 1, which sign-off runs). The
+  run now sends such chunks again, and fails unless every toggle meets
+  traffic ([runs/r18_prune_traffic.rst](runs/r18_prune_traffic.rst)).
+- **Hand-off views.** `make handoff` writes the top's LEF with its M8 and M9
+  supply pins, its Liberty at SS, TT and FF (one corner a session), the SPEF
+  of each level (one set of RC rules serves every corner), and resolved SDC
+  per mode for both levels, and checks the top's model against the routed top
+  (worst difference 3.19 ps at SS, limit 1% or 5 ps).
 
 ## Open items
 
-Each item below is open, with its figure and cause.
+- **Top hold at FF is +5.3 ps.** Of the 1,934 hold buffers, 732 delay the
+  ingress inputs, whose 0 ps minimum delay counts from the reference register
+  at the spine's mean with no credit for the shared clock path, about 25 ps
+  of derate at FF. 846 sit between spine registers, 293 at the slices'
+  outputs and 63 at the other inputs.
+- **The slice's clock skew is 66 ps at SS** (33 ps in r11), from one late
+  branch. The tree builder hung a sub-tree of two more levels below the leaf
+  buffer `clkbuf_leaf_4_clk`, whose net has 15 other loads, and that first
+  stage takes 91 ps, so the 43 registers of `clkbuf_leaf_80_clk`
+  (`u_context.context_remaining`) are clocked up to 289 ps at SS against a
+  mean of 238 ps (`make clock-balance`). Timing, clock slew and port skew
+  pass, and the flow was not changed for it.
+- **The top's insertion delay is 439 ps at SS.** The slice pins sit five
+  buffer levels from the root and the slices' own trees add 229 ps at SS
+  (middle), so the spine is built that much deeper. Larger buffers reached the
+  pins later and overflowed at global route (run r16).
+- **The top's crossing entry for the slices' reset pins** is taken on its
+  reason by the top's check; the slice's own check verifies the synchronizer
+  behind each pin.
+- **Mutant survivors** in r19: slice 9, 18 and 90, top 104 and 106, each
+  with the proof, check or interface rule above
+  ([runs/r13_mutants_mbist.rst](runs/r13_mutants_mbist.rst)). Mutant 90 has no
+  proof. The SBY proofs were not rerun in the release run, and sign-off counts
+  all five as survivors.
+- **MBIST names a failing engine, not a memory**: the top's two engines share
+  one flag, so the fault run checks at engine level.
 
-- The top's setup margin at SS is 1.9 ps in sign-off (+12.9 ps in the flow's
-  own extraction). The worst path runs from `ing_valid[2]`, with its 550 ps
-  budget, into an ingress FIFO's write-slot register, through five hold
-  buffers that the 0 ps minimum input delay calls for. The slice's hold margin
-  at FF is 3.7 ps, and flat hold across the hierarchy 3.4 ps.
-- Hold repair at the top's global route adds about 9,000 buffers at the slices'
-  egress outputs (1,700 in run r08). The spine's register tree is ten buffers
-  deep with trunks along the whole spine, and its routed latency at FF is
-  about 60 ps later than the tree stage estimated (run r10).
-- The release sign-off ran with the testbench of commit 052dd23. Commit
-  64218ca adds one check to the ring run (a duplicate dropped in every slice),
-  which catches a slice mutant that otherwise survives at the top. With it,
-  `make ci` on commit 85cf63a passed in 39 minutes from an empty folder and
-  HOME: the bench passes at both levels, and the mutant checks catch 30 of 30
-  and 18 of 20 in control logic at the top, 28 of 30 and 19 of 20 in the
-  slice. A sign-off run of the release build with `--only
-  bench,coverage,gatesim,mutants` and this testbench passed all four checks at
-  both levels (lines 99.7% and 99.0%, branches 98.6% and 96.3%), but it is a
-  partial run and not a sign-off.
-- Five mutants survive and have no test. Three are judged equivalent
-  (the rounder's tiny-result test behind an adder that flushes tiny sums,
-  the snapshot read at a context's opening, and an extra SRAM read enable).
-  Two can't be told apart from the specification: the pass of beat 15 on
-  which an arrival clears its source bit, and the order in which held frees
-  are served.
-- The top's own logic is 41,760 cells against the 16,000 that the plan
-  estimated (the size check allows 48,000). The ingress FIFOs and the egress
-  stores are most of it.
-- The raw resets reach flops beyond their synchronizers through a consensus
-  term that synthesis wrote into the test-mode bypass multiplexer. It is
-  listed as a crossing with its reason, so sign-off does not verify it.
-  Keeping that multiplexer whole in synthesis is the fix.
-- The lookup's overflow table takes a spare context and retries without one,
-  a known difference from the plan's rule (see the specification).
-- CI takes 39 minutes, 30 of them in the bench and mutant checks of both
-  levels, against the 20 minutes aimed at.
-- The slice's outline is the 54% outline at synthesis. Scan flops, taps and
-  repair buffers bring it to 60.3% after routing. The outline has not yet been
-  added to the limits as a goal.
