@@ -120,7 +120,11 @@ and no bench can see it at the pins. The mutant is a power regression only.
 The proofs are in ``tb/formal/mutant_proofs.sby`` and run from the top of the
 repository::
 
-    sby -f tb/formal/mutant_proofs.sby -d build/formal adder_zero round_zero accumulate_reads
+    for task in adder_zero round_zero accumulate_reads; do
+      sby -f tb/formal/mutant_proofs.sby -d build/formal/$task $task
+    done
+
+(SBY takes one task per run when ``-d`` names the folder.)
 
 All three passed (``adder_zero`` and ``round_zero`` by k-induction,
 ``accumulate_reads`` by PDR, a few seconds each). Each failed as expected on
