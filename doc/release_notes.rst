@@ -102,8 +102,11 @@ Known limits
 * The top's timing model and per-mode SDC name internal register clock pins as
   the ports' reference. Time the model with propagated clocks and the top's 5%
   cell derate (see the integration notes).
-* Five mutants survive: three rest on proofs or checks of the testbench and
-  two on outcomes that the interface leaves free.
+* Five mutants survive. Two rest on proofs and two on outcomes that the
+  interface leaves free. Mutant 90 of the slice differs from the RTL only
+  after a packet that breaks the packet rules, and under those rules is
+  neither proved equivalent nor killed (``signoff/pending``, key
+  ``mutant90``).
 * The slice's clock skew is 66 ps at SS, from one late branch, within every
   limit.
 * MBIST names the failing engine, not the SRAM, and the top's two engines

@@ -213,6 +213,16 @@ or the figure was not measured in that run.
      - 0 / 0 (sign-off)
      - 36,896 / 53,986
      - 61.6% / 88.7%
+   * - r20
+     - acm_slice
+     - mutant 90, equivalence and model checks (no layout)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst>`_,
 `r03 top placement <r03_top_place.rst>`_,
@@ -223,5 +233,6 @@ Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst
 `r11 release <r11_release.rst>`_, `r12 planned size <r12_planned_size.rst>`_,
 `r13 mutant survivors and MBIST <r13_mutants_mbist.rst>`_,
 `r14 to r17 top clock <r14_top_clock.rst>`_, `r18 prune traffic <r18_prune_traffic.rst>`_,
-`r19 clean build and recorded figures <r19_record.rst>`_.
+`r19 clean build and recorded figures <r19_record.rst>`_,
+`r20 mutant 90 <r20_mutant90.rst>`_.
 From r08 on the slice figure comes first.

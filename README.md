@@ -141,10 +141,7 @@ gave the same routed DEF files as an earlier build of the same layout inputs.
 - **Mutants and MBIST that can fail.** Mutants 9 (the rounder's tiny-result test) and 106 (an extra SRAM
   read enable) rest on properties proved in `tb/formal` with SBY (commit
   2555e67), each shown to fail on a planted fault. Mutant 90 (the snapshot read
-  at a context's opening) is equivalent by argument only: neither the
-  equivalence checker (no answer after 28 minutes) nor a model check (16
-  minutes) decided it, and the random run now samples the fact behind it,
-  that no closed context holds sums. The two outcomes that the specification
+  at a context's opening) is not settled, see the open items. The two outcomes that the specification
   left open are settled in the interface as free: a prune that meets a
   child's final beat may or may not mark the chunk partial (mutant 18), and
   held frees are served in an unspecified order (mutant 104). A new run,
@@ -204,11 +201,24 @@ gave the same routed DEF files as an earlier build of the same layout inputs.
 - **The top's crossing entry for the slices' reset pins** is taken on its
   reason by the top's check; the slice's own check verifies the synchronizer
   behind each pin.
-- **Mutant survivors** in r19: slice 9, 18 and 90, top 104 and 106, each
-  with the proof, check or interface rule above
-  ([runs/r13_mutants_mbist.rst](runs/r13_mutants_mbist.rst)). Mutant 90 has no
-  proof. The SBY proofs were not rerun in the release run, and sign-off counts
-  all five as survivors.
+- **Mutant 90 of the slice is neither proved equivalent nor killed**, after
+  four attempts by three methods (runs r13 and r20), and stands in
+  `signoff/pending` under the project's own key `mutant90`. It reads the sums
+  of a context that is not open, which differs from the RTL only if such a
+  context holds `sums_valid`. A bounded run of the whole slice with free pins
+  reached that state at step 32, after a packet whose beats name different
+  contexts, which the interface's packet rules forbid. Under those rules
+  eqcheck gave no answer in 3,404 s, a bounded run was clean to step 33, and
+  a model of the issue stage and the context state with its other inputs free
+  fails (task `snapshot_open` in `tb/formal`, kept as a failing task). The
+  bench drives the slice through the top only, so no test can give the slice
+  that packet; the random run samples the fact behind the mutant, that no
+  closed context holds sums.
+- **Mutant survivors** in r19: slice 9, 18 and 90, top 104 and 106. Mutants
+  9 and 106 rest on the SBY proofs, 18 and 104 on interface rules
+  ([runs/r13_mutants_mbist.rst](runs/r13_mutants_mbist.rst)), and sign-off
+  counts all five as survivors. The SBY proofs are run by hand, not by
+  sign-off or CI.
 - **MBIST names a failing engine, not a memory**: the top's two engines share
   one flag, so the fault run checks at engine level.
 
