@@ -398,7 +398,7 @@ Release figures
 ===============
 
 These figures come from run r19, which built both levels from a clean
-checkout and signed them off. The insertion delays per corner come from
+checkout and signed them off, and the release run r22 gave the same. The insertion delays per corner come from
 ``make clock-balance`` on the same layout: the mean of the top's flops, and
 for the slice the middle of its view's register spread. Rows marked r11 were not measured again. Corners
 are SS (0.63 V, 100 C), TT (0.7 V) and FF.

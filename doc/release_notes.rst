@@ -2,11 +2,10 @@
 Glauconite-ACM release notes, 1.0
 =================================
 
-Release 1.0 is the first hand-off of Glauconite-ACM to chip integration. Its
-layouts are those of run r19, which built both levels from a clean checkout
-and signed them off, and the release run signs them off again with
-``--release``. The README names the release commit and its run. The
-release contains one hard block, ``acm_top`` (284.69 x 349.38 um), with four
+Release 1.0 is the first hand-off of Glauconite-ACM to chip integration. It
+is commit 58c5f5e, built from a clean checkout and signed off at both levels
+with ``--release`` in run r22. Its layouts equal those of run r19, which
+recorded the sign-off figures. The release contains one hard block, ``acm_top`` (284.69 x 349.38 um), with four
 ``acm_slice`` copies (113.184 x 169.02 um) inside.
 
 Contents
@@ -39,12 +38,12 @@ Results
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run r19)
+   * - Figure (run r22)
      - ``acm_slice``
      - ``acm_top``
-   * - Sign-off
-     - SIGNOFF PASS, 28 checks
+   * - Sign-off, ``--release``
      - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
    * - Setup slack at SS
      - +69.4 ps
      - +62.4 ps

@@ -223,6 +223,26 @@ or the figure was not measured in that run.
      - \-
      - \-
      - \-
+   * - r21
+     - both
+     - clean build, GDS and sign-off with --release (624028f)
+     - +69.4 / +62.4 (sign-off)
+     - 0 / 0
+     - +8.6 / +5.3 (FF, sign-off)
+     - 0 / 0
+     - 0 / 0 (sign-off)
+     - 36,896 / 53,986
+     - 61.6% / 88.7%
+   * - r22
+     - both
+     - clean build, GDS and sign-off with --release, release 1.0 (58c5f5e)
+     - +69.4 / +62.4 (sign-off)
+     - 0 / 0
+     - +8.6 / +5.3 (FF, sign-off)
+     - 0 / 0
+     - 0 / 0 (sign-off)
+     - 36,896 / 53,986
+     - 61.6% / 88.7%
 
 Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst>`_,
 `r03 top placement <r03_top_place.rst>`_,
@@ -234,5 +254,5 @@ Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst
 `r13 mutant survivors and MBIST <r13_mutants_mbist.rst>`_,
 `r14 to r17 top clock <r14_top_clock.rst>`_, `r18 prune traffic <r18_prune_traffic.rst>`_,
 `r19 clean build and recorded figures <r19_record.rst>`_,
-`r20 mutant 90 <r20_mutant90.rst>`_.
+`r20 mutant 90 <r20_mutant90.rst>`_, `r21 and r22 release 1.0 <r21_release.rst>`_.
 From r08 on the slice figure comes first.

@@ -13,29 +13,35 @@ SRAM macros in all.
 *The routed top: the spine of top logic and six SRAMs along the west edge, and
 the four slices east of it. The routed slice is in
 [doc/images/acm_slice_routed.png](doc/images/acm_slice_routed.png), and the
-IR-drop maps of both levels are beside it. The pictures and maps come from
-run r19 (`make doc-pictures`, `make ir-maps IR_SIGNOFF=build/signoff`).*
+IR-drop maps of both levels are beside it. The pictures and maps were drawn
+from run r19 (`make doc-pictures`, `make ir-maps IR_SIGNOFF=build/signoff`),
+and the maps drawn again from the release run's folder are the same files.*
 
 ## Release 1.0
 
-Release 1.0 is made from this commit with the release run below, from a clean
-checkout into an empty build folder. Its layouts are those of run r19, which
-built both levels from a clean checkout of commit b52529a, whose layout
-inputs are the same, and signed them off:
-
-    SIGNOFF PASS acm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS acm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-
-Every one of the project's own checks passed on that build. Run r19 also
-recorded `runs/signoff.csv`, which the release run's `record` check compares
-against, since `--release` refuses `--record`. The release run is
+Release 1.0 is commit **58c5f5e**. Run r22 cloned it into an empty folder,
+with an empty build folder, and ran
 
     make THREADS=8 SIGNOFF_THREADS=14 SIGNOFF_OPTIONS=--release signoff
     make THREADS=8 handoff handoff-test checks-test
 
-The run is recorded in [runs/r19_record.rst](runs/r19_record.rst), the
-release notes are in [doc/release_notes.rst](doc/release_notes.rst), and the
-integration notes for a chip team in [doc/integration.rst](doc/integration.rst).
+With `--release` no sign-off check may fail or stand pending. Both levels are
+signed off, every one of the project's own checks passed, and `make handoff`
+wrote and checked every hand-off view:
+
+    SIGNOFF PASS acm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS acm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Run r21 gave the same on commit 624028f, which lacks only the row of
+`signoff/pending`, the proof task of run r20 and documents. The layouts of
+both release runs equal those of run r19, which built them from a clean
+checkout of commit b52529a, signed them off and recorded `runs/signoff.csv`
+(`--release` refuses `--record`, and the release runs' `record` check
+compares against that file). The runs are recorded in
+[runs/r21_release.rst](runs/r21_release.rst) and
+[runs/r19_record.rst](runs/r19_record.rst), the release notes are in
+[doc/release_notes.rst](doc/release_notes.rst), and the integration notes for
+a chip team in [doc/integration.rst](doc/integration.rst).
 
 The RTL is frozen. Since run r11 it changed once: the reset synchronizer's
 test bypass is an instantiated AND-OR cell, so that synthesis keeps it whole
@@ -43,8 +49,9 @@ test bypass is an instantiated AND-OR cell, so that synthesis keeps it whole
 
 ## Targets against results
 
-Figures come from run r19 on commit b52529a (sign-off, worst of the modes
-func, shift and mbist) unless marked otherwise. The figures of the first sign-off,
+Figures come from the release run r22 on commit 58c5f5e (sign-off, worst of
+the modes func, shift and mbist) unless marked otherwise. Runs r19 and r21
+gave the same figures. The figures of the first sign-off,
 run r11, are in [runs/r11_release.rst](runs/r11_release.rst).
 
 | Target (specification) | acm_slice | acm_top |
@@ -67,8 +74,8 @@ run r11, are in [runs/r11_release.rst](runs/r11_release.rst).
 | Coverage and mutants | lines 99.7%, branches 99.0%; mutants 28 of 30, control 19 of 20 | lines 99.0%, branches 96.4%; mutants 30 of 30, control 18 of 20 |
 | Scan shift through every chain, final netlist (own check) | 4 chains pass | 20 chains pass (4 top, 16 in the slices) |
 | MBIST finds a stuck SRAM bit (bench `+test=mbist_fault`) | RTL and both netlists | RTL and both netlists |
-| CI (`.ci/run`, empty build folder, 15 cores), aim 20 minutes | \- | 8 min 52 s, passed |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS |
+| CI (`.ci/run`, empty build folder, 15 cores), aim 20 minutes | \- | 8 min 21 s on the release commit, passed (8 min 52 s on 8a6a1b4) |
+| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS |
 
 The SRAM power is the specification's 3 mW for each 256x64 and 0.8 mW for
 each 32x46 macro, since sign-off times the SRAMs from views without their
@@ -147,9 +154,9 @@ gave the same routed DEF files as an earlier build of the same layout inputs.
   held frees are served in an unspecified order (mutant 104). A new run,
   `+test=mbist_fault`, plants a stuck bit in one SRAM of slice 2 and one of the
   top in the memory models and checks through the TAP that MBIST names exactly
-  those two; it passes on RTL and on both netlists of both levels in r19.
+  those two; it passes on RTL and on both netlists of both levels in r22.
   Sign-off catches 28 of 30 mutants and 19 of 20 in control logic at the
-  slice, 30 of 30 and 18 of 20 at the top (r19).
+  slice, 30 of 30 and 18 of 20 at the top (r22).
 - **Planned size.** The plan gives the planned size as the synthesized size
   of the frozen RTL (42,402 cells at the top, 28,530 in the slice), and the
   size of each unit from a synthesis that keeps every module (`make
@@ -162,7 +169,8 @@ gave the same routed DEF files as an earlier build of the same layout inputs.
   design's own, with its bound: a stream waits at most one timeout-scan sweep
   of 512 cycles while a directory slot is free, else until the next free.
 - **CI time.** `.ci/run` passed in 8 min 52 s on 15 cores from an empty
-  build folder (commit 8a6a1b4), with coverage added to what it judges. Its
+  build folder (commit 8a6a1b4), and in 8 min 21 s on the release commit,
+  with coverage added to what it judges. Its
   parts run in lanes side by side, with each level's bench and mutant checks
   as separate sign-off runs. Each bench test now runs in a process of its
   own: the bench with every test in `main` was one 5 MB C++ function, whose
@@ -207,14 +215,15 @@ gave the same routed DEF files as an earlier build of the same layout inputs.
   of a context that is not open, which differs from the RTL only if such a
   context holds `sums_valid`. A bounded run of the whole slice with free pins
   reached that state at step 32, after a packet whose beats name different
-  contexts, which the interface's packet rules forbid. Under those rules
-  eqcheck gave no answer in 3,404 s, a bounded run was clean to step 33, and
-  a model of the issue stage and the context state with its other inputs free
-  fails (task `snapshot_open` in `tb/formal`, kept as a failing task). The
+  contexts, which the interface's packet rules forbid. eqcheck of the
+  mutated slice gave no answer in 3,404 s, a bounded run with one packet rule
+  assumed was clean to step 33, and a model of the issue stage and the
+  context state with its other inputs free fails (task `snapshot_open` in
+  `tb/formal`, kept as a failing task). The
   bench drives the slice through the top only, so no test can give the slice
   that packet; the random run samples the fact behind the mutant, that no
   closed context holds sums.
-- **Mutant survivors** in r19: slice 9, 18 and 90, top 104 and 106. Mutants
+- **Mutant survivors** in r22: slice 9, 18 and 90, top 104 and 106. Mutants
   9 and 106 rest on the SBY proofs, 18 and 104 on interface rules
   ([runs/r13_mutants_mbist.rst](runs/r13_mutants_mbist.rst)), and sign-off
   counts all five as survivors. The SBY proofs are run by hand, not by
