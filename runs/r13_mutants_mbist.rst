@@ -210,8 +210,8 @@ The checks that read the testbench ran with the bench as it stood once the
 tests above were in place, slice first, with ``signoff run signoff/acm_slice.toml -D build=build -j 3 --only
 bench,coverage,mutants`` and the same for ``signoff/acm_top.toml``. Both came
 out PARTIAL (the other checks were not asked for), with every check run
-passing. The release run r18 repeated every one of these checks on the
-release commit.
+passing. The release runs r21 and r22 repeated every one of these checks on
+their commits.
 
 .. code-block:: text
 
