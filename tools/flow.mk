@@ -7,6 +7,14 @@ synthesize = mkdir -p $(BUILD)/$(1) && \
   gatesyn tools/synth.tcl $(1) $(BUILD)/$(1) > $(BUILD)/$(1)/1_synth.log 2>&1 \
   || { tail -20 $(BUILD)/$(1)/1_synth.log ; exit 1 ; }
 
+# Synthesis of a level from another RTL folder
+# Arguments: level, output folder, RTL folder. The patched RTL of a metal-only change is
+# synthesized so, with the level's own constraints.
+synthesize_rtl = mkdir -p $(2) && \
+  SYNTH_FLAVOURS="$(VT_FLAVOURS)" SYNTH_SLICE_LIB=$(SLICE)/acm_slice_SS.lib PLATFORM_DIR=$(PLATFORM_DIR) \
+  gatesyn tools/synth.tcl $(1) $(2) $(3) > $(2)/1_synth.log 2>&1 \
+  || { tail -20 $(2)/1_synth.log ; exit 1 ; }
+
 # Layout session
 # Arguments: level, stage script in flow/, settings for the session, log name.
 layout_env = DESIGN=$(1) FLOW_DIR=$(ROOT)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
