@@ -510,7 +510,59 @@ ci-floorplan-test:
 	  && grep -q '[0-9]* passed, 2 failed' $(CI)/floorplan-test/check.log \
 	  || { echo "ci: the floorplan check missed a fault of tests/cases/floorplan_faults.sed" ; exit 1 ; }
 	@echo "ci: the floorplan check found both faults"
+	$(call spare_faults,$(CHECK_FLOORPLAN),$(CI_SLICE)/4_place.def,$(CI_SLICE)/scan_chains.txt,$(CI)/floorplan-test/spares)
+	@grep -q 'FAIL spare_reach: ' $(CI)/floorplan-test/spares/group.log \
+	  || { echo "ci: the floorplan check missed the reach fault of tests/cases/spares_group_faults.sed" ; exit 1 ; }
+	@echo "ci: the floorplan check found the chained spare, the lost group and the short share"
 include tools/checks.mk
+
+# Show that a spare check fails on known faults
+# Arguments: check command, DEF, chain report, output folder. Each case edits the DEF and the
+# chain report alike.
+define spare_faults
+	@mkdir -p $(4)
+	@for case in chain group share ; do \
+	  sed -f tests/cases/spares_$${case}_faults.sed $(2) > $(4)/$$case.def ; \
+	  sed -f tests/cases/spares_$${case}_faults.sed $(3) > $(4)/$${case}_chains.txt ; \
+	  ! cmp -s $(2) $(4)/$$case.def || { echo "spares: tests/cases/spares_$${case}_faults.sed changed nothing" ; exit 1 ; } ; \
+	  if $(1) --def $(4)/$$case.def --chains $(4)/$${case}_chains.txt > $(4)/$$case.log 2>&1 ; then \
+	    echo "spares: the check passed tests/cases/spares_$${case}_faults.sed" ; exit 1 ; fi ; \
+	  rm -f $(4)/$$case.def ; \
+	  echo "spares: tests/cases/spares_$${case}_faults.sed" ; \
+	  grep -E 'FAIL|passed,' $(4)/$$case.log ; \
+	done
+	@grep -q 'FAIL spare_chains: spare_g03_dff2 on chain 2' $(4)/chain.log \
+	  && grep -q 'FAIL spare_ties: spare_g03_dff2 SI on scan net scan_in\[1\]' $(4)/chain.log \
+	  && grep -q ' passed, 2 failed' $(4)/chain.log \
+	  && grep -q 'FAIL spare_groups: g00 missing' $(4)/group.log \
+	  && grep -q 'FAIL spare_share: ' $(4)/share.log \
+	  || { echo "spares: the check missed a fault of tests/cases/spares_*_faults.sed" ; exit 1 ; }
+endef
+
+# Spare cells of both routed levels
+# TOP_STAGE=4_place checks the placed top until it is routed.
+CHECK_SPARES = python3 scripts/check_spares.py --lef $(CELL_LEFS) $(SRAM_LEFS) $(SLICE)/acm_slice.lef
+.PHONY: check-spares check-spares-test
+checks: check-spares
+checks-test: check-spares-test
+
+check-spares:
+	@echo "checks: spare cells of acm_slice and acm_top"
+	@mkdir -p $(CHECKS)/spares
+	@status=0 ; \
+	$(CHECK_SPARES) --settings $(SETTINGS_acm_slice) --def $(SLICE)/6_final.def --chains $(SLICE)/scan_chains.txt \
+	  2>&1 | tee $(CHECKS)/spares/acm_slice.log || status=1 ; \
+	$(CHECK_SPARES) --settings $(SETTINGS_acm_top) --def $(BUILD)/acm_top/$(TOP_STAGE).def \
+	  --chains $(BUILD)/acm_top/scan_chains.txt 2>&1 | tee $(CHECKS)/spares/acm_top.log || status=1 ; \
+	exit $$status
+
+# Show that the spare check fails on a chained spare, a lost group and a short share
+check-spares-test:
+	$(call spare_faults,$(CHECK_SPARES) --settings $(SETTINGS_acm_slice),$(SLICE)/6_final.def,$(SLICE)/scan_chains.txt,$(CHECKS)/spares_test/acm_slice)
+	@grep -q 'FAIL spare_reach: ' $(CHECKS)/spares_test/acm_slice/group.log \
+	  || { echo "checks: the spare check missed the reach fault of tests/cases/spares_group_faults.sed" ; exit 1 ; }
+	$(call spare_faults,$(CHECK_SPARES) --settings $(SETTINGS_acm_top),$(BUILD)/acm_top/$(TOP_STAGE).def,$(BUILD)/acm_top/scan_chains.txt,$(CHECKS)/spares_test/acm_top)
+	@echo "checks: the spare check found the chained spare, the lost group and the short share on both levels"
 
 # Pictures for the documents
 # Smaller copies of the routed layouts, for the README.

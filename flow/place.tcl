@@ -28,6 +28,11 @@ if {$::env(SCAN_STITCH) ne ""} {
     puts "place: no scan stitch script yet, chains stay open"
 }
 
+# Add the spare cells
+# They go in after the first placement, which gives the units' places, and are fixed before
+# the timing-driven placement packs the logic around them.
+source $::env(FLOW_DIR)/spares.tcl
+
 # Hold the port buffers
 # Setup repair takes out buffers that it finds useless, a port buffer among them, which then
 # leaves the port driving logic directly.
@@ -57,7 +62,7 @@ set tns [total_negative_slack -max]
 # Count cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set counts [dict create cells 0 physical 0 flops 0 R 0 L 0 SL 0 macros 0]
+set counts [dict create cells 0 physical 0 flops 0 spares 0 R 0 L 0 SL 0 macros 0]
 set cell_area 0.0
 set used_area 0.0
 set partition_area 0.0
@@ -76,6 +81,9 @@ foreach inst [$block getInsts] {
         continue
     }
     dict incr counts cells
+    if {[string match "${spare_prefix}_g*" [$inst getName]]} {
+        dict incr counts spares
+    }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
         dict incr counts $flavour
@@ -100,6 +108,7 @@ foreach line [list \
     [format "tns_ps %.1f" $tns] \
     "cells [dict get $counts cells]" \
     "flops [dict get $counts flops]" \
+    "spare_cells [dict get $counts spares]" \
     "taps_and_endcaps [dict get $counts physical]" \
     "macros [dict get $counts macros]" \
     [format "cell_area_um2 %.1f" $cell_area] \
@@ -118,11 +127,41 @@ if {[info exists ::env(PLACE_HOOK)] && $::env(PLACE_HOOK) ne ""} {
 
 # Check constraints and supplies
 # An untimed endpoint, an unclocked register or a cell off the supply nets fails the stage, after
-# its files are written for a look.
+# its files are written for a look. The spare flops are unclocked by design, their clock pins
+# tied low: a warning that lists spare pins only is counted apart.
 check_setup -verbose -unconstrained_endpoints -no_clock -loops > 4_place_checks.rpt
 set report [open 4_place_checks.rpt]
-set gaps [regexp -all -line {^Warning} [read $report]]
+set warnings {}
+foreach line [split [read $report] "\n"] {
+    if {[string match Warning* $line]} {
+        lappend warnings [list $line]
+    } elseif {[string trim $line] ne "" && [llength $warnings]} {
+        lset warnings end [concat [lindex $warnings end] [list [string trim $line]]]
+    }
+}
 close $report
+set gaps 0
+set spare_pins 0
+foreach warning $warnings {
+    set pins [lrange $warning 1 end]
+    set spares [lsearch -all -regexp $pins "^${spare_prefix}_g\[0-9\]+_"]
+    if {[llength $pins] && [llength $spares] == [llength $pins]} {
+        incr spare_pins [llength $pins]
+    } else {
+        incr gaps
+    }
+}
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match "${spare_prefix}_g*" [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        incr spare_flops
+    }
+}
+puts "place: $spare_pins unclocked pins, all of spare flops ($spare_flops spare flops placed)"
+if {$spare_pins != $spare_flops} {
+    puts "place: the unclocked spare pins do not match the spare flops"
+    incr gaps
+}
 set floating 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {

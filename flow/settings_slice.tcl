@@ -60,6 +60,36 @@ set m6_pitch 2.7
 set sram_m5_width 0.312
 set sram_m5_pitch 3.456
 
+# Spare cells
+# One group of 28 cells on each point of a 28 um grid where it fits, moved by at most half a
+# pitch. The SRAMs keep their pin channels free: groups stay a channel's width from them.
+set spare_prefix spare
+set spare_pitch 28
+set spare_region {}
+set spare_units {}
+set spare_macro_halo {4.32 1.08}
+set spare_group {
+    dff   SDFHx1_ASAP7_75t_R  4
+    nor   NOR2x1_ASAP7_75t_R  4
+    or    OR2x2_ASAP7_75t_R   3
+    and   AND2x2_ASAP7_75t_R  2
+    nand  NAND2x1_ASAP7_75t_R 2
+    ao21_ AO21x1_ASAP7_75t_R  2
+    ao22_ AO22x1_ASAP7_75t_R  1
+    oa21_ OA21x2_ASAP7_75t_R  2
+    oa22_ OA22x2_ASAP7_75t_R  1
+    inv   INVx1_ASAP7_75t_R   2
+    xor   XOR2x2_ASAP7_75t_R  1
+    buf   BUFx2_ASAP7_75t_R   2
+    tielo TIELOx1_ASAP7_75t_R 1
+    tiehi TIEHIx1_ASAP7_75t_R 1
+}
+set spare_row_width 4.6
+set spare_group_height 1.62
+set spare_search_step 0.54
+# Every place in the standard-cell area lies within this distance of a group.
+set spare_reach 30
+
 # Placement
 set routing_layers M2-M6
 set partition_masters {}

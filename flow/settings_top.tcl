@@ -104,6 +104,38 @@ set bump_points 3
 # extraction rules' figures.
 set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
+# Spare cells
+# The spine holds every group: a grid of 20 um by 28 um, and one group beside each unit that
+# an MBIST, TAP or register change reaches first. Groups keep out of the channels between the
+# lookup's SRAMs and stay 8 um clear of the slices, where the buses to them leave the spine.
+# With groups in those channels, global routing overflowed over the job tables.
+set spare_prefix spare
+set spare_pitch {20 28}
+set spare_region {0 0 40 349.38}
+set spare_units {u_tap u_mbist_control u_registers u_station u_lookup}
+set spare_macro_halo {4.32 2.7}
+set spare_group {
+    dff   SDFHx1_ASAP7_75t_R  4
+    nor   NOR2x1_ASAP7_75t_R  4
+    or    OR2x2_ASAP7_75t_R   3
+    and   AND2x2_ASAP7_75t_R  2
+    nand  NAND2x1_ASAP7_75t_R 2
+    ao21_ AO21x1_ASAP7_75t_R  2
+    ao22_ AO22x1_ASAP7_75t_R  1
+    oa21_ OA21x2_ASAP7_75t_R  2
+    oa22_ OA22x2_ASAP7_75t_R  1
+    inv   INVx1_ASAP7_75t_R   2
+    xor   XOR2x2_ASAP7_75t_R  1
+    buf   BUFx2_ASAP7_75t_R   2
+    tielo TIELOx1_ASAP7_75t_R 1
+    tiehi TIEHIx1_ASAP7_75t_R 1
+}
+set spare_row_width 4.6
+set spare_group_height 1.62
+set spare_search_step 0.54
+# Every place in the standard-cell area lies within this distance of a group.
+set spare_reach 30
+
 # Placement
 set routing_layers M2-M7
 set partition_masters [list $slice_master]

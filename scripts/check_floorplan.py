@@ -8,6 +8,8 @@ import subprocess
 import sys
 import tomllib
 
+from check_spares import check_spares, read_cells, spare_pattern
+
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 # Limits
@@ -386,7 +388,9 @@ def main():
             match = re.match(r"chain (\d+) (\S+) (\S+) (\d+)$", line.strip())
             if match:
                 chains[int(match.group(1))] = int(match.group(4))
-    scan_flops = sum(1 for component in design["components"] if component[1].startswith("SDF"))
+    spare = spare_pattern(settings)
+    scan_flops = sum(1 for component in design["components"] if component[1].startswith("SDF") and not spare.match(component[0]))
+    spare_flops = sum(1 for component in design["components"] if component[1].startswith("SDF") and spare.match(component[0]))
     judge("scan_chains", sorted(chains) == list(range(arguments.chain_count)),
           f"{len(chains)} chains {sorted(chains)}, {arguments.chain_count} wanted")
     if chains:
@@ -396,7 +400,10 @@ def main():
         judge("scan_balance", spread <= allowed, f"lengths {' '.join(str(chains[key]) for key in sorted(chains))}, "
               f"spread {spread}, allowed {allowed}")
         judge("scan_coverage", sum(chains.values()) == scan_flops,
-              f"{sum(chains.values())} flops on chains, {scan_flops} scan flops placed")
+              f"{sum(chains.values())} flops on chains, {scan_flops} scan flops placed besides {spare_flops} spare flops")
+
+    # Check the spare cells
+    check_spares(settings, arguments.def_file, arguments.chains, read_cells(arguments.lef), judge, "check_floorplan")
 
     # Check the routing layers
     slice_top = settings["routing_layers"].split("-")[-1]
