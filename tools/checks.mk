@@ -6,17 +6,28 @@
 CHECKS ?= $(BUILD)/checks
 CHECK_SEED ?= 1
 TOP_STAGE ?= 6_final
-TOP_NETLIST = $(BUILD)/acm_top/$(TOP_STAGE).v
+TOP_DIR ?= $(BUILD)/acm_top
+TOP_NETLIST = $(TOP_DIR)/$(TOP_STAGE).v
 SLICE_NETLIST = $(SLICE)/6_final.v
 CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) \
   $(PLATFORM_DIR)/verilog/stdcell/empty.v
 PROJECT_MODELS = models/fakeram_256x64.v models/fakeram_32x46.v models/ICGx1_ASAP7_75t_R.sv
+CONTROL_RTL ?= $(RTL)
+CONTROL_BENCH ?= tests/control_outputs_tb.sv
 
 .PHONY: checks checks-test scan-shift scan-shift-test control-outputs control-outputs-test \
   flat-timing flat-timing-test check-targets check-targets-test ir-maps
 
 checks: scan-shift control-outputs flat-timing check-targets
 checks-test: scan-shift-test control-outputs-test flat-timing-test check-targets-test
+
+# Own checks of the changed top
+# Scan shift and flat timing read the changed top's netlist, parasitics and chain report, and
+# the control outputs the patched RTL and bench. The checks write into CHECKS/eco.
+.PHONY: checks-eco
+checks-eco: $(ECO)/6_final.v $(ECO)/6_final.spef $(ECO)/scan_chains.txt $(ECO_RTL)
+	@$(MAKE) --no-print-directory TOP_DIR=$(ECO) CHECKS=$(CHECKS)/eco CONTROL_RTL="$(ECO_RTL)" \
+	  CONTROL_BENCH=$(ECO_SOURCE)/tests/control_outputs_tb.sv scan-shift control-outputs flat-timing
 
 # Run one simulation
 # Arguments: folder, file list, top module, options. Besides the simulator's exit code, the log
@@ -46,7 +57,7 @@ endef
 
 scan-shift:
 	@$(call scan_shift,acm_slice,$(CHECKS)/scan_shift/acm_slice,$(SLICE_NETLIST),$(SLICE)/scan_chains.txt)
-	@$(call scan_shift,acm_top,$(CHECKS)/scan_shift/acm_top,$(SLICE_NETLIST) $(TOP_NETLIST),$(BUILD)/acm_top/scan_chains.txt,$(SCAN_MACROS))
+	@$(call scan_shift,acm_top,$(CHECKS)/scan_shift/acm_top,$(SLICE_NETLIST) $(TOP_NETLIST),$(TOP_DIR)/scan_chains.txt,$(SCAN_MACROS))
 	@echo "checks: every scan chain of acm_slice and acm_top shifts"
 
 # Show that the scan shift fails on an inverted scan output
@@ -68,8 +79,8 @@ scan-shift-slice:
 	@$(call scan_shift,acm_slice,$(CHECKS)/scan_shift/acm_slice,$(SLICE_NETLIST),$(SLICE)/scan_chains.txt)
 
 # Control outputs after reset
-CONTROL_SOURCES = $(RTL) $(PROJECT_MODELS) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
-  tests/control_outputs_tb.sv
+CONTROL_SOURCES = $(CONTROL_RTL) $(PROJECT_MODELS) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+  $(CONTROL_BENCH)
 control-outputs:
 	@echo "checks: control outputs of acm_top after reset, RTL"
 	@rm -rf $(CHECKS)/control_outputs && mkdir -p $(CHECKS)/control_outputs
@@ -95,7 +106,7 @@ control-outputs-test:
 # Flat timing
 # Slow corner for setup and fast corner for hold, one corner a session. Until the top is routed,
 # TOP_STAGE=4_place times the placed top without parasitics of its own.
-FLAT_TOP_SPEF = $(if $(filter 6_final,$(TOP_STAGE)),$(BUILD)/acm_top/6_final.spef,none)
+FLAT_TOP_SPEF = $(if $(filter 6_final,$(TOP_STAGE)),$(TOP_DIR)/6_final.spef,none)
 FLAT_EXTRA ?=
 flat_timing = mkdir -p $(1) && cd $(1) && env CORNER=$(2) TOP=acm_top BLOCK=acm_slice \
   LIBS="$(abspath $(LIBS_$(2)))" TOP_NETLIST=$(abspath $(TOP_NETLIST)) BLOCK_NETLIST=$(abspath $(SLICE_NETLIST)) \
