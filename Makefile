@@ -230,25 +230,113 @@ $(BUILD)/views/%.lib: $(LIB_DIR)/%.lib scripts/sram_views.py
 	@mkdir -p $(@D)
 	@python3 scripts/sram_views.py $< $@
 
-# Sign off both levels
-# The slice is judged first, since the top's levels check reads the slice's report. The
-# project's own checks follow on the same build. SIGNOFF_OPTIONS=--record renews
-# runs/signoff.csv after a change that moves the figures, to be committed with it.
+# Sign off both levels and the changed top
+# The slice is judged first, since the tops' levels check reads the slice's report. The base top
+# and the top after the metal-only change of release 1.1 follow, and then the project's own
+# checks on the base and on the changed top. SIGNOFF_OPTIONS=--record renews runs/signoff.csv
+# after a change that moves the figures, to be committed with it.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OPTIONS ?=
 SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_CONFIGS = acm_slice acm_top acm_top_eco
 .PHONY: signoff
-signoff: slice-routed top-routed sram-views
+signoff: slice-routed top-routed eco sram-views
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0 ; \
-	for level in acm_slice acm_top ; do \
+	for level in $(SIGNOFF_CONFIGS) ; do \
 	  echo "make: sign-off of $$level" ; \
 	  signoff run signoff/$$level.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$$level \
 	    > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1 ; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.log ; \
 	done ; \
 	$(MAKE) --no-print-directory checks BUILD=$(BUILD) TOP_STAGE=6_final || status=1 ; \
+	$(MAKE) --no-print-directory checks-eco BUILD=$(BUILD) TOP_STAGE=6_final || status=1 ; \
 	exit $$status
+
+# Metal-only change of release 1.1
+# The change's RTL and bench are a patch that applies to a copy of the base's sources. The
+# patched RTL is synthesized for the equivalence check, and the change itself is made on the
+# routed base top: spare cells take the new logic, every changed net is routed in a session
+# that holds all other nets, and the routed nets are spliced into the changed layout. The
+# base's database and scripts stay as they are.
+ECO = $(BUILD)/acm_top_eco
+ECO_SOURCE = $(BUILD)/eco/src
+ECO_PATCH = eco/mbist_flags.patch
+ECO_SCRIPT = flow/eco_mbist_flags.tcl
+ECO_RTL = $(RTL:%=$(ECO_SOURCE)/%)
+ECO_COPIED = $(RTL) $(sort $(wildcard tb/*.sv)) $(sort $(wildcard models/*)) design.json tests/control_outputs_tb.sv
+SETTINGS_acm_top_eco = $(SETTINGS_acm_top)
+MACRO_LEFS_acm_top_eco = $(MACRO_LEFS_acm_top)
+MACRO_LIBS_SS_acm_top_eco = $(MACRO_LIBS_SS_acm_top)
+MACRO_LIBS_TT_acm_top_eco = $(MACRO_LIBS_TT_acm_top)
+MACRO_LIBS_FF_acm_top_eco = $(MACRO_LIBS_FF_acm_top)
+LEFS_acm_top_eco = $(LEFS_acm_top)
+GDS_acm_top_eco = $(GDS_acm_top)
+ECO_LAYOUT_INPUTS = $(LAYOUT_INPUTS_acm_top) flow/eco.tcl flow/settings_eco.tcl
+ECO_ENV = ECO_SETTINGS=$(ROOT)/flow/settings_eco.tcl SDC=$(ROOT)/constraints/acm_top.sdc
+
+.PHONY: eco eco-source
+eco: $(ECO)/6_final.gds $(ECO)/6_final.v $(ECO)/6_final.spef $(ECO)/1_synth.v $(ECO)/scan_chains.txt \
+  $(BUILD)/eco/acm_top_eco.json $(ECO)/6_final.png
+eco-source: $(BUILD)/eco/acm_top_eco.json
+
+# Apply the patch to a copy
+$(BUILD)/eco/source.sha: $(ECO_PATCH) $(ECO_COPIED) FORCE
+	$(call stamp,$(ECO_PATCH) $(ECO_COPIED),)
+$(BUILD)/eco/acm_top_eco.json: $(BUILD)/eco/source.sha
+	@echo "make: patched sources in $(ECO_SOURCE)"
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	@tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_SOURCE)
+	@patch -p1 -s -d $(ECO_SOURCE) < $(ECO_PATCH)
+	@python3 scripts/eco_design.py --design $(ECO_SOURCE)/design.json --prefix $(ECO_SOURCE) --out $@
+$(ECO_RTL) $(ECO_SOURCE)/tests/control_outputs_tb.sv: $(BUILD)/eco/acm_top_eco.json
+	@test -s $@
+
+# Synthesize the patched RTL
+$(ECO)/1_synth.sha: $(BUILD)/eco/acm_top_eco.json $(SYNTH_INPUTS_acm_top) FORCE
+	$(call stamp,$(ECO_RTL) $(SYNTH_INPUTS_acm_top),acm_top $(VT_FLAVOURS))
+$(ECO)/1_synth.v: $(ECO)/1_synth.sha
+	@echo "make: synthesis of the patched acm_top"
+	@$(call synthesize_rtl,acm_top,$(ECO),$(ECO_SOURCE)/rtl)
+
+# Make the change on spare cells
+$(ECO)/7_eco_change.sha: $(BUILD)/acm_top/6_final.def $(ECO_SCRIPT) $(ECO_LAYOUT_INPUTS) FORCE
+	$(call stamp,$(BUILD)/acm_top/6_final.def $(ECO_SCRIPT) $(ECO_LAYOUT_INPUTS),)
+$(ECO)/7_eco_netlist.def: $(ECO)/7_eco_change.sha
+	@echo "make: change of acm_top on spare cells"
+	@$(call layout,acm_top_eco,$(basename $(notdir $(ECO_SCRIPT))),$(ECO_ENV) BASE_DEF=$(ROOT)/$(BUILD)/acm_top/6_final.def,7_eco_change)
+$(ECO)/7_eco_nets.txt $(ECO)/7_eco_spares.txt: $(ECO)/7_eco_netlist.def
+	@test -s $@
+
+# Route the changed nets with every other net held
+$(ECO)/7_eco_routed.def: $(ECO)/7_eco_netlist.def $(ECO)/7_eco_nets.txt flow/eco_route.tcl
+	@echo "make: routing of the changed nets of acm_top"
+	@$(call layout,acm_top_eco,eco_route,$(ECO_ENV),7_eco_route)
+
+# Splice the routed nets into the changed layout
+$(ECO)/6_final.def: $(ECO)/7_eco_routed.def scripts/eco_splice.py
+	@python3 scripts/eco_splice.py --layout $(ECO)/7_eco_netlist.def --routed $(ECO)/7_eco_routed.def \
+	  --nets $(ECO)/7_eco_nets.txt --out $@
+
+# Write the netlist and parasitics of the changed top
+$(ECO)/6_route.odb: $(ECO)/6_final.def flow/eco_final.tcl flow/report.tcl
+	@echo "make: netlist and parasitics of the changed acm_top"
+	@$(call layout,acm_top_eco,eco_final,$(ECO_ENV) CORNERS="$(REPAIR_CORNERS)",7_eco_final)
+$(ECO)/6_final.v $(ECO)/6_final.spef: $(ECO)/6_route.odb
+	@test -s $@
+
+# The chains are the base's: the change adds no scan flop to them
+$(ECO)/scan_chains.txt: $(BUILD)/acm_top/scan_chains.txt
+	@mkdir -p $(@D) && cp $< $@
+
+$(ECO)/6_final.gds: $(ECO)/6_final.def flow/gds.py $(GDS_acm_top)
+	@echo "make: GDS of the changed acm_top"
+	@cd $(ECO) && klayout -zz -r $(ROOT)/flow/gds.py -rd top=acm_top -rd def_file=6_final.def \
+	  -rd lefs="$(LEFS_acm_top)" -rd gds_in="$(GDS_acm_top)" -rd tech=$(KLAYOUT_TECH) -rd gds=6_final.gds \
+	  > 6_gds.log 2>&1 || { tail -20 6_gds.log ; exit 1 ; }
+$(ECO)/6_final.png: $(ECO)/6_final.def flow/picture.tcl
+	@cd $(ECO) && QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_acm_top)" DEF=6_final.def \
+	  IMAGE=6_final.png openroad -no_init -no_splash -exit $(ROOT)/flow/picture.tcl > 6_picture.log 2>&1
 
 clean-slice:
 	rm -rf $(SLICE)
@@ -264,7 +352,14 @@ clean-top:
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 include tools/handoff.mk
-TOP = $(BUILD)/acm_top
+
+# Layouts handed off
+# Release 1.1 hands off the top after its metal-only change. HANDOFF_TOP=$(BUILD)/acm_top hands
+# off the base top instead, as release 1.0 did.
+HANDOFF_TOP ?= $(ECO)
+LEVEL_DIR_acm_slice = $(SLICE)
+LEVEL_DIR_acm_top = $(HANDOFF_TOP)
+TOP = $(HANDOFF_TOP)
 LEVELS = acm_slice acm_top
 MODES = func shift mbist
 VIEW_CORNERS = SS TT FF
@@ -277,33 +372,34 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.log
 	@echo "make: hand-off views in $(HANDOFF)"
 
 # Copy the routed layouts and the slice's views
-$(HANDOFF)/%.gds: $(BUILD)/%/6_final.gds
-	@mkdir -p $(@D) && cp $< $@
-$(HANDOFF)/%.v: $(BUILD)/%/6_final.v
-	@mkdir -p $(@D) && cp $< $@
-$(addprefix $(HANDOFF)/,$(notdir $(SLICE_VIEWS))): $(HANDOFF)/%: $(SLICE)/%
-	@mkdir -p $(@D) && cp $< $@
-$(HANDOFF)/%.pins.csv: $(BUILD)/%/6_final.def scripts/pin_order.py
-	@mkdir -p $(@D) && python3 scripts/pin_order.py --def $< --out $@
-
-# Parasitics
 # The kit's extraction rules hold one model, so the routed SPEF of each level serves every
 # corner. A kit with several would need one SPEF a corner, and stops the copy.
-$(HANDOFF)/%.spef: $(BUILD)/%/6_final.spef $(RCX_RULES)
-	@models=$$(grep -c '^DensityModel ' $(RCX_RULES)) ; test "$$models" = 1 \
-	  || { echo "make: $(RCX_RULES) holds $$models extraction models, not one" ; exit 1 ; }
+define level_copies
+$(HANDOFF)/$(1).gds: $(LEVEL_DIR_$(1))/6_final.gds
+	@mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1).v: $(LEVEL_DIR_$(1))/6_final.v
+	@mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1).pins.csv: $(LEVEL_DIR_$(1))/6_final.def scripts/pin_order.py
+	@mkdir -p $$(@D) && python3 scripts/pin_order.py --def $$< --out $$@
+$(HANDOFF)/$(1).spef: $(LEVEL_DIR_$(1))/6_final.spef $(RCX_RULES)
+	@models=$$$$(grep -c '^DensityModel ' $(RCX_RULES)) ; test "$$$$models" = 1 \
+	  || { echo "make: $(RCX_RULES) holds $$$$models extraction models, not one" ; exit 1 ; }
+	@mkdir -p $$(@D) && cp $$< $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_copies,$(level))))
+$(addprefix $(HANDOFF)/,$(notdir $(SLICE_VIEWS))): $(HANDOFF)/%: $(SLICE)/%
 	@mkdir -p $(@D) && cp $< $@
 
 # Constraints of each mode
 define mode_constraints
-$(HANDOFF_WORK)/$(1)_sdc.sha: $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/6_final.spef $$(LAYOUT_INPUTS_$(1)) \
+$(HANDOFF_WORK)/$(1)_sdc.sha: $(LEVEL_DIR_$(1))/6_route.odb $(LEVEL_DIR_$(1))/6_final.spef $$(LAYOUT_INPUTS_$(1)) \
   flow/mode_sdc.tcl tools/handoff.mk FORCE
-	$$(call stamp,$(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/6_final.spef $$(LAYOUT_INPUTS_$(1)) flow/mode_sdc.tcl \
+	$$(call stamp,$(LEVEL_DIR_$(1))/6_route.odb $(LEVEL_DIR_$(1))/6_final.spef $$(LAYOUT_INPUTS_$(1)) flow/mode_sdc.tcl \
 	  tools/handoff.mk,$$(VT_FLAVOURS))
 $(HANDOFF)/$(1).%.sdc: $(HANDOFF_WORK)/$(1)_sdc.sha
 	@echo "make: $$* constraints of $(1)"
-	@$$(call handoff_session,$(1),flow/mode_sdc.tcl,DB_IN=$(ROOT)/$(BUILD)/$(1)/6_route.odb \
-	  SPEF=$(ROOT)/$(BUILD)/$(1)/6_final.spef SIGNOFF_MODE=$$*,mode_sdc_$(1)_$$*,$(HANDOFF_WORK))
+	@$$(call handoff_session,$(1),flow/mode_sdc.tcl,DB_IN=$(ROOT)/$(LEVEL_DIR_$(1))/6_route.odb \
+	  SPEF=$(ROOT)/$(LEVEL_DIR_$(1))/6_final.spef SIGNOFF_MODE=$$*,mode_sdc_$(1)_$$*,$(HANDOFF_WORK))
 	@mv $(HANDOFF_WORK)/$(1).$$*.sdc $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call mode_constraints,$(level))))
@@ -394,8 +490,8 @@ CI_SLICE = $(CI_FLOW)/acm_slice
 CI_TOP = $(CI_FLOW)/acm_top
 CI_LEVELS = acm_slice acm_top
 CI_PARTS = $(foreach level,$(CI_LEVELS),ci-bench-$(level) ci-mutants-$(level) ci-early-$(level)) \
-  ci-flow ci-equiv ci-floorplan ci-floorplan-test
-CI_LANES ?= ci-mutants-acm_top ci-mutants-acm_slice ci-bench-acm_slice ci-bench-acm_top \
+  ci-bench-acm_top_eco ci-flow ci-equiv ci-floorplan ci-floorplan-test
+CI_LANES ?= ci-mutants-acm_top ci-mutants-acm_slice ci-bench-acm_slice+ci-bench-acm_top_eco ci-bench-acm_top \
   ci-flow+ci-equiv+ci-early-acm_slice+ci-floorplan+ci-floorplan-test ci-early-acm_top
 
 # Threads of the lanes
@@ -408,6 +504,7 @@ CI_MUTANT_THREADS_acm_top ?= 6
 CI_MUTANT_THREADS_acm_slice ?= 4
 CI_BENCH_THREADS_acm_slice ?= 1
 CI_BENCH_THREADS_acm_top ?= 1
+CI_BENCH_THREADS_acm_top_eco ?= 1
 CI_THREADS ?= 2
 CI_EARLY_THREADS_acm_slice ?= $(CI_THREADS)
 CI_EARLY_THREADS_acm_top ?= 1
@@ -452,7 +549,9 @@ ci: sram-views
 	echo "ci: PASSED"
 
 # Check the RTL and bench
-$(addprefix ci-bench-,$(CI_LEVELS)): ci-bench-%: sram-views
+# The patched RTL and bench of the metal-only change are checked as well, from their copy.
+ci-bench-acm_top_eco: eco-source
+$(addprefix ci-bench-,$(CI_LEVELS) acm_top_eco): ci-bench-%: sram-views
 	@mkdir -p $(CI)
 	@echo "ci: sign-off checks $(CI_BENCH_CHECKS) of $*"
 	@$(call ci_signoff,signoff/$*.toml,$(CI)/bench-$*,$(CI_BENCH_THREADS_$*),--only $(CI_BENCH_CHECKS))
@@ -567,7 +666,7 @@ check-spares-test:
 # Pictures for the documents
 # Smaller copies of the routed layouts, for the README.
 .PHONY: doc-pictures
-doc-pictures: doc/images/acm_slice_routed.png doc/images/acm_top_routed.png
+doc-pictures: doc/images/acm_slice_routed.png doc/images/acm_top_routed.png doc/images/acm_top_eco_region.png
 doc/images/acm_slice_routed.png: $(SLICE)/6_final.def flow/picture.tcl
 	@mkdir -p doc/images
 	@cd $(SLICE) && QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_acm_slice)" DEF=6_final.def \
@@ -576,6 +675,13 @@ doc/images/acm_top_routed.png: $(BUILD)/acm_top/6_final.def flow/picture.tcl
 	@mkdir -p doc/images
 	@cd $(BUILD)/acm_top && QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_acm_top)" DEF=6_final.def \
 	  IMAGE=$(ROOT)/$@ RESOLUTION=0.6 openroad -no_init -no_splash -exit $(ROOT)/flow/picture.tcl > doc_picture.log 2>&1
+
+# The region of the metal-only change: the spares it took and the nets it routed
+doc/images/acm_top_eco_region.png: $(ECO)/6_final.def $(ECO)/7_eco_nets.txt $(ECO)/7_eco_spares.txt flow/eco_picture.tcl
+	@mkdir -p doc/images
+	@cd $(ECO) && QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_acm_top)" DEF=6_final.def NETS=7_eco_nets.txt \
+	  SPARES=7_eco_spares.txt IMAGE=$(ROOT)/$@ openroad -no_init -no_splash -exit $(ROOT)/flow/eco_picture.tcl \
+	  > eco_picture.log 2>&1 || { tail -20 eco_picture.log ; exit 1 ; }
 
 # Bump sources for sign-off
 # The committed copy must match the grid as built: make bumps-config renews it.
