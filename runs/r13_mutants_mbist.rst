@@ -81,14 +81,14 @@ way. While the packet waits in the issue stage its context is busy, so it can
 neither drain nor be freed, and the context is still open when the packet
 issues. Neither tool settled it:
 
-* eqcheck of the mutated slice, synthesized, against the original RTL
+* The equivalence checker on the mutated slice, synthesized, against the original RTL
   (``tools/mutant_equivalence.sh acm_slice tests/cases/mutant90.sed``, 2
   threads): INCONCLUSIVE (exit 2) after 1,686 s of a 2,400 s budget, with no run
   found that parts the designs. The checker names the data of
   ``u_issue.snapshot_read`` as the one point that differs. A first run by hand
   with the same settings ended the same way after 1,693 s. The script itself
   finds a real difference: with ``tests/cases/mutant_equivalence_faults.sed``,
-  which keeps ``acc_ready`` high during MBIST, eqcheck answered NOT-EQUIVALENT
+  which keeps ``acc_ready`` high during MBIST, the checker answered NOT-EQUIVALENT
   (exit 1) at ``acc_ready``.
 * SBY with ABC's PDR on the whole slice (SRAMs as free black boxes, clock gates
   passed through, both clocks taken as one), proving ``sums_valid`` only with
@@ -167,7 +167,7 @@ of their own path as ``u_``, so the RTL path matches in all three forms. This
 is the form of commit d1e7aaf. An intermediate form with a ``*`` in the path,
 which was not kept, passed the slice's gatesim as well.
 
-With the models in that form the run passed in Poppy, with the cell
+With the models in that form the run passed in the simulator, with the cell
 models and without delays, from x on every netlist below and from two random
 flop starts on the routed ones:
 
@@ -198,7 +198,7 @@ its four starts:
 
 Two runs show that the check can fail. Without ``+sram_fault``, which is what a
 blind MBIST would report, the run stops with ``BENCH FAIL mbist_fault: top fail
-0, expected 1``, in Poppy on RTL and on both routed netlists. With the faults
+0, expected 1``, in the simulator on RTL and on both routed netlists. With the faults
 planted, the tap run, which expects a clean MBIST, stops with ``BENCH FAIL
 mbist: status 010011, a memory failed``. The slice's first gatesim failure
 above was a third, unplanned case of the same kind.

@@ -215,7 +215,7 @@ gave the same routed DEF files as an earlier build of the same layout inputs.
   of a context that is not open, which differs from the RTL only if such a
   context holds `sums_valid`. A bounded run of the whole slice with free pins
   reached that state at step 32, after a packet whose beats name different
-  contexts, which the interface's packet rules forbid. eqcheck of the
+  contexts, which the interface's packet rules forbid. The equivalence check of the
   mutated slice gave no answer in 3,404 s, a bounded run with one packet rule
   assumed was clean to step 33, and a model of the issue stage and the
   context state with its other inputs free fails (task `snapshot_open` in
