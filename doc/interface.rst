@@ -562,7 +562,9 @@ Top registers
      - ``STATUS``
      - RO
      - ``[0]`` init_done, ``[1]`` bist_done of all engines, ``[2]``
-       bist_fail of any engine
+       bist_fail of any engine, slices included, ``[3]`` job-table engine
+       failed, ``[4]`` directory engine failed (bits 3 and 4 from release
+       1.1, 0 in release 1.0)
    * - ``0x0002``
      - ``TICK_PERIOD``
      - RW
@@ -711,9 +713,10 @@ register, because the pads are outside this block.
      - Update-DR with 1 starts MBIST on all 38 SRAMs
    * - ``1001``
      - MBIST_STATUS
-     - 6
-     - captures ``[0]`` done of all engines, ``[1]`` top fail, ``[5:2]``
-       slice fail ``[3:0]``
+     - 8 (6 in release 1.0)
+     - captures ``[0]`` done of all engines, ``[1]`` either top engine
+       failed, ``[5:2]`` slice fail ``[3:0]``, ``[6]`` job-table engine
+       failed, ``[7]`` directory engine failed
    * - ``1111``
      - BYPASS
      - 1
@@ -984,10 +987,22 @@ INIT again, so every job must be reloaded after MBIST. ``bist_done`` and
 ``tck`` to ``clk`` as a level, so the ``tck`` period must be at least two
 ``clk`` periods.
 
-An SRAM that fails sets the fail flag of its engine. ``MBIST_STATUS`` and the
-top's ``STATUS`` give the top's two engines as one flag, and each slice's
-engine has its own flag there and in the slice's ``STATUS``. A failure
-therefore names the slice, or the top, but not the SRAM.
+An SRAM that fails sets the fail flag of its engine. Each engine has a flag of
+its own in ``MBIST_STATUS``: bit 6 for the top's job-table engine (its two
+256x64 SRAMs), bit 7 for the directory engine (its four 32x46 SRAMs) and bits
+2 to 5 for the slices. The top's ``STATUS`` gives the two top engines in bits 3
+and 4, and each slice's ``STATUS`` gives its own engine. A failure therefore
+names the engine, and so the group of SRAMs, but not the SRAM.
+
+Release 1.1 added bits 6 and 7 of ``MBIST_STATUS`` and bits 3 and 4 of
+``STATUS``. Every bit of release 1.0 keeps its place and meaning:
+``MBIST_STATUS[1]`` is still set when either top engine fails, and
+``STATUS[2]`` when any engine fails, slices included. A 1.0 test program that
+shifts six bits of ``MBIST_STATUS`` reads what it read before, since the new
+bits follow bit 5 toward ``tdi``. The new flags are registered in the ``clk``
+domain in the same cycle as the others and reach the TAP through a two-flop
+synchronizer of their own, so a capture that sees ``[0]`` set also sees every
+fail bit.
 
 Switch contract
 ===============
