@@ -277,7 +277,7 @@ ECO_ENV = ECO_SETTINGS=$(ROOT)/flow/settings_eco.tcl SDC=$(ROOT)/constraints/acm
 
 .PHONY: eco eco-source
 eco: $(ECO)/6_final.gds $(ECO)/6_final.v $(ECO)/6_final.spef $(ECO)/1_synth.v $(ECO)/scan_chains.txt \
-  $(BUILD)/eco/acm_top_eco.json $(ECO)/6_final.png
+  $(BUILD)/eco/acm_top_eco.json $(ECO)/6_final.png $(ECO_CLOCK_REPORTS)
 eco-source: $(BUILD)/eco/acm_top_eco.json
 
 # Apply the patch to a copy
@@ -324,6 +324,15 @@ $(ECO)/6_route.odb: $(ECO)/6_final.def flow/eco_final.tcl flow/report.tcl
 	@$(call layout,acm_top_eco,eco_final,$(ECO_ENV) CORNERS="$(REPAIR_CORNERS)",7_eco_final)
 $(ECO)/6_final.v $(ECO)/6_final.spef: $(ECO)/6_route.odb
 	@test -s $@
+
+# Report the new flops' clocks and slack, and their leaves before and after the change
+ECO_CLOCK_REPORTS = $(foreach corner,SS FF,$(ECO)/7_eco_clocks_base_$(corner).txt $(ECO)/7_eco_clocks_$(corner).txt)
+$(ECO)/7_eco_clocks_base_%.txt: $(BUILD)/acm_top/6_route.odb $(BUILD)/acm_top/6_final.spef $(ECO)/7_eco_spares.txt flow/eco_clock_report.tcl
+	@$(call layout,acm_top_eco,eco_clock_report,$(ECO_ENV) CORNER=$* DB_IN=$(ROOT)/$(BUILD)/acm_top/6_route.odb \
+	  SPEF=$(ROOT)/$(BUILD)/acm_top/6_final.spef SPARES=7_eco_spares.txt REPORT=$(notdir $@),7_eco_clocks_base_$*)
+$(ECO)/7_eco_clocks_%.txt: $(ECO)/6_route.odb $(ECO)/6_final.spef $(ECO)/7_eco_spares.txt flow/eco_clock_report.tcl
+	@$(call layout,acm_top_eco,eco_clock_report,$(ECO_ENV) CORNER=$* DB_IN=$(ROOT)/$(ECO)/6_route.odb \
+	  SPEF=$(ROOT)/$(ECO)/6_final.spef SPARES=7_eco_spares.txt REPORT=$(notdir $@),7_eco_clocks_$*)
 
 # The chains are the base's: the change adds no scan flop to them
 $(ECO)/scan_chains.txt: $(BUILD)/acm_top/scan_chains.txt
