@@ -27,12 +27,19 @@ set job_ack_n        [eco_pin_net {u_table_access.job_ack$_SDFF_PP0_} QN]
 set reg_write_n      [eco_pin_net {u_station.reg_write$_SDFFE_PP0P_} QN]
 set reg_req_n        [eco_pin_net {u_station.reg_req$_SDFF_PP0_} QN]
 
+# Carry the engines' fail bits to the MBIST control
+# Each engine's fail flop sits in the lookup, some 130 um from the MBIST control, and the scan
+# flop's QN drove that wire with 534 ps of slew at SS. A spare buffer beside each flop drives
+# the long net instead.
+eco_gate job_fail_far buf {A $job_fail_n} {u_job_mbist.fail$_SDFF_PP0_}
+eco_gate directory_fail_far buf {A $directory_fail_n} {u_directory_mbist.fail$_SDFF_PP0_}
+
 # Register the engines' fail bits in the clk domain
 # Each flop resets as its neighbours in fail_flags do, by a NOR of the inverted reset, and sits
 # beside them.
-eco_gate job_flag_d nor {A $job_fail_n B $core_reset} {u_mbist_control.fail_flags[0]$_SDFF_PP0_}
+eco_gate job_flag_d nor {A job_fail_far B $core_reset} {u_mbist_control.fail_flags[0]$_SDFF_PP0_}
 eco_flop job_flag clk job_flag_d
-eco_gate directory_flag_d nor {A $directory_fail_n B $core_reset} {u_mbist_control.fail_flags[0]$_SDFF_PP0_}
+eco_gate directory_flag_d nor {A directory_fail_far B $core_reset} {u_mbist_control.fail_flags[0]$_SDFF_PP0_}
 eco_flop directory_flag clk directory_flag_d
 
 # Synchronize both bits into tck
