@@ -238,17 +238,26 @@ $(BUILD)/views/%.lib: $(LIB_DIR)/%.lib scripts/sram_views.py
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OPTIONS ?=
 SIGNOFF_OUT = $(BUILD)/signoff
-SIGNOFF_CONFIGS = acm_slice acm_top acm_top_eco
+#
+# Both tops are judged side by side, with half the threads each, since each takes about half an
+# hour. With --record they run one after the other, since both renew runs/signoff.csv.
+SIGNOFF_TOPS = acm_top acm_top_eco
+SIGNOFF_TOP_THREADS = $(if $(filter --record,$(SIGNOFF_OPTIONS)),$(SIGNOFF_THREADS),$(shell echo $$(( ($(SIGNOFF_THREADS) + 1) / 2 ))))
+signoff_one = echo "make: sign-off of $(1)" ; \
+  signoff run signoff/$(1).toml -D build=$(BUILD) -j $(2) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$(1) \
+    > $(SIGNOFF_OUT)/$(1).log 2>&1 && code=0 || code=$$? ; tail -1 $(SIGNOFF_OUT)/$(1).log ; exit $$code
 .PHONY: signoff
 signoff: slice-routed top-routed eco sram-views
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0 ; \
-	for level in $(SIGNOFF_CONFIGS) ; do \
-	  echo "make: sign-off of $$level" ; \
-	  signoff run signoff/$$level.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$$level \
-	    > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1 ; \
-	  tail -1 $(SIGNOFF_OUT)/$$level.log ; \
-	done ; \
+	( $(call signoff_one,acm_slice,$(SIGNOFF_THREADS)) ) || status=1 ; \
+	if [ -n "$(filter --record,$(SIGNOFF_OPTIONS))" ] ; then \
+	  for level in $(SIGNOFF_TOPS) ; do ( $(call signoff_one,$$level,$(SIGNOFF_TOP_THREADS)) ) || status=1 ; done ; \
+	else \
+	  pids="" ; \
+	  for level in $(SIGNOFF_TOPS) ; do ( $(call signoff_one,$$level,$(SIGNOFF_TOP_THREADS)) ) & pids="$$pids $$!" ; done ; \
+	  for pid in $$pids ; do wait $$pid || status=1 ; done ; \
+	fi ; \
 	$(MAKE) --no-print-directory checks BUILD=$(BUILD) TOP_STAGE=6_final || status=1 ; \
 	$(MAKE) --no-print-directory checks-eco BUILD=$(BUILD) TOP_STAGE=6_final || status=1 ; \
 	exit $$status
