@@ -13,7 +13,7 @@ def = "$build/acm_top_eco/6_final.def"
 gds = "$build/acm_top_eco/6_final.gds"
 
 # Only metal may change: the cells of the routed base stay as they are. The change routes on
-# M2 to M4 and takes out the old wires of the nets that it joins, the highest of which reach M6,
+# M2 to M5 and takes out the old wires of the nets that it joins, the highest of which reach M6,
 # so every layer from V6 up must stay as built.
 [frozen]
 start = "$build/acm_top/6_final.def"
