@@ -187,3 +187,76 @@ Further cases
        holds ``8 + floor((PASSES + 5) / PASSES) + 1`` = 12 beats, which covers
        the beats in the adders and the one being issued.
      - ``+test=egress`` (16 beats in 16 cycles, latency at most 16 cycles)
+
+Findings on the release 1.1 plan
+================================
+
+The plan for release 1.1, spare cells as a new base and per-engine MBIST fail
+flags made by a metal-only change, was read against the requirements, the
+released design and sign-off's rules for ``frozen``, equivalence and changes
+after routing. In the release 1.1 bench, ``+test=lookup,window,resets`` runs
+three tests one after another in one simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan had the ``[frozen]`` table list the layers that the change may
+       alter. ``layers`` names what must stay unchanged, so every new wire
+       would fail it, and an ``except`` entry that matches no change fails
+       too.
+     - high
+     - Fixed. ``layers`` in ``signoff/acm_top_eco.toml`` names the layers
+       that the change leaves as built (V6 to M9), with no ``except``. Each
+       spare keeps its own name, since ``frozen`` counts added and removed
+       cells by name.
+     - the changed top's ``frozen`` check and its figures (run r25, release
+       run r26)
+   * - E2
+     - The router moves neighbouring nets and clock trunks whatever their wire
+       type. Rerouting a clock leaf also redraws it on M4 to M7, so "only the
+       changed nets" and any held layer fail.
+     - high
+     - Fixed. The changed nets are routed in a session where every other net
+       is fixed special wiring (``flow/eco_route.tcl``), on M2 to M5, and
+       clock leaves are taken among those whose wires stay on M2 to M5. The
+       masks that change are listed in the run record.
+     - ``nets_rerouted`` of ``frozen`` (64) and the list of changed masks
+       (run r25)
+   * - E3
+     - The top's ``STATUS[2]`` means "any engine", slices included. Reusing it
+       for the top alone reads 0 on a part with a slice-only fault, where 1.0
+       read 1. The 1.0 fault run can't see this, because it also plants a top
+       fault.
+     - high
+     - Fixed. Every 1.0 bit keeps its place and meaning, the engine flags go
+       in ``MBIST_STATUS[7:6]`` and ``STATUS[4:3]``, and the interface's MBIST
+       section gives the 1.1 map.
+     - ``+test=mbist_fault`` with a slice-only, a job-table-only and a
+       directory-only fault, every bit of both registers, on the patched RTL
+       and both netlists (bench and gatesim of ``acm_top_eco``)
+   * - E4
+     - The floorplan check counts every scan-type flop as one that must be on
+       a chain, so spare flops kept off the chains fail CI. The placement stage
+       can also stop on tied spare flops as unclocked registers.
+     - medium
+     - Fixed. The floorplan check counts spare flops apart, requires every
+       spare off the chains, and checks their groups, share and reach. The
+       placement stage counts a warning that lists spare pins only apart.
+     - CI's floorplan check and its fault cases (``spares_chain``,
+       ``spares_group`` and ``spares_share`` in ``tests/cases``)
+   * - E5
+     - ``make signoff`` ran the own checks (flat timing, scan shift, control
+       outputs) on the base top only, so a hold miss from a new sink on a
+       spine clock leaf would ship unseen.
+     - medium
+     - Fixed. ``make checks-eco`` runs them on the changed top's netlist,
+       parasitics and chain report and on the patched RTL, and ``make
+       signoff`` runs it after ``make checks``.
+     - the release run's own-check lines for the changed top (run r26)

@@ -225,8 +225,10 @@ listed in the Glauconite-ACM interface (TAP instructions section).
 
 MBIST tests all 38 SRAMs at speed with March C-, in six engines at once. To run
 it, stop all traffic, load MBIST_CTRL and update a 1, then poll MBIST_STATUS
-until the done bit is set and read the fail bits (top, and one per slice). The
-run takes about 2,600 ``clk`` cycles. The start crosses to ``clk`` as a level,
+until the done bit is set and read the fail bits: one for either top engine,
+one per slice and, from release 1.1, one each for the job-table and directory
+engines (bits 6 and 7). A 1.0 test program that shifts six bits reads the same
+bits as before. The run takes about 2,600 ``clk`` cycles. The start crosses to ``clk`` as a level,
 so keep the ``tck`` period at least two ``clk`` periods. After MBIST the block
 initializes its memories again, and the jobs must be reloaded.
 
@@ -332,6 +334,41 @@ of both levels together must stay within 3% per rail at 1.25 times the peak
 workload power. The SRAMs count at the specified 3 mW (256x64) and 0.8 mW
 (32x46) each, because the power analysis reads them from views without their
 Liberty power, so the power and drop are estimates in that part.
+
+Metal-only fixes
+================
+
+Both levels carry spare cells for a fix after tape-out, listed by ``spare_*``:
+18 groups (504 cells) in the slice and 28 groups (784 cells) in the top's
+spine, each of four scan-type flops, four NOR2, three OR2, two each of AND2,
+NAND2, AO21, OA21, INV and BUF, one each of AO22, OA22 and XOR2, and a tie-low
+and tie-high cell. The placement and the reasons for each kind are in the
+Glauconite-ACM specification (Spare cells section). Every input of a spare,
+clock pins included, is tied low through its group's net ``spare_gNN_low``
+on M2 and above, and every output is open, so a fix needs no new cell and no
+change below V1.
+
+To make a fix on the top:
+
+1. Put the RTL and bench change in a patch under ``eco/`` and write a change
+   script like ``flow/eco_mbist_flags.tcl``, which names each gate by its role
+   and its kind and connects it to base nets by name or to earlier gates.
+2. Run ``make eco``. It applies the patch to a copy, synthesizes the patched
+   RTL, takes the nearest free spare of each kind, routes the changed nets on
+   M2 to M5 with every other net held, and writes the changed layout, netlist
+   and parasitics into ``build/acm_top_eco``.
+3. Sign it off with ``signoff/acm_top_eco.toml``. Its ``[frozen]`` table starts
+   at the base's routed top and keeps the base layers, ports, pins, pin order
+   and outline, and the layers above the change (V6 to M9 for release 1.1).
+   Its goals allow no cell added, removed, moved or resized, ``equiv`` checks
+   the changed netlist against the patched RTL synthesized, and ``rtl``
+   against the patched RTL. Then run ``make checks-eco`` for flat timing, scan
+   shift and control outputs on the changed top.
+
+The layers that a fix changes depend on the nets that it joins: a net whose
+old wires climb above M5 loses them when it is routed again, so that mask
+changes too. The release 1.1 change altered V1 to M6 and kept V6 to M9 and
+every base layer.
 
 Hand-off views
 ==============

@@ -676,6 +676,95 @@ which are the slices' power pins. The slice grid is M1 and M2 followpins and M5
 and M6 straps, with M5 and M6 straps over each SRAM down to its M4 power pins.
 The spine uses the same followpins and M5 and M6 straps.
 
+Spare cells
+===========
+
+From release 1.1 both levels carry spare-cell groups, so that a fix after
+tape-out can be made in metal alone. Each group holds 28 cells, chosen from what
+a change of this design's control logic needs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Cell
+     - Count
+     - Why
+   * - ``SDFHx1``
+     - 4
+     - the flop that the scan swap gives, so that an added register can join a
+       chain; a change of one status bit needs a register and a two-flop
+       synchronizer
+   * - ``NOR2x1``
+     - 4
+     - the synchronous reset of every register here, since the scan flop has
+       no reset pin and only ``QN``: one for each added flop
+   * - ``OR2x2``
+     - 3
+     - merging a new term into a register's existing next state, one a term
+   * - ``AND2x2``, ``NAND2x1``
+     - 2 each
+     - decode terms
+   * - ``AO21x1``, ``AO22x1``, ``OA21x2``, ``OA22x2``
+     - 2, 1, 2, 1
+     - the AND-OR and OR-AND forms of the synthesized next-state logic
+   * - ``INVx1``
+     - 2
+     - polarity, since every flop gives only ``QN``
+   * - ``XOR2x2``
+     - 1
+     - a compare or parity fix
+   * - ``BUFx2``
+     - 2
+     - a hold delay or a buffer on a long new net
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the low tie of the group's inputs, and a spare high constant
+
+The cells of a group lie side by side in up to four rows, 4.6 um wide. Every
+input, clock pins included, is on the group's tie-low net ``spare_gNN_low``,
+which the router wires on M2 and above, and every output is open. The cells
+are placed ``FIXED`` with the flow's own placement, held against repair (the
+flops are not, since the tree builder stops at a held flop) and named
+``spare_gNN_KIND``, so that ``spare_*`` lists them. Their clock pins are tied,
+so the scan stitch, which follows clocks, leaves them off every chain.
+
+Groups are placed on a grid over each level's standard-cell area, moved by at
+most half a pitch where a point falls on a macro:
+
+* The slice's groups sit on a 28 um grid over the core between and beside its
+  SRAM rows, kept one pin channel (4.32 um) clear of the SRAMs: 18 groups, 504
+  cells, 1.4% of the routed slice's cells.
+* The top's groups sit in the spine on a 20 um by 28 um grid, with one more
+  beside each unit that an MBIST, TAP or register change reaches first (the
+  TAP, the MBIST control, the register block, the ring station and the
+  lookup): 28 groups, 784 cells, 1.5% of the routed top's cells. They stay out
+  of the channels between the lookup's SRAMs and 8 um clear of the slices,
+  where the buses leave the spine. The strip between the spine and the slices,
+  and the channels between slices, hold only the buses' repeaters and hold
+  buffers, and have no groups.
+
+Every point of that area lies within 30 um of a group: the worst is 19.9 um in
+the slice and 25.9 um in the top (``scripts/check_spares.py``, which
+``make checks`` runs on both routed levels).
+
+Metal-only changes
+------------------
+
+A change on the spares is made by ``make eco`` from the base's routed top, and
+never touches the base's database or scripts. Its RTL and bench change is a
+patch in ``eco/`` that make applies to a copy of the sources in
+``build/eco/src``, and the patched RTL is synthesized there for the
+equivalence check. The change script names each gate of the change by its role;
+each role takes the free spare of its kind nearest the cells that it connects,
+under the spare's own name. A flop takes its clock from the nearest leaf of its
+clock whose wires stay on M2 to M5, and an input whose net climbs higher is
+taken from a buffered copy of the same signal where one stays low. Every net
+whose pins change loses its wires and is routed again on M2 to M5, in a session
+that turns every other net into fixed special wires, and the routed nets are
+spliced into the changed layout. Nets that the change joins and that ran higher
+lose those wires, so the masks that change are counted per run.
+
 Sizes and margins
 =================
 

@@ -243,6 +243,36 @@ or the figure was not measured in that run.
      - 0 / 0 (sign-off)
      - 36,896 / 53,986
      - 61.6% / 88.7%
+   * - r23
+     - acm_top
+     - global route with spare cells, stopped twice
+     - -103.3 / -43.7 (placement)
+     - \-
+     - \-
+     - 466 / 276 gcell edges
+     - \-
+     - 54,134 / 54,155 (756 / 812 spares)
+     - 48.8% / 48.9% outside the slices
+   * - r24
+     - both
+     - clean build, GDS and sign-off of the 1.1 base with spares, figures recorded (23e6911)
+     - +53.8 / +69.5 (sign-off)
+     - 0 / 0
+     - +7.0 / +2.0 (FF, sign-off)
+     - 0 / 0
+     - 0 / 0 (sign-off)
+     - 35,418 / 53,141
+     - 61.0% / 88.9%
+   * - r25
+     - acm_top
+     - metal-only change on spares, sign-off of the changed top, figures recorded
+     - +69.3 (sign-off)
+     - 0
+     - +2.0 (FF, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 53,141, 33 spares used
+     - 88.9%
 
 Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst>`_,
 `r03 top placement <r03_top_place.rst>`_,
@@ -254,5 +284,7 @@ Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst
 `r13 mutant survivors and MBIST <r13_mutants_mbist.rst>`_,
 `r14 to r17 top clock <r14_top_clock.rst>`_, `r18 prune traffic <r18_prune_traffic.rst>`_,
 `r19 clean build and recorded figures <r19_record.rst>`_,
-`r20 mutant 90 <r20_mutant90.rst>`_, `r21 and r22 release 1.0 <r21_release.rst>`_.
+`r20 mutant 90 <r20_mutant90.rst>`_, `r21 and r22 release 1.0 <r21_release.rst>`_,
+`r23 spare placement <r23_spare_placement.rst>`_, `r24 spare base <r24_spare_base.rst>`_,
+`r25 metal-only change <r25_eco.rst>`_.
 From r08 on the slice figure comes first.
