@@ -785,6 +785,11 @@ so its count moves with the slice's layout: against the view of run r11 it was
 in LVT. The sign-off limits still plan 32,000 cells for the top and 52,000 for
 the slice, so the size check allows 48,000 and 78,000 cells.
 
+In release 1.1 the top synthesizes to 40,923 cells from the same RTL, because
+the top's synthesis reads the slice's slow timing view, which the slice's
+spares changed, and to 41,429 cells from the patched RTL of its metal-only
+change. The spares themselves are added in layout, not in synthesis.
+
 The split by unit comes from a second synthesis of the same RTL with every
 module kept (``make unit-sizes`` on the build of run r19), because the flat
 netlist names only its flops by unit. The same command synthesizes the flat
