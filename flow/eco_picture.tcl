@@ -61,5 +61,5 @@ foreach layer {M1 V6 M7 V7 M8 V8 M9} {
 }
 set area [list [expr {($x0 - $margin) / $dbu}] [expr {($y0 - $margin) / $dbu}] \
     [expr {($x1 + $margin) / $dbu}] [expr {($y1 + $margin) / $dbu}]]
-save_image -area $area -resolution 0.02 {*}[concat {*}[lmap option $options { list -display_option $option }]] $::env(IMAGE)
+save_image -area $area -resolution 0.05 {*}[concat {*}[lmap option $options { list -display_option $option }]] $::env(IMAGE)
 puts "picture: wrote $::env(IMAGE) of [format {%.1f %.1f %.1f %.1f} {*}$area] um, [llength $spares] spares"
