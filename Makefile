@@ -682,16 +682,17 @@ check-spares-test:
 	@echo "checks: the spare check found the chained spare, the lost group and the short share on both levels"
 
 # Pictures for the documents
-# Smaller copies of the routed layouts, for the README.
+# Smaller copies of the routed layouts, for the README: the slice and the top after its
+# metal-only change.
 .PHONY: doc-pictures
 doc-pictures: doc/images/acm_slice_routed.png doc/images/acm_top_routed.png doc/images/acm_top_eco_region.png
 doc/images/acm_slice_routed.png: $(SLICE)/6_final.def flow/picture.tcl
 	@mkdir -p doc/images
 	@cd $(SLICE) && QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_acm_slice)" DEF=6_final.def \
 	  IMAGE=$(ROOT)/$@ RESOLUTION=0.3 openroad -no_init -no_splash -exit $(ROOT)/flow/picture.tcl > doc_picture.log 2>&1
-doc/images/acm_top_routed.png: $(BUILD)/acm_top/6_final.def flow/picture.tcl
+doc/images/acm_top_routed.png: $(ECO)/6_final.def flow/picture.tcl
 	@mkdir -p doc/images
-	@cd $(BUILD)/acm_top && QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_acm_top)" DEF=6_final.def \
+	@cd $(ECO) && QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_acm_top)" DEF=6_final.def \
 	  IMAGE=$(ROOT)/$@ RESOLUTION=0.6 openroad -no_init -no_splash -exit $(ROOT)/flow/picture.tcl > doc_picture.log 2>&1
 
 # The region of the metal-only change: the spares it took and the nets it routed
