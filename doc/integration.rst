@@ -434,48 +434,49 @@ level's power at the workload.
 Release figures
 ===============
 
-These figures come from run r19, which built both levels from a clean
-checkout and signed them off, and the release run r22 gave the same. The insertion delays per corner come from
-``make clock-balance`` on the same layout: the mean of the top's flops, and
-for the slice the middle of its view's register spread. Rows marked r11 were not measured again. Corners
-are SS (0.63 V, 100 C), TT (0.7 V) and FF.
+These figures come from the release run r26 of release 1.1, with the top's
+after its metal-only change. The insertion delays per corner come from
+``make clock-balance`` on the same layouts: the mean of the top's flops, and
+for the slice the middle of its register spread. The change moved the mean
+clock arrival of the four leaves that it joined by less than 2 ps (run r25). Rows marked r11 were not
+measured again. Corners are SS (0.63 V, 100 C), TT (0.7 V) and FF.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 28 28
 
-   * - Figure (r19)
+   * - Figure (r26)
      - ``acm_top``
      - ``acm_slice``
    * - ``clk`` insertion delay, SS, TT, FF
-     - 438, 325, 260 ps
-     - 229, 172, 139 ps
+     - 419, 305, 240 ps
+     - 227, 161, 124 ps
    * - ``ring_clk`` insertion delay, SS, TT, FF
-     - 358, 270, 218 ps
-     - 63, 47, 38 ps
+     - 356, 268, 216 ps
+     - 77, 56, 44 ps
    * - ``tck`` insertion delay, SS, TT, FF (r11)
      - 92, 65, 51 ps
      - \-
    * - ``clk`` skew between registers
-     - 32 ps
-     - 66 ps
+     - 26 ps
+     - 39 ps
    * - Port register spread from the mean arrival, worst corner
-     - 17.4 ps
-     - 31.7 ps
+     - 15.4 ps
+     - 12.9 ps
    * - Setup slack at SS, hold slack at FF
-     - +62.4 ps, +5.3 ps
-     - +69.4 ps, +8.6 ps
+     - +69.3 ps, +2.0 ps
+     - +53.8 ps, +7.0 ps
    * - Power at TT on the workload run
-     - 165.5 mW, of which 140.0 mW in the slices and the top's SRAMs
-     - 32.7 mW, of which 24.4 mW in the SRAMs
+     - 164.6 mW, of which 139.1 mW in the slices and the top's SRAMs
+     - 32.5 mW, of which 24.4 mW in the SRAMs
    * - Current in each of VDD and VSS at 0.7 V (power over voltage)
-     - 236 mA, about 16 mA per bump
-     - 47 mA
+     - 235 mA, about 16 mA per bump
+     - 46 mA
    * - Static IR drop at the workload, VDD and VSS
-     - 1.17% (8.17 mV), 1.29% (9.02 mV), bumps to the slices' pins
-     - 0.33% (2.28 mV), 0.24% (1.65 mV), pins to cells
+     - 1.15% (8.07 mV), 1.28% (8.96 mV), bumps to the slices' pins
+     - 0.45% (3.14 mV), 0.23% (1.61 mV), pins to cells
    * - Both levels added, at 1.25 times the workload power
-     - VDD 1.87%, VSS 1.91%
+     - VDD 2.00%, VSS 1.89%
      - \-
    * - Scan chain lengths in flops
      - 2,911, 2,911, 2,911, 2,909

@@ -1,6 +1,151 @@
-=================================
-Glauconite-ACM release notes, 1.0
-=================================
+============================
+Glauconite-ACM release notes
+============================
+
+Release 1.1
+===========
+
+Release 1.1 is the block's first change after release 1.0, made as a chip team
+makes one after tape-out. Its base is release 1.0's RTL and flow with spare-cell
+groups in both levels, and on that base one metal-only change gives the top's
+two MBIST engines their own fail flags. It is commit 16c2376, built from
+a clean checkout and signed off with ``--release`` in run r26: the slice, the
+base top and the changed top. The hand-off views of the top come from the
+changed layout.
+
+What changed
+------------
+
+* **Spare cells.** Both levels carry groups of 28 spare cells (four scan-type
+  flops, the gates of the control logic, a tie-low and a tie-high cell), tied
+  low on M2 and above, outputs open, placed and fixed off every chain, named
+  ``spare_gNN_KIND``. The base was signed off and its figures recorded in run
+  r24.
+* **Per-engine MBIST fail flags.** ``MBIST_STATUS`` is eight bits long: bit 6
+  is the job-table engine and bit 7 the directory engine. The top's
+  ``STATUS`` gives them in bits 3 and 4. Every 1.0 bit keeps its place and
+  meaning (``MBIST_STATUS[1]`` either top engine, ``STATUS[2]`` any engine,
+  slices included). The RTL and bench change is ``eco/mbist_flags.patch``.
+* **The change is metal-only.** It takes 33 spares of the top's spine and no
+  other cell: no cell of the base is added, removed, moved or resized, and
+  every layer from V6 up is unchanged.
+
+Spare cells
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Each group
+     - ``acm_slice`` (18 groups)
+     - ``acm_top`` (28 groups)
+   * - ``SDFHx1`` flop
+     - 4
+     - 72
+     - 112
+   * - ``NOR2x1``
+     - 4
+     - 72
+     - 112
+   * - ``OR2x2``
+     - 3
+     - 54
+     - 84
+   * - ``AND2x2``, ``NAND2x1``, ``AO21x1``, ``OA21x2``, ``INVx1``,
+       ``BUFx2``
+     - 2 each
+     - 36 each
+     - 56 each
+   * - ``AO22x1``, ``OA22x2``, ``XOR2x2``, ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - 18 each
+     - 28 each
+   * - All
+     - 28
+     - 504, 1.4% of the routed cells
+     - 784, 1.5% of the routed cells
+
+Every point of each level's standard-cell area lies within 30 um of a group
+(19.9 um at worst in the slice, 25.9 um in the top's spine). The release 1.1
+change took 33 of the top's: 6 flops, 12 NOR2, 7 OR2, 2 each of AND2, NAND2,
+INV and BUF.
+
+The change
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of ``frozen`` (run r26)
+     - Value
+   * - Cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - Nets routed again
+     - 64 (33 new, 23 of the base, 8 tie nets)
+   * - Masks changed
+     - M1 (via pads only), V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6 (wires
+       removed only)
+   * - Masks kept
+     - every layer of the cells, V6, M7, V7, M8, V8 and M9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r26)
+     - ``acm_slice``
+     - ``acm_top`` base
+     - ``acm_top`` changed
+   * - Sign-off, ``--release``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+   * - Setup at SS
+     - +53.8 ps
+     - +69.5 ps
+     - +69.3 ps
+   * - Hold at SS, TT, FF
+     - +32.3, +17.8, +7.0 ps
+     - +25.8, +11.4, +2.0 ps
+     - +27.5, +11.5, +2.0 ps
+   * - Power at TT, workload run
+     - 32.5 mW
+     - 164.6 mW
+     - 164.6 mW
+   * - IR drop, VDD and VSS
+     - 0.45%, 0.23%
+     - 1.15%, 1.28%
+     - 1.15%, 1.28%
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean
+   * - Cells routed
+     - 35,418 (504 spares)
+     - 53,141 (784 spares)
+     - 53,141 (784 spares, 33 of them used)
+
+Known limits of release 1.1
+---------------------------
+
+Those of release 1.0 stand, except that MBIST now names the failing engine of
+the top as well. In addition:
+
+* MBIST names the engine, and so the group of SRAMs, but not the SRAM.
+* The change's six flops and 27 gates are off the scan chains, so scan
+  neither loads nor observes them. Their faults are covered only by the MBIST
+  runs of the bench and gate-level simulation.
+* The change joined four base nets that ran on M5 or M6 (``tdi``, the
+  directory engine's fail flag, a STATUS address decode and the job
+  acknowledge). Routed again on M2 to M5, they changed the M5 and M6 masks by
+  wires removed.
+* The top's hold margin at FF is +2.0 ps (+5.3 ps in 1.0), on an ingress input
+  as before (see run r24).
+* The slice's setup margin at SS is +53.8 ps (+69.4 ps in 1.0), on an adder
+  path whose launching clock arrives 38 ps late (see run r24).
+
+Release 1.0
+===========
 
 Release 1.0 is the first hand-off of Glauconite-ACM to chip integration. It
 is commit 58c5f5e, built from a clean checkout and signed off at both levels
@@ -9,7 +154,7 @@ recorded the sign-off figures. The release contains one hard block, ``acm_top`` 
 ``acm_slice`` copies (113.184 x 169.02 um) inside.
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +178,7 @@ Contents
        records in ``runs/``
 
 Results
-=======
+-------
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +212,7 @@ Results
      - 53,986 outside the slices
 
 Changes since the first sign-off
-================================
+--------------------------------
 
 The first full sign-off (run r11) passed at both levels with thin margins. For
 1.0 the following changed, each with its run record:
@@ -91,7 +236,7 @@ The first full sign-off (run r11) passed at both levels with thin margins. For
   and checked by ``make handoff``.
 
 Known limits
-============
+------------
 
 * The SRAM timing views are typical only, so every path through an SRAM is an
   estimate with a 10% derate instead of 5%.

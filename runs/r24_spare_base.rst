@@ -9,8 +9,9 @@ empty scratch folder, and ran::
 It built both levels with release 1.0's RTL and flow and the spare groups of
 run r23, signed off both, renewed the ``acm_slice`` and ``acm_top`` rows of
 ``runs/signoff.csv`` and ran the own checks, in 74 minutes (part of it beside
-the sign-off of run r25). The clone had no lock folder beside it, so the lock
-check stood not applicable.
+the sign-off of run r25). From the clone's folder the lock check found no
+locked copy to compare, so it stood not applicable here; the release run r26
+ran it and passed.
 
 .. code-block:: text
 

@@ -198,6 +198,7 @@ reset on the patched RTL (7 of 7), and flat timing as above.
 
 The region of the change is in
 `doc/images/acm_top_eco_region.png <../doc/images/acm_top_eco_region.png>`_:
-the spine's north part from x = 6.6 to 39.9 um and y = 260.7 to 334.7 um, with
-the cells' outlines and only the changed nets' wires (M2 red, M3 green, M4
-yellow), from ``make doc-pictures``.
+the spine from x = 6.6 to 39.9 um and y = 196.4 to 334.7 um, framing the 33
+spares that the change took, with the cells' outlines and only the changed
+nets' wires (M3 green, M4 yellow, M5 magenta), drawn by ``make doc-pictures``
+from the release run r26. The job-table SRAM is at the bottom right.

@@ -273,6 +273,16 @@ or the figure was not measured in that run.
      - 0 (sign-off)
      - 53,141, 33 spares used
      - 88.9%
+   * - r26
+     - both
+     - clean build, GDS, change and sign-off with --release, release 1.1 (16c2376)
+     - +53.8 / +69.5 / +69.3 (sign-off, changed top last)
+     - 0 / 0 / 0
+     - +7.0 / +2.0 / +2.0 (FF, sign-off)
+     - 0 / 0 / 0
+     - 0 / 0 / 0 (sign-off)
+     - 35,418 / 53,141 / 53,141
+     - 61.0% / 88.9% / 88.9%
 
 Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst>`_,
 `r03 top placement <r03_top_place.rst>`_,
@@ -286,5 +296,5 @@ Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst
 `r19 clean build and recorded figures <r19_record.rst>`_,
 `r20 mutant 90 <r20_mutant90.rst>`_, `r21 and r22 release 1.0 <r21_release.rst>`_,
 `r23 spare placement <r23_spare_placement.rst>`_, `r24 spare base <r24_spare_base.rst>`_,
-`r25 metal-only change <r25_eco.rst>`_.
+`r25 metal-only change <r25_eco.rst>`_, `r26 release 1.1 <r26_release.rst>`_.
 From r08 on the slice figure comes first.
