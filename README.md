@@ -21,7 +21,7 @@ r26 (`make doc-pictures`, `make ir-maps IR_SIGNOFF=build/signoff`).*
 ## Release 1.1
 
 Release 1.1 is commit **16c2376**; the commits after it change documents,
-pictures and the CI script only. It is release 1.0's RTL and flow with
+pictures and how they are drawn, and the CI script only. It is release 1.0's RTL and flow with
 spare-cell groups in both levels, the base, and one metal-only change on the
 base's routed top, which gives the top's two MBIST engines their own fail flags
 (`MBIST_STATUS[7:6]` and `STATUS[4:3]`, every 1.0 bit in place). Run r26
