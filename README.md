@@ -244,7 +244,10 @@ gave the same routed DEF files as an earlier build of the same layout inputs.
 - **The change reroutes each base net that it joins.** The router cannot add a
   branch to a net and keep the rest of its wires, so the 23 base nets that the
   change joins were routed again whole. Four of them ran on M5 or M6, so those
-  masks changed by removed wires, and only V6 and up are kept (run r25).
+  masks changed by removed wires, and only V6 and up are kept (run r25). The
+  groups' tie nets were routed again too, so the spare inputs' vias did not
+  stay where the tie wires left them; M1 and V1 change in any case, since the
+  spares' open outputs need new vias.
 - **The change's flops are off the scan chains.** Scan neither loads nor
   observes the change's 6 flops and 27 gates; the MBIST runs of the bench and
   gate-level simulation cover them.
