@@ -82,16 +82,16 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
-      "+test=lookup",
+      "+test=lookup,window,resets",
       "+test=overflow",
-      "+test=window",
       "+test=prune",
       "+test=contexts",
       "+test=egress",
       "+test=ring",
-      "+test=resets",
       "+test=tap",
-      "+test=mbist_fault +sram_fault=u_slice2.u_accumulate.g_bank[1].g_macro[2]:90:37:1,u_lookup.g_directory[1]:19:20:0"
+      "+test=mbist_fault +sram_fault=u_slice1.u_accumulate.g_bank[0].g_macro[3]:201:5:0",
+      "+test=mbist_fault +sram_fault=u_lookup.u_job_table_b:173:58:1",
+      "+test=mbist_fault +sram_fault=u_lookup.g_directory[3]:31:45:1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -7,7 +7,7 @@ module acm_mbist_control
 
   // TAP side
   input  logic                  tap_start,
-  output logic [5:0]            tap_status,
+  output logic [7:0]            tap_status,
 
   // engines
   output logic                  bist_start,
@@ -16,7 +16,8 @@ module acm_mbist_control
   input  logic [N_SLICES-1:0]   slice_done,
   input  logic [N_SLICES-1:0]   slice_fail,
   output logic                  all_done,
-  output logic                  any_fail
+  output logic                  any_fail,
+  output logic [1:0]            engine_fail
 );
 
   // The TAP start pulse lasts one TCK period, many clk periods, so a
@@ -49,6 +50,7 @@ module acm_mbist_control
   logic       done_now;
   logic [1:0] done_delay;
   logic [4:0] fail_flags;
+  logic [1:0] engine_flags;
 
   assign done_now = (&top_done) & (&slice_done);
 
@@ -56,14 +58,17 @@ module acm_mbist_control
     if (!rst_n) begin
       done_delay <= '0;
       fail_flags <= '0;
+      engine_flags <= '0;
     end else begin
       done_delay <= {done_delay[0], done_now};
       fail_flags <= {slice_fail, |top_fail};
+      engine_flags <= top_fail;
     end
   end
 
   assign all_done = done_delay[1];
   assign any_fail = |fail_flags;
-  assign tap_status = {fail_flags, done_delay[1]};
+  assign engine_fail = engine_flags;
+  assign tap_status = {engine_flags, fail_flags, done_delay[1]};
 
 endmodule

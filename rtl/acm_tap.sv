@@ -5,7 +5,7 @@ module acm_tap (
   input  logic       tms,
   input  logic       tdi,
   output logic       tdo,
-  input  logic [5:0] status,
+  input  logic [7:0] status,
   output logic       mbist_start_tck
 );
 
@@ -38,7 +38,7 @@ module acm_tap (
   logic [3:0] instruction;
   logic [3:0] ir_shift;
   logic [31:0] dr_shift;
-  logic [5:0] status_sync;
+  logic [7:0] status_sync;
   logic       tdo_next;
 
   // Synchronize TAP reset
@@ -56,8 +56,20 @@ module acm_tap (
   ) u_status_sync (
     .clk   (tck),
     .rst_n (tap_reset_n),
-    .d     (status),
-    .q     (status_sync)
+    .d     (status[5:0]),
+    .q     (status_sync[5:0])
+  );
+
+  // Synchronize the per-engine fail flags
+  // They have a synchronizer of their own, so that the first six bits keep their registers.
+  acm_sync #(
+    .WIDTH  (2),
+    .STAGES (2)
+  ) u_engine_sync (
+    .clk   (tck),
+    .rst_n (tap_reset_n),
+    .d     (status[7:6]),
+    .q     (status_sync[7:6])
   );
 
   // Next state
@@ -114,13 +126,13 @@ module acm_tap (
     end else if (state == CAPTURE_DR) begin
       case (instruction)
         IR_IDCODE:       dr_shift <= IDCODE;
-        IR_MBIST_STATUS: dr_shift <= {26'd0, status_sync};
+        IR_MBIST_STATUS: dr_shift <= {24'd0, status_sync};
         default:         dr_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin
       case (instruction)
         IR_IDCODE:       dr_shift <= {tdi, dr_shift[31:1]};
-        IR_MBIST_STATUS: dr_shift <= {26'd0, tdi, dr_shift[5:1]};
+        IR_MBIST_STATUS: dr_shift <= {24'd0, tdi, dr_shift[7:1]};
         default:         dr_shift <= {31'd0, tdi};
       endcase
     end

@@ -81,6 +81,7 @@ module acm_top
   logic                            bist_start;
   logic                            bist_all_done;
   logic                            bist_any_fail;
+  logic [1:0]                      bist_engine_fail;
   logic [N_PORTS-1:0]              port_down_sampled;
   logic [N_PORTS-1:0]              port_down_slice;
   logic [DEADLINE_W-1:0]           now;
@@ -486,6 +487,7 @@ module acm_top
     .init_done      (init_done),
     .bist_done      (bist_all_done),
     .bist_fail      (bist_any_fail),
+    .bist_engine_fail (bist_engine_fail),
     .port_down      (port_down_sampled),
     .credit         (credit),
     .count_drop     (count_drop),
@@ -511,7 +513,7 @@ module acm_top
 
   // Memory test
   logic                 tap_start;
-  logic [5:0]           tap_status;
+  logic [7:0]           tap_status;
   logic [1:0]           top_bist_done;
   logic [1:0]           top_bist_fail;
   logic [N_SLICES-1:0]  slice_bist_done;
@@ -551,7 +553,8 @@ module acm_top
     .slice_done (slice_bist_done),
     .slice_fail (slice_bist_fail),
     .all_done   (bist_all_done),
-    .any_fail   (bist_any_fail)
+    .any_fail   (bist_any_fail),
+    .engine_fail (bist_engine_fail)
   );
 
   acm_mbist #(

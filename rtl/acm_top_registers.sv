@@ -17,6 +17,7 @@ module acm_top_registers
   input  logic                       init_done,
   input  logic                       bist_done,
   input  logic                       bist_fail,
+  input  logic [1:0]                 bist_engine_fail,
   input  logic [N_PORTS-1:0]         port_down,
   input  logic [N_PORTS-1:0][7:0]    credit,
 
@@ -180,7 +181,7 @@ module acm_top_registers
     read_value = '0;
     case (reg_addr)
       ADDR_ID:          read_value = ID_VALUE;
-      ADDR_STATUS:      read_value = {29'd0, bist_fail, bist_done, init_done};
+      ADDR_STATUS:      read_value = {27'd0, bist_engine_fail, bist_fail, bist_done, init_done};
       ADDR_TICK_PERIOD: read_value = {16'd0, tick_period};
       ADDR_DROP:        read_value = drop_count;
       ADDR_STALE:       read_value = stale_count;
