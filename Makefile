@@ -230,50 +230,34 @@ $(BUILD)/views/%.lib: $(LIB_DIR)/%.lib scripts/sram_views.py
 	@mkdir -p $(@D)
 	@python3 scripts/sram_views.py $< $@
 
-# Sign off both levels and the changed top
-# The slice is judged first, since the tops' levels check reads the slice's report. The base top
-# and the top after the metal-only change of release 1.1 follow, and then the project's own
-# checks on the base and on the changed top. SIGNOFF_OPTIONS=--record renews runs/signoff.csv
-# after a change that moves the figures, to be committed with it.
+# Sign off both levels
+# The slice is judged first, since the top's levels check reads the slice's report, and the
+# project's own checks follow. SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change
+# that moves the figures, to be committed with it.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OPTIONS ?=
 SIGNOFF_OUT = $(BUILD)/signoff
-#
-# Both tops are judged side by side, with half the threads each, since each takes about half an
-# hour. With --record they run one after the other, since both renew runs/signoff.csv.
-SIGNOFF_TOPS = acm_top acm_top_eco
-SIGNOFF_TOP_THREADS = $(if $(filter --record,$(SIGNOFF_OPTIONS)),$(SIGNOFF_THREADS),$(shell echo $$(( ($(SIGNOFF_THREADS) + 1) / 2 ))))
 signoff_one = echo "make: sign-off of $(1)" ; \
   signoff run signoff/$(1).toml -D build=$(BUILD) -j $(2) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$(1) \
     > $(SIGNOFF_OUT)/$(1).log 2>&1 && code=0 || code=$$? ; tail -1 $(SIGNOFF_OUT)/$(1).log ; exit $$code
 .PHONY: signoff
-signoff: slice-routed top-routed eco sram-views
+signoff: slice-routed top-routed sram-views
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0 ; \
 	( $(call signoff_one,acm_slice,$(SIGNOFF_THREADS)) ) || status=1 ; \
-	if [ -n "$(filter --record,$(SIGNOFF_OPTIONS))" ] ; then \
-	  for level in $(SIGNOFF_TOPS) ; do ( $(call signoff_one,$$level,$(SIGNOFF_TOP_THREADS)) ) || status=1 ; done ; \
-	else \
-	  pids="" ; \
-	  for level in $(SIGNOFF_TOPS) ; do ( $(call signoff_one,$$level,$(SIGNOFF_TOP_THREADS)) ) & pids="$$pids $$!" ; done ; \
-	  for pid in $$pids ; do wait $$pid || status=1 ; done ; \
-	fi ; \
+	( $(call signoff_one,acm_top,$(SIGNOFF_THREADS)) ) || status=1 ; \
 	$(MAKE) --no-print-directory checks BUILD=$(BUILD) TOP_STAGE=6_final || status=1 ; \
-	$(MAKE) --no-print-directory checks-eco BUILD=$(BUILD) TOP_STAGE=6_final || status=1 ; \
 	exit $$status
 
-# Metal-only change of release 1.1
-# The change's RTL and bench are a patch that applies to a copy of the base's sources. The
-# patched RTL is synthesized for the equivalence check, and the change itself is made on the
-# routed base top: spare cells take the new logic, every changed net is routed in a session
-# that holds all other nets, and the routed nets are spliced into the changed layout. The
-# base's database and scripts stay as they are.
+# Metal-only change on spare cells
+# A fix to a released top is made on that release's routed top, built from its own commit into
+# ECO_BASE, while the checkout holds the changed RTL. ECO_SCRIPT maps the change onto spare
+# cells, every changed net is routed in a session that holds all other nets, and the routed nets
+# are spliced into the changed layout in ECO. The changed RTL is synthesized for the fix's
+# equivalence check. doc/integration.rst says how a fix is written and signed off.
+ECO_BASE ?= $(BUILD)/acm_top
 ECO = $(BUILD)/acm_top_eco
-ECO_SOURCE = $(BUILD)/eco/src
-ECO_PATCH = eco/mbist_flags.patch
-ECO_SCRIPT = flow/eco_mbist_flags.tcl
-ECO_RTL = $(RTL:%=$(ECO_SOURCE)/%)
-ECO_COPIED = $(RTL) $(sort $(wildcard tb/*.sv)) $(sort $(wildcard models/*)) design.json tests/control_outputs_tb.sv
+ECO_SCRIPT ?=
 SETTINGS_acm_top_eco = $(SETTINGS_acm_top)
 MACRO_LEFS_acm_top_eco = $(MACRO_LEFS_acm_top)
 MACRO_LIBS_SS_acm_top_eco = $(MACRO_LIBS_SS_acm_top)
@@ -283,37 +267,28 @@ LEFS_acm_top_eco = $(LEFS_acm_top)
 GDS_acm_top_eco = $(GDS_acm_top)
 ECO_LAYOUT_INPUTS = $(LAYOUT_INPUTS_acm_top) flow/eco.tcl flow/settings_eco.tcl
 ECO_ENV = ECO_SETTINGS=$(ROOT)/flow/settings_eco.tcl SDC=$(ROOT)/constraints/acm_top.sdc
+ECO_CLOCK_REPORTS = $(foreach corner,SS FF,$(ECO)/7_eco_clocks_base_$(corner).txt $(ECO)/7_eco_clocks_$(corner).txt)
 
-.PHONY: eco eco-source
-eco: $(ECO)/6_final.gds $(ECO)/6_final.v $(ECO)/6_final.spef $(ECO)/1_synth.v $(ECO)/scan_chains.txt \
-  $(BUILD)/eco/acm_top_eco.json $(ECO)/6_final.png $(ECO_CLOCK_REPORTS)
-eco-source: $(BUILD)/eco/acm_top_eco.json
+.PHONY: eco eco-script
+eco: eco-script $(ECO)/6_final.gds $(ECO)/6_final.v $(ECO)/6_final.spef $(ECO)/1_synth.v $(ECO)/scan_chains.txt \
+  $(ECO)/6_final.png $(ECO_CLOCK_REPORTS)
+eco-script:
+	@test -n "$(ECO_SCRIPT)" || { echo "make: ECO_SCRIPT must name the change's mapping script" ; exit 1 ; }
+	@test -s $(ECO_BASE)/6_final.def || { echo "make: no routed base top in $(ECO_BASE)" ; exit 1 ; }
 
-# Apply the patch to a copy
-$(BUILD)/eco/source.sha: $(ECO_PATCH) $(ECO_COPIED) FORCE
-	$(call stamp,$(ECO_PATCH) $(ECO_COPIED),)
-$(BUILD)/eco/acm_top_eco.json: $(BUILD)/eco/source.sha
-	@echo "make: patched sources in $(ECO_SOURCE)"
-	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	@tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_SOURCE)
-	@patch -p1 -s -d $(ECO_SOURCE) < $(ECO_PATCH)
-	@python3 scripts/eco_design.py --design $(ECO_SOURCE)/design.json --prefix $(ECO_SOURCE) --out $@
-$(ECO_RTL) $(ECO_SOURCE)/tests/control_outputs_tb.sv: $(BUILD)/eco/acm_top_eco.json
-	@test -s $@
-
-# Synthesize the patched RTL
-$(ECO)/1_synth.sha: $(BUILD)/eco/acm_top_eco.json $(SYNTH_INPUTS_acm_top) FORCE
-	$(call stamp,$(ECO_RTL) $(SYNTH_INPUTS_acm_top),acm_top $(VT_FLAVOURS))
+# Synthesize the changed RTL
+$(ECO)/1_synth.sha: $(SYNTH_INPUTS_acm_top) FORCE
+	$(call stamp,$(SYNTH_INPUTS_acm_top),acm_top $(VT_FLAVOURS))
 $(ECO)/1_synth.v: $(ECO)/1_synth.sha
-	@echo "make: synthesis of the patched acm_top"
-	@$(call synthesize_rtl,acm_top,$(ECO),$(ECO_SOURCE)/rtl)
+	@echo "make: synthesis of the changed acm_top"
+	@$(call synthesize_rtl,acm_top,$(ECO),rtl)
 
 # Make the change on spare cells
-$(ECO)/7_eco_change.sha: $(BUILD)/acm_top/6_final.def $(ECO_SCRIPT) $(ECO_LAYOUT_INPUTS) FORCE
-	$(call stamp,$(BUILD)/acm_top/6_final.def $(ECO_SCRIPT) $(ECO_LAYOUT_INPUTS),)
+$(ECO)/7_eco_change.sha: $(ECO_BASE)/6_final.def $(ECO_SCRIPT) $(ECO_LAYOUT_INPUTS) FORCE
+	$(call stamp,$(ECO_BASE)/6_final.def $(ECO_SCRIPT) $(ECO_LAYOUT_INPUTS),)
 $(ECO)/7_eco_netlist.def: $(ECO)/7_eco_change.sha
 	@echo "make: change of acm_top on spare cells"
-	@$(call layout,acm_top_eco,$(basename $(notdir $(ECO_SCRIPT))),$(ECO_ENV) BASE_DEF=$(ROOT)/$(BUILD)/acm_top/6_final.def,7_eco_change)
+	@$(call layout,acm_top_eco,../$(basename $(ECO_SCRIPT)),$(ECO_ENV) BASE_DEF=$(abspath $(ECO_BASE))/6_final.def,7_eco_change)
 $(ECO)/7_eco_nets.txt $(ECO)/7_eco_spares.txt: $(ECO)/7_eco_netlist.def
 	@test -s $@
 
@@ -335,16 +310,15 @@ $(ECO)/6_final.v $(ECO)/6_final.spef: $(ECO)/6_route.odb
 	@test -s $@
 
 # Report the new flops' clocks and slack, and their leaves before and after the change
-ECO_CLOCK_REPORTS = $(foreach corner,SS FF,$(ECO)/7_eco_clocks_base_$(corner).txt $(ECO)/7_eco_clocks_$(corner).txt)
-$(ECO)/7_eco_clocks_base_%.txt: $(BUILD)/acm_top/6_route.odb $(BUILD)/acm_top/6_final.spef $(ECO)/7_eco_spares.txt flow/eco_clock_report.tcl
-	@$(call layout,acm_top_eco,eco_clock_report,$(ECO_ENV) CORNER=$* DB_IN=$(ROOT)/$(BUILD)/acm_top/6_route.odb \
-	  SPEF=$(ROOT)/$(BUILD)/acm_top/6_final.spef SPARES=7_eco_spares.txt REPORT=$(notdir $@),7_eco_clocks_base_$*)
+$(ECO)/7_eco_clocks_base_%.txt: $(ECO_BASE)/6_route.odb $(ECO_BASE)/6_final.spef $(ECO)/7_eco_spares.txt flow/eco_clock_report.tcl
+	@$(call layout,acm_top_eco,eco_clock_report,$(ECO_ENV) CORNER=$* DB_IN=$(abspath $(ECO_BASE))/6_route.odb \
+	  SPEF=$(abspath $(ECO_BASE))/6_final.spef SPARES=7_eco_spares.txt REPORT=$(notdir $@),7_eco_clocks_base_$*)
 $(ECO)/7_eco_clocks_%.txt: $(ECO)/6_route.odb $(ECO)/6_final.spef $(ECO)/7_eco_spares.txt flow/eco_clock_report.tcl
 	@$(call layout,acm_top_eco,eco_clock_report,$(ECO_ENV) CORNER=$* DB_IN=$(ROOT)/$(ECO)/6_route.odb \
 	  SPEF=$(ROOT)/$(ECO)/6_final.spef SPARES=7_eco_spares.txt REPORT=$(notdir $@),7_eco_clocks_$*)
 
-# The chains are the base's: the change adds no scan flop to them
-$(ECO)/scan_chains.txt: $(BUILD)/acm_top/scan_chains.txt
+# The chains are the base's: a change on spare cells adds no scan flop to them
+$(ECO)/scan_chains.txt: $(ECO_BASE)/scan_chains.txt
 	@mkdir -p $(@D) && cp $< $@
 
 $(ECO)/6_final.gds: $(ECO)/6_final.def flow/gds.py $(GDS_acm_top)
@@ -355,6 +329,12 @@ $(ECO)/6_final.gds: $(ECO)/6_final.def flow/gds.py $(GDS_acm_top)
 $(ECO)/6_final.png: $(ECO)/6_final.def flow/picture.tcl
 	@cd $(ECO) && QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_acm_top)" DEF=6_final.def \
 	  IMAGE=6_final.png openroad -no_init -no_splash -exit $(ROOT)/flow/picture.tcl > 6_picture.log 2>&1
+
+# The region of a change: the spares it took and the nets it routed
+$(ECO)/7_eco_region.png: $(ECO)/6_final.def $(ECO)/7_eco_nets.txt $(ECO)/7_eco_spares.txt flow/eco_picture.tcl
+	@cd $(ECO) && QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_acm_top)" DEF=6_final.def NETS=7_eco_nets.txt \
+	  SPARES=7_eco_spares.txt IMAGE=7_eco_region.png openroad -no_init -no_splash -exit $(ROOT)/flow/eco_picture.tcl \
+	  > eco_picture.log 2>&1 || { tail -20 eco_picture.log ; exit 1 ; }
 
 clean-slice:
 	rm -rf $(SLICE)
@@ -372,9 +352,8 @@ HANDOFF_WORK = $(HANDOFF)/work
 include tools/handoff.mk
 
 # Layouts handed off
-# Release 1.1 hands off the top after its metal-only change. HANDOFF_TOP=$(BUILD)/acm_top hands
-# off the base top instead, as release 1.0 did.
-HANDOFF_TOP ?= $(ECO)
+# HANDOFF_TOP=$(ECO) hands off a top after a metal-only change instead of the routed top.
+HANDOFF_TOP ?= $(BUILD)/acm_top
 LEVEL_DIR_acm_slice = $(SLICE)
 LEVEL_DIR_acm_top = $(HANDOFF_TOP)
 TOP = $(HANDOFF_TOP)
@@ -508,8 +487,8 @@ CI_SLICE = $(CI_FLOW)/acm_slice
 CI_TOP = $(CI_FLOW)/acm_top
 CI_LEVELS = acm_slice acm_top
 CI_PARTS = $(foreach level,$(CI_LEVELS),ci-bench-$(level) ci-mutants-$(level) ci-early-$(level)) \
-  ci-bench-acm_top_eco ci-flow ci-equiv ci-floorplan ci-floorplan-test
-CI_LANES ?= ci-mutants-acm_top ci-mutants-acm_slice ci-bench-acm_slice+ci-bench-acm_top_eco ci-bench-acm_top \
+  ci-flow ci-equiv ci-floorplan ci-floorplan-test
+CI_LANES ?= ci-mutants-acm_top ci-mutants-acm_slice ci-bench-acm_slice ci-bench-acm_top \
   ci-flow+ci-equiv+ci-early-acm_slice+ci-floorplan+ci-floorplan-test ci-early-acm_top
 
 # Threads of the lanes
@@ -522,7 +501,6 @@ CI_MUTANT_THREADS_acm_top ?= 6
 CI_MUTANT_THREADS_acm_slice ?= 4
 CI_BENCH_THREADS_acm_slice ?= 1
 CI_BENCH_THREADS_acm_top ?= 1
-CI_BENCH_THREADS_acm_top_eco ?= 1
 CI_THREADS ?= 2
 CI_EARLY_THREADS_acm_slice ?= $(CI_THREADS)
 CI_EARLY_THREADS_acm_top ?= 1
@@ -567,9 +545,7 @@ ci: sram-views
 	echo "ci: PASSED"
 
 # Check the RTL and bench
-# The patched RTL and bench of the metal-only change are checked as well, from their copy.
-ci-bench-acm_top_eco: eco-source
-$(addprefix ci-bench-,$(CI_LEVELS) acm_top_eco): ci-bench-%: sram-views
+$(addprefix ci-bench-,$(CI_LEVELS)): ci-bench-%: sram-views
 	@mkdir -p $(CI)
 	@echo "ci: sign-off checks $(CI_BENCH_CHECKS) of $*"
 	@$(call ci_signoff,signoff/$*.toml,$(CI)/bench-$*,$(CI_BENCH_THREADS_$*),--only $(CI_BENCH_CHECKS))
@@ -682,25 +658,17 @@ check-spares-test:
 	@echo "checks: the spare check found the chained spare, the lost group and the short share on both levels"
 
 # Pictures for the documents
-# Smaller copies of the routed layouts, for the README: the slice and the top after its
-# metal-only change.
+# Smaller copies of the routed layouts, for the README.
 .PHONY: doc-pictures
-doc-pictures: doc/images/acm_slice_routed.png doc/images/acm_top_routed.png doc/images/acm_top_eco_region.png
+doc-pictures: doc/images/acm_slice_routed.png doc/images/acm_top_routed.png
 doc/images/acm_slice_routed.png: $(SLICE)/6_final.def flow/picture.tcl
 	@mkdir -p doc/images
 	@cd $(SLICE) && QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_acm_slice)" DEF=6_final.def \
 	  IMAGE=$(ROOT)/$@ RESOLUTION=0.3 openroad -no_init -no_splash -exit $(ROOT)/flow/picture.tcl > doc_picture.log 2>&1
-doc/images/acm_top_routed.png: $(ECO)/6_final.def flow/picture.tcl
+doc/images/acm_top_routed.png: $(BUILD)/acm_top/6_final.def flow/picture.tcl
 	@mkdir -p doc/images
-	@cd $(ECO) && QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_acm_top)" DEF=6_final.def \
+	@cd $(BUILD)/acm_top && QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_acm_top)" DEF=6_final.def \
 	  IMAGE=$(ROOT)/$@ RESOLUTION=0.6 openroad -no_init -no_splash -exit $(ROOT)/flow/picture.tcl > doc_picture.log 2>&1
-
-# The region of the metal-only change: the spares it took and the nets it routed
-doc/images/acm_top_eco_region.png: $(ECO)/6_final.def $(ECO)/7_eco_nets.txt $(ECO)/7_eco_spares.txt flow/eco_picture.tcl
-	@mkdir -p doc/images
-	@cd $(ECO) && QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_acm_top)" DEF=6_final.def NETS=7_eco_nets.txt \
-	  SPARES=7_eco_spares.txt IMAGE=$(ROOT)/$@ openroad -no_init -no_splash -exit $(ROOT)/flow/eco_picture.tcl \
-	  > eco_picture.log 2>&1 || { tail -20 eco_picture.log ; exit 1 ; }
 
 # Bump sources for sign-off
 # The committed copy must match the grid as built: make bumps-config renews it.

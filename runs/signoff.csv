@@ -44,26 +44,3 @@ acm_top,setup_slack_ns,0.069455
 acm_top,synth_cells,40923
 acm_top,timed_endpoints,76828
 acm_top,wire_length_um,740633
-acm_top_eco,bench_completion_latency_cycles,14
-acm_top_eco,bench_cycles,27359
-acm_top_eco,bench_drain_latency_cycles,13
-acm_top_eco,bench_elements_per_cycle,15.902
-acm_top_eco,bench_lanes,4
-acm_top_eco,bench_random_elements_per_cycle,10.977
-acm_top_eco,bench_single_job_elements_per_cycle,16.005
-acm_top_eco,bench_workload_end_ns,23085.5
-acm_top_eco,bench_workload_start_ns,5309.5
-acm_top_eco,cell_area_um2,8688.16
-acm_top_eco,core_area_um2,97949.4
-acm_top_eco,die_area_um2,99313.4
-acm_top_eco,excepted_endpoints,3054
-acm_top_eco,exceptions,17
-acm_top_eco,hold_slack_ns,0.002039
-acm_top_eco,lane_efficiency,0.993875
-acm_top_eco,max_delays_ns,31.111
-acm_top_eco,period_ns,1.111
-acm_top_eco,power_mw,164.647
-acm_top_eco,setup_slack_ns,0.069305
-acm_top_eco,synth_cells,41429
-acm_top_eco,timed_endpoints,76846
-acm_top_eco,wire_length_um,741811

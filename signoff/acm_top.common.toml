@@ -126,8 +126,8 @@ reason = "ring-clock flops that end scan chains, in the top and inside the slice
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist_control.done_delay[1]", "u_mbist_control.fail_flags", "u_station.access_req", "u_station.clear_low_seen", "u_station.core_ack", "u_station.core_busy", "u_station.core_restarted", "u_station.restart_clear", "u_tap.mbist_start_tck"]
-reason = "MBIST start from the TAP and MBIST status back to it, and the ring station's request, acknowledge and restart levels, each through a two-flop synchronizer"
+from = ["u_mbist_control.done_delay[1]", "u_mbist_control.engine_flags", "u_mbist_control.fail_flags", "u_station.access_req", "u_station.clear_low_seen", "u_station.core_ack", "u_station.core_busy", "u_station.core_restarted", "u_station.restart_clear", "u_tap.mbist_start_tck"]
+reason = "MBIST start from the TAP and MBIST status (done, fail and the per-engine fail flags) back to it, and the ring station's request, acknowledge and restart levels, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
