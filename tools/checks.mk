@@ -21,13 +21,13 @@ CONTROL_BENCH ?= tests/control_outputs_tb.sv
 checks: scan-shift control-outputs flat-timing check-targets
 checks-test: scan-shift-test control-outputs-test flat-timing-test check-targets-test
 
-# Own checks of the changed top
+# Own checks of a top after a metal-only change
 # Scan shift and flat timing read the changed top's netlist, parasitics and chain report, and
-# the control outputs the patched RTL and bench. The checks write into CHECKS/eco.
+# the control outputs the checkout's RTL, which holds the change. The checks write into
+# CHECKS/eco.
 .PHONY: checks-eco
-checks-eco: $(ECO)/6_final.v $(ECO)/6_final.spef $(ECO)/scan_chains.txt $(ECO_RTL)
-	@$(MAKE) --no-print-directory TOP_DIR=$(ECO) CHECKS=$(CHECKS)/eco CONTROL_RTL="$(ECO_RTL)" \
-	  CONTROL_BENCH=$(ECO_SOURCE)/tests/control_outputs_tb.sv scan-shift control-outputs flat-timing
+checks-eco: $(ECO)/6_final.v $(ECO)/6_final.spef $(ECO)/scan_chains.txt
+	@$(MAKE) --no-print-directory TOP_DIR=$(ECO) CHECKS=$(CHECKS)/eco scan-shift control-outputs flat-timing
 
 # Run one simulation
 # Arguments: folder, file list, top module, options. Besides the simulator's exit code, the log
