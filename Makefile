@@ -14,13 +14,17 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 ROOT := $(CURDIR)
 
 # Threshold flavours
-# Synthesis and layout take the same flavours, so that repair never adds a flavour
-# that the netlist was not built from.
+# Synthesis and layout take the same flavours, so that repair never adds a flavour that the
+# netlist was not built from. The clock tree's buffers and gates alone also take CLOCK_FLAVOURS:
+# SLVT cuts each stage of the tree by about 15% at SS, for a leakage that is small beside the
+# tree's switching power.
 VT_FLAVOURS ?= R L
+CLOCK_FLAVOURS ?= SL
+LAYOUT_FLAVOURS = $(VT_FLAVOURS) $(CLOCK_FLAVOURS)
 
 # Cell libraries
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
-cell_libs = $(foreach flavour,$(VT_FLAVOURS),\
+cell_libs = $(foreach flavour,$(LAYOUT_FLAVOURS),\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)VT_$(1)_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)VT_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)VT_$(1)_nldm_211120.lib.gz \
@@ -34,7 +38,7 @@ LIBS_TT = $(call cell_libs,TT) $(SRAM_LIBS)
 
 # Physical views
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-CELL_LEFS = $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_LEFS = $(foreach flavour,$(LAYOUT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 SRAM_LEFS = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 
 # Sources
@@ -82,19 +86,19 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sha
 
 FLOORPLAN_SCRIPTS_$(1) = flow/floorplan.tcl flow/floorplan_$(1).tcl flow/macros.tcl flow/pins.tcl $$(SCAN_SWAP)
 $(BUILD)/$(1)/2_floorplan.sha: $(BUILD)/$(1)/1_synth.v $$(LAYOUT_INPUTS_$(1)) $$(FLOORPLAN_SCRIPTS_$(1)) FORCE
-	$$(call stamp,$(BUILD)/$(1)/1_synth.v $$(LAYOUT_INPUTS_$(1)) $$(FLOORPLAN_SCRIPTS_$(1)),$$(VT_FLAVOURS) swap=$$(SCAN_SWAP))
+	$$(call stamp,$(BUILD)/$(1)/1_synth.v $$(LAYOUT_INPUTS_$(1)) $$(FLOORPLAN_SCRIPTS_$(1)),$$(LAYOUT_FLAVOURS) swap=$$(SCAN_SWAP))
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.sha
 	@echo "make: floorplan of $(1)"
 	@$$(call layout,$(1),floorplan,NETLIST=$(ROOT)/$(BUILD)/$(1)/1_synth.v,2_floorplan)
 
 $(BUILD)/$(1)/3_pdn.sha: $(BUILD)/$(1)/2_floorplan.odb $$(LAYOUT_INPUTS_$(1)) flow/pdn.tcl flow/pdn_$(1).tcl flow/bumps.tcl FORCE
-	$$(call stamp,$(BUILD)/$(1)/2_floorplan.odb $$(LAYOUT_INPUTS_$(1)) flow/pdn.tcl flow/pdn_$(1).tcl flow/bumps.tcl,$$(VT_FLAVOURS))
+	$$(call stamp,$(BUILD)/$(1)/2_floorplan.odb $$(LAYOUT_INPUTS_$(1)) flow/pdn.tcl flow/pdn_$(1).tcl flow/bumps.tcl,$$(LAYOUT_FLAVOURS))
 $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.sha
 	@echo "make: power grid of $(1)"
 	@$$(call layout,$(1),pdn,DB_IN=$(ROOT)/$(BUILD)/$(1)/2_floorplan.odb,3_pdn)
 
 $(BUILD)/$(1)/4_place.sha: $(BUILD)/$(1)/3_pdn.odb $$(LAYOUT_INPUTS_$(1)) flow/place.tcl tools/hooks/place.tcl $$(SCAN_STITCH) FORCE
-	$$(call stamp,$(BUILD)/$(1)/3_pdn.odb $$(LAYOUT_INPUTS_$(1)) flow/place.tcl tools/hooks/place.tcl $$(SCAN_STITCH),$$(VT_FLAVOURS) stitch=$$(SCAN_STITCH))
+	$$(call stamp,$(BUILD)/$(1)/3_pdn.odb $$(LAYOUT_INPUTS_$(1)) flow/place.tcl tools/hooks/place.tcl $$(SCAN_STITCH),$$(LAYOUT_FLAVOURS) stitch=$$(SCAN_STITCH))
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.sha
 	@echo "make: placement of $(1)"
 	@$$(call layout,$(1),place,DB_IN=$(ROOT)/$(BUILD)/$(1)/3_pdn.odb,4_place)
@@ -130,8 +134,11 @@ $(foreach level,acm_slice acm_top,$(eval $(call level_stages,$(level))))
 # Clock tree, routing and GDS of one level
 # $(1) is the level. The clock tree and routing sessions load the slow and fast corners
 # together, so that setup and hold are repaired at both.
+# The top's tree meets the mean of the slice's flops, which the slice's own clock report gives.
+CTS_INPUTS_acm_slice =
+CTS_INPUTS_acm_top = $(SLICE)/clock_balance_SS.txt
 REPAIR_CORNERS = SS FF
-CELL_GDS = $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+CELL_GDS = $(foreach flavour,$(LAYOUT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 GDS_acm_slice = $(CELL_GDS)
 GDS_acm_top = $(CELL_GDS) $(ROOT)/$(SLICE)/6_final.gds
 
@@ -140,14 +147,14 @@ $(ROOT)/$(SLICE)/6_final.gds: $(SLICE)/6_final.gds
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 define routed_stages
-$(BUILD)/$(1)/5_cts.sha: $(BUILD)/$(1)/4_place.odb $$(LAYOUT_INPUTS_$(1)) flow/cts.tcl flow/report.tcl tools/hooks/cts.tcl FORCE
-	$$(call stamp,$(BUILD)/$(1)/4_place.odb $$(LAYOUT_INPUTS_$(1)) flow/cts.tcl flow/report.tcl tools/hooks/cts.tcl,$$(VT_FLAVOURS) $$(REPAIR_CORNERS))
+$(BUILD)/$(1)/5_cts.sha: $(BUILD)/$(1)/4_place.odb $$(LAYOUT_INPUTS_$(1)) $$(CTS_INPUTS_$(1)) flow/cts.tcl flow/report.tcl tools/hooks/cts.tcl FORCE
+	$$(call stamp,$(BUILD)/$(1)/4_place.odb $$(LAYOUT_INPUTS_$(1)) $$(CTS_INPUTS_$(1)) flow/cts.tcl flow/report.tcl tools/hooks/cts.tcl,$$(LAYOUT_FLAVOURS) $$(REPAIR_CORNERS))
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.sha
 	@echo "make: clock tree of $(1)"
-	@$$(call layout,$(1),cts,DB_IN=$(ROOT)/$(BUILD)/$(1)/4_place.odb CORNERS="$$(REPAIR_CORNERS)",5_cts)
+	@$$(call layout,$(1),cts,DB_IN=$(ROOT)/$(BUILD)/$(1)/4_place.odb CORNERS="$$(REPAIR_CORNERS)" BLOCK_CLOCKS=$(ROOT)/$(SLICE)/clock_balance_SS.txt,5_cts)
 
 $(BUILD)/$(1)/6_route.sha: $(BUILD)/$(1)/5_cts.odb $$(LAYOUT_INPUTS_$(1)) flow/route.tcl flow/report.tcl FORCE
-	$$(call stamp,$(BUILD)/$(1)/5_cts.odb $$(LAYOUT_INPUTS_$(1)) flow/route.tcl flow/report.tcl,$$(VT_FLAVOURS) $$(REPAIR_CORNERS))
+	$$(call stamp,$(BUILD)/$(1)/5_cts.odb $$(LAYOUT_INPUTS_$(1)) flow/route.tcl flow/report.tcl,$$(LAYOUT_FLAVOURS) $$(REPAIR_CORNERS))
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sha
 	@echo "make: routing of $(1)"
 	@$$(call layout,$(1),route,DB_IN=$(ROOT)/$(BUILD)/$(1)/5_cts.odb CORNERS="$$(REPAIR_CORNERS)",6_route)
@@ -155,7 +162,7 @@ $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef: $(
 	@test -s $$@
 
 $(BUILD)/$(1)/6_gds.sha: $(BUILD)/$(1)/6_final.def flow/gds.py $$(GDS_$(1)) FORCE
-	$$(call stamp,$(BUILD)/$(1)/6_final.def flow/gds.py $$(GDS_$(1)),$$(VT_FLAVOURS))
+	$$(call stamp,$(BUILD)/$(1)/6_final.def flow/gds.py $$(GDS_$(1)),$$(LAYOUT_FLAVOURS))
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_gds.sha
 	@echo "make: GDS of $(1)"
 	@cd $(BUILD)/$(1) && klayout -zz -r $(ROOT)/flow/gds.py -rd top=$(1) -rd def_file=6_final.def \
@@ -183,7 +190,7 @@ top-routed: $(BUILD)/acm_top/6_final.gds $(BUILD)/acm_top/6_final.png
 # Each view is written from the routed slice in a session of its own, one corner loaded, from
 # the constraints without the drivers of the inputs.
 $(SLICE)/5_abstract.sha: $(SLICE)/6_route.odb $(SLICE)/6_final.spef $(LAYOUT_INPUTS_acm_slice) flow/abstract.tcl FORCE
-	$(call stamp,$(SLICE)/6_route.odb $(SLICE)/6_final.spef $(LAYOUT_INPUTS_acm_slice) flow/abstract.tcl,$(VT_FLAVOURS))
+	$(call stamp,$(SLICE)/6_route.odb $(SLICE)/6_final.spef $(LAYOUT_INPUTS_acm_slice) flow/abstract.tcl,$(LAYOUT_FLAVOURS))
 $(SLICE)/acm_slice.lef: $(SLICE)/5_abstract.sha
 	@echo "make: abstract of acm_slice"
 	@$(call layout,acm_slice,abstract,DB_IN=$(ROOT)/$(SLICE)/6_route.odb SPEF=$(ROOT)/$(SLICE)/6_final.spef VIEW=lef SDC_FOR_VIEWS=1,5_abstract_lef)
@@ -202,13 +209,23 @@ $(SLICE)/acm_slice_FF.lib: $(SLICE)/5_abstract.sha
 # wires, and written to clock_balance_CORNER.txt in the level's folder.
 BALANCE_CORNERS = SS TT FF
 define clock_balance
-$(BUILD)/$(1)/clock_balance_%.txt: $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/6_final.spef flow/clock_balance.tcl
+$(BUILD)/$(1)/clock_balance_%.txt: $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/6_final.spef flow/clock_balance.tcl $(2)
 	@echo "make: clock balance of $(1) at $$*"
-	@$$(call layout,$(1),clock_balance,DB_IN=$(ROOT)/$(BUILD)/$(1)/6_route.odb SPEF=$(ROOT)/$(BUILD)/$(1)/6_final.spef CORNER=$$*,7_clock_balance_$$*)
+	@$$(call layout,$(1),clock_balance,DB_IN=$(ROOT)/$(BUILD)/$(1)/6_route.odb SPEF=$(ROOT)/$(BUILD)/$(1)/6_final.spef CORNER=$$* BLOCK_CLOCKS=$(ROOT)/$(SLICE)/clock_balance_$$*.txt,7_clock_balance_$$*)
 endef
-$(foreach level,acm_slice acm_top,$(eval $(call clock_balance,$(level))))
+$(eval $(call clock_balance,acm_slice,))
+$(eval $(call clock_balance,acm_top,$(SLICE)/clock_balance_%.txt))
 .PHONY: clock-balance
 clock-balance: $(foreach level,acm_slice acm_top,$(foreach corner,$(BALANCE_CORNERS),$(BUILD)/$(level)/clock_balance_$(corner).txt))
+
+# Hold buffers by source
+# Each hold buffer counts under the startpoint of the worst hold path through it at FF, from the
+# routed level and its extracted wires.
+$(BUILD)/%/hold_sources_FF.txt: $(BUILD)/%/6_route.odb $(BUILD)/%/6_final.spef flow/hold_sources.tcl
+	@echo "make: hold buffers of $* by source"
+	@$(call layout,$*,hold_sources,DB_IN=$(ROOT)/$(BUILD)/$*/6_route.odb SPEF=$(ROOT)/$(BUILD)/$*/6_final.spef CORNER=FF REPORT=hold_sources_FF.txt,7_hold_sources)
+.PHONY: hold-sources
+hold-sources: $(BUILD)/acm_slice/hold_sources_FF.txt $(BUILD)/acm_top/hold_sources_FF.txt
 
 # Prove the synthesized netlists
 $(BUILD)/%/1_synth.equiv: $(BUILD)/%/1_synth.v
@@ -392,7 +409,7 @@ define mode_constraints
 $(HANDOFF_WORK)/$(1)_sdc.sha: $(LEVEL_DIR_$(1))/6_route.odb $(LEVEL_DIR_$(1))/6_final.spef $$(LAYOUT_INPUTS_$(1)) \
   flow/mode_sdc.tcl tools/handoff.mk FORCE
 	$$(call stamp,$(LEVEL_DIR_$(1))/6_route.odb $(LEVEL_DIR_$(1))/6_final.spef $$(LAYOUT_INPUTS_$(1)) flow/mode_sdc.tcl \
-	  tools/handoff.mk,$$(VT_FLAVOURS))
+	  tools/handoff.mk,$$(LAYOUT_FLAVOURS))
 $(HANDOFF)/$(1).%.sdc: $(HANDOFF_WORK)/$(1)_sdc.sha
 	@echo "make: $$* constraints of $(1)"
 	@$$(call handoff_session,$(1),flow/mode_sdc.tcl,DB_IN=$(ROOT)/$(LEVEL_DIR_$(1))/6_route.odb \
@@ -404,7 +421,7 @@ $(foreach level,$(LEVELS),$(eval $(call mode_constraints,$(level))))
 # Top abstract and timing views
 TOP_VIEW_INPUTS = $(TOP)/6_route.odb $(TOP)/6_final.spef $(LAYOUT_INPUTS_acm_top) flow/top_views.tcl tools/handoff.mk
 $(HANDOFF_WORK)/top_views.sha: $(TOP_VIEW_INPUTS) FORCE
-	$(call stamp,$(TOP_VIEW_INPUTS),$(VT_FLAVOURS) $(TOP_SUPPLY_LAYERS))
+	$(call stamp,$(TOP_VIEW_INPUTS),$(LAYOUT_FLAVOURS) $(TOP_SUPPLY_LAYERS))
 $(HANDOFF)/acm_top.lef: $(HANDOFF_WORK)/top_views.sha
 	@echo "make: abstract of acm_top"
 	@$(call handoff_session,acm_top,flow/top_views.tcl,DB_IN=$(ROOT)/$(TOP)/6_route.odb VIEW=lef \
@@ -432,7 +449,7 @@ check_model = CHECK_SIDE=model CORNER=$(1) VIEW_LEF=$(abspath $(HANDOFF)/acm_top
 check_constraints = CHECK_SIDE=constraints CORNER=SS SDC_FILE=$(abspath $(HANDOFF)/$(1).$(2).sdc) \
   NETLIST=$(abspath $(HANDOFF)/$(1).v) WRITTEN_SDC=read_back_$(1)_$(2).sdc
 $(HANDOFF_WORK)/check.sha: $(CHECK_INPUTS) FORCE
-	$(call stamp,$(CHECK_INPUTS),$(VT_FLAVOURS) $(TOP_SUPPLY_LAYERS))
+	$(call stamp,$(CHECK_INPUTS),$(LAYOUT_FLAVOURS) $(TOP_SUPPLY_LAYERS))
 $(HANDOFF_WORK)/check.log: $(HANDOFF_WORK)/check.sha
 	@echo "make: checking the views of acm_top against the routed top"
 	@rm -rf $(CHECK_DIR) && mkdir -p $(CHECK_DIR)

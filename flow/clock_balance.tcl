@@ -10,27 +10,34 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 set block [ord::get_db_block]
 
-# Read a block's own clock insertion from its Liberty
-# The view states the latency from its clock pin to its latest and earliest registers as
-# max_clock_tree_path and min_clock_tree_path; the value at the sharpest input slew is taken.
-proc block_insertion {master pin_name corner bound} {
-    foreach library $::env(LIBS_$corner) {
-        if {[file extension $library] eq ".gz"} continue
-        set stream [open $library]
-        set text [read $stream]
-        close $stream
-        if {![regexp -indices "cell *\\(\"?$master\"?\\)" $text cell]} continue
-        if {![regexp -indices -start [lindex $cell 1] "pin *\\(\"?$pin_name\"?\\)" $text found]} {
-            error "clock_balance: $master has no pin $pin_name in $library"
-        }
-        set pin_text [string range $text [lindex $found 0] [string first "\n    \}\n" $text [lindex $found 0]]]
-        set pattern [format {%s_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.e]+)} $bound]
-        if {![regexp $pattern $pin_text -> value]} {
-            error "clock_balance: $master/$pin_name states no $bound insertion delay in $library"
-        }
-        return $value
+# Read a block's own clock report
+# The block's report gives the mean latency of its flops for each clock at this corner. Its
+# SRAMs are clocked early on purpose, so the middle of its view's register spread would not do.
+proc block_mean {report clock_name} {
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    if {![regexp -line "^$clock_name flops \\d+ mean (\\S+) min" $text -> mean]} {
+        error "clock_balance: no flops of $clock_name in $report"
     }
-    error "clock_balance: no Liberty of $master at $corner"
+    return $mean
+}
+
+# Tell whether a flop's clock passes a clock gate
+proc behind_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return 1 }
+        if {![regexp {^(BUF|INV)} $master]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
 }
 
 # Read the mean of a pin's early and late rising clock arrival
@@ -53,6 +60,7 @@ proc say {report line} {
 say $report "corner $corner"
 foreach clock_name {clk ring_clk} {
     set flops {}
+    set gated {}
     set named {}
     set srams {}
     set slices {}
@@ -65,14 +73,15 @@ foreach clock_name {clk ring_clk} {
             if {[string match fakeram* $master]} {
                 lappend srams [pin_latency $pin]
             } else {
-                set latest [block_insertion $master [get_property $pin lib_pin_name] $corner max]
-                set earliest [block_insertion $master [get_property $pin lib_pin_name] $corner min]
-                lappend slices [list [get_full_name $pin] [pin_latency $pin] $earliest $latest]
+                lappend slices [list [get_full_name $pin] [pin_latency $pin] [block_mean $::env(BLOCK_CLOCKS) $clock_name]]
             }
             continue
         }
         set latency [pin_latency $pin]
         lappend flops $latency
+        if {[behind_gate $inst]} {
+            lappend gated $latency
+        }
         lappend named [list [get_full_name $pin] $latency]
     }
     if {![llength $flops]} {
@@ -90,12 +99,18 @@ foreach clock_name {clk ring_clk} {
         say $report [format "%s srams %d mean %.1f min %.1f max %.1f ps" $clock_name [llength $srams] \
             [expr {[tcl::mathop::+ {*}$srams] / [llength $srams]}] [lindex $srams 0] [lindex $srams end]]
     }
+    say $report [format "%s insertion %.1f ps, skew %.1f ps between flops" $clock_name $mean \
+        [expr {[lindex $flops end] - [lindex $flops 0]}]]
+    if {[llength $gated] && [llength $gated] < [llength $flops]} {
+        set ungated [expr {([tcl::mathop::+ {*}$flops] - [tcl::mathop::+ {*}$gated]) / ([llength $flops] - [llength $gated])}]
+        say $report [format "%s gated flops %d mean %.1f ps, ungated flops %d mean %.1f ps" $clock_name \
+            [llength $gated] [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}] \
+            [expr {[llength $flops] - [llength $gated]}] $ungated]
+    }
     foreach entry [lsort -index 0 $slices] {
-        lassign $entry name latency earliest latest
-        set middle [expr {($earliest + $latest) / 2}]
-        say $report [format "%s slice %s pin %.1f inside %.1f to %.1f, middle %.1f against flops %+.1f ps, latest %+.1f ps" \
-            $clock_name $name $latency $earliest $latest [expr {$latency + $middle}] \
-            [expr {$latency + $middle - $mean}] [expr {$latency + $latest - $mean}]]
+        lassign $entry name latency inside
+        say $report [format "%s slice %s pin %.1f inside %.1f, flops %.1f against the top's %+.1f ps" \
+            $clock_name $name $latency $inside [expr {$latency + $inside}] [expr {$latency + $inside - $mean}]]
     }
 }
 close $report

@@ -62,26 +62,63 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] SRAM clock pins taken off the clock nets, [llength $block_clocks] block clock pins left on"
 
-# Clock each block at the middle of its registers
+# Read a block's own clock report
+# The block's report gives the mean and latest latency of its flops for each clock. Its SRAMs
+# are clocked early on purpose and are left out, though its view counts them in its earliest
+# register.
+proc block_flops {report clock_name} {
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    if {![regexp -line "^$clock_name flops \\d+ mean (\\S+) min \\S+ max (\\S+) ps\$" $text -> mean latest]} {
+        error "cts: no flops of $clock_name in $report"
+    }
+    return [list $mean $latest]
+}
+
+# Clock each block at the mean of its flops
 # A block's view gives the latency of its latest register as its insertion delay, and the
-# builder balances that against the mean of the top's registers, so the block's registers would
-# be clocked early by half their spread. Each block pin is asked to come that much later, as
-# skew that the builder builds and then takes off the pin.
+# builder balances that against the mean of the top's registers, so the block's flops would be
+# clocked early by the distance from their mean to their latest. Each block pin is asked to
+# come that much later, as skew that the builder builds and then takes off the pin. The top's
+# register tree also comes out later once routed than the builder's estimate, by more than the
+# trunks to the block pins do, and block_clock_allowance asks each clock's block pins that much
+# later again.
 foreach entry $block_clocks {
     lassign $entry inst pin_name net_name insertion earliest
-    set delay [expr {($insertion - $earliest) / 2}]
+    lassign [block_flops $::env(BLOCK_CLOCKS) $pin_name] mean latest
+    set allowance [dict get $block_clock_allowance $pin_name]
+    set delay [expr {$latest - $mean + $allowance}]
     set_clock_latency $delay [get_pins [$inst getName]/$pin_name]
-    puts [format "cts: %s/%s asked %.1f ps later, half of its registers' spread from %.1f to %.1f ps" \
-        [$inst getName] $pin_name $delay $earliest $insertion]
+    puts [format "cts: %s/%s asked %.1f ps later, from its flops' mean %.1f ps to their latest %.1f ps and %.1f ps for routing" \
+        [$inst getName] $pin_name $delay $mean $latest $allowance]
+}
+
+# Swap the clock gates
+# Synthesis gives every gate the smallest RVT master, which takes about 40 ps at SS to drive
+# the root buffer of its branch. The gates take the tree's flavour and twice the drive.
+if {[info exists clock_gate_master]} {
+    set gate_master [[ord::get_db] findMaster $clock_gate_master]
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            $inst swapMaster $gate_master
+            incr gates
+        }
+    }
+    puts "cts: $gates clock gates swapped to $clock_gate_master"
 }
 
 # Build the trees
-# CTS_HOOK names a script of the layout tool that adds options of its own to the tree builder.
+# The tree's own cells are the only ones of their flavour, so they are freed for the builder
+# alone. CTS_HOOK names a script of the layout tool that adds options of its own.
 set clock_tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr $clock_ndr]
 if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
     source $::env(CTS_HOOK)
 }
+unset_dont_use [lsort -unique [concat $clock_root_buffer $clock_buffers]]
 clock_tree_synthesis {*}$clock_tree_options
+set_dont_use $dont_use
 
 # Find the tree buffers of each clock net
 # The walk stops at clock gates, so only buffers that run whenever the clock runs are found.
@@ -145,8 +182,9 @@ proc hang_on_copy {pin buffer name} {
 # Hang each SRAM on the register tree
 # The SRAM clock pins lie 40 um and more from the nearest leaf. Each macro gets a copy of a
 # tree buffer placed at its pin. Of the buffers nearest the pin, the one whose copy brings the
-# macro closest to the mean register latency at the main corner is kept. The means are taken
-# before any macro is hung.
+# macro closest to sram_clock_advance before the mean register latency at the main corner is
+# kept. The SRAMs' 50 ps hold time on every input then costs fewer hold buffers, and their
+# 218 ps clock-to-output gains the same time. The means are taken before any macro is hung.
 set clock_tree_built 1
 estimate_parasitics -placement
 set means [dict create]
@@ -161,7 +199,7 @@ foreach entry $macro_clocks {
     set box [$pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set target [dict get $means $net_name]
+    set target [expr {[dict get $means $net_name] - $sram_clock_advance}]
 
     # Rank the buffers by distance
     set ranked {}
@@ -194,15 +232,15 @@ foreach entry $macro_clocks {
 }
 
 # Report the slices' clocks
-# A block's registers see its pin's latency plus its own insertion delay.
+# A block's flops see its pin's latency plus their own mean latency inside.
 estimate_parasitics -placement
 foreach entry $block_clocks {
     lassign $entry inst pin_name net_name insertion earliest
+    lassign [block_flops $::env(BLOCK_CLOCKS) $pin_name] inside latest
     set latency [clock_arrival [get_pins [$inst getName]/$pin_name] $corner]
     set mean [expr {[dict exists $means $net_name] ? [dict get $means $net_name] : [mean_clock_arrival $net_name $corner]}]
-    set middle [expr {($insertion + $earliest) / 2}]
-    puts [format "cts: %s/%s latency %.1f ps + %.1f ps inside (middle of %.1f to %.1f) = %.1f ps against a mean of %.1f ps" \
-        [$inst getName] $pin_name $latency $middle $earliest $insertion [expr {$latency + $middle}] $mean]
+    puts [format "cts: %s/%s latency %.1f ps + %.1f ps inside = %.1f ps against a mean of %.1f ps" \
+        [$inst getName] $pin_name $latency $inside [expr {$latency + $inside}] $mean]
 }
 detailed_placement
 

@@ -19,11 +19,13 @@ global_route -start_incremental
 repair_timing -setup -setup_margin [expr {$setup_margin / 2}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file 6_route_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file 6_route_congestion.rpt
 
 # Route globally again
 # The incremental pass keeps the routes around the repair buffers and can leave overflow
-# beside them, which detailed routing then fails to clear. A whole pass spreads it.
+# beside them, at the top mostly where the spine's wires turn into the slices' pins, which
+# detailed routing then fails to clear. It may end with overflow, and a whole pass spreads it;
+# this pass must end clean.
 global_route -congestion_report_file 6_route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 6_repaired

@@ -94,27 +94,31 @@ set spare_reach 30
 set routing_layers M2-M6
 set partition_masters {}
 set place_density 0.62
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
 
 # Clock tree
-# LVT tree buffers keep the insertion delay near 230 ps at SS, against 300 ps with RVT, and
-# so shrink the derated spread between registers that hold repair pays for. The SRAMs leave
-# the tree builder's sinks and are hung on the register tree afterwards, so that each macro is
-# clocked with the flops around it.
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# SLVT buffers and clock gates, the only SLVT cells, bring the insertion delay to about 185 ps
+# at SS (222 ps with LVT buffers and the RVT gates of synthesis), which also shrinks the
+# derated spread between registers that hold repair pays for. The SRAMs leave the tree
+# builder's sinks and are hung on the register tree afterwards, each about 30 ps before the
+# flops around it, since every SRAM input needs 50 ps of hold.
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_gate_master ICGx2_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_skew 40
 set clock_routing_layers M2-M6
 set clock_ndr half
 set macro_clock_pins {clk}
+set sram_clock_advance 30
 set macro_clock_candidates 24
 set setup_margin 20
 set hold_margin 10
 
 # Routing
 set route_threads 8
-set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
+    FILLERxp5_ASAP7_75t_SL}
 
 # Abstract
 # The top reaches each M4 pin within this distance of the west edge.

@@ -140,15 +140,15 @@ set spare_reach 30
 set routing_layers M2-M7
 set partition_masters [list $slice_master]
 set place_density 0.6
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
 
 # Clock tree
-# The SRAMs leave the tree builder's sinks and are hung on the register tree afterwards. The
-# slices' clk and ring_clk pins stay on the trees, and the builder reaches each of them earlier
-# than the top's registers by the slice's own insertion delay (230 ps at SS for clk), so the
-# top's register tree ends near 390 ps at SS.
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The SRAMs leave the tree builder's sinks and are hung on the register tree afterwards, about
+# 30 ps before the spine's flops. The slices' clk and ring_clk pins stay on the trees, and the
+# builder reaches each of them earlier than the top's registers by the mean latency of the
+# slice's flops, which the slice's own clock report gives.
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_wire_layer M5
 set clock_skew 40
 # Clock wires are routed on M4 to M7, near the M5 figure that the tree is built with. Left on
@@ -158,12 +158,20 @@ set clock_routing_layers M4-M7
 # shorts on M5 and M6 that detailed routing could not clear.
 set clock_ndr none
 set macro_clock_pins {clk ring_clk}
+set sram_clock_advance 30
+# The spine's tree comes out later once routed than the builder's estimate, by more than the
+# trunks to the slice pins do: 24 ps for clk and 4 ps for ring_clk in run r29. The slice pins
+# are asked that much later, so that the slices' flops meet the spine's in the routed top.
+set block_clock_allowance {clk 24 ring_clk 4}
 set macro_clock_candidates 16
-set setup_margin 20
+# Setup repair aims 50 ps above zero after the tree: global routing takes 30 to 70 ps off the
+# spine's worst paths, which repair on the global routes could not win back from 20.
+set setup_margin 50
 set hold_margin 5
 
 # Routing
 # Signals stay on M2 to M7, as M8 and M9 carry the grid. Buses to the far slices cross the
 # near slices on M6 through the corridors that the slice's abstract leaves open.
 set route_threads 8
-set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
+    FILLERxp5_ASAP7_75t_SL}
