@@ -23,6 +23,15 @@ SLVT_MAX = 35.0
 IR_DROP_MAX = 3.0
 IR_LOAD = 1.25
 
+# Release 1.2 goals against release 1.1
+# The 1.1 figures come from the build of its commit (run r27), whose routed layouts equal the
+# ones that release 1.1 signed off.
+FLAT_SETUP_MIN = 45.0
+FLAT_HOLD_MIN = 5.0
+HOLD_BUFFERS_1_1 = {"acm_slice": 3460, "acm_top": 840}
+HOLD_BUFFER_SHARE = 2.0 / 3.0
+SLICE_PIN_1_1 = 212.9
+
 # Floorplan
 SLICE_COUNT = 4
 SUPPLY_PINS = {"VDD", "VSS"}
@@ -152,6 +161,34 @@ def pin_edges(design):
     return edges
 
 
+def read_flat_slack(path, check):
+    with open(path) as stream:
+        text = stream.read()
+    match = re.search(rf"^worst {check} slack\s+(-?[0-9.]+) ps$", text, re.M)
+    if not match:
+        raise ValueError(f"{path} gives no worst {check} slack")
+    return float(match.group(1))
+
+
+# Read a hold buffer table
+# Each line is a count and a source; the line 'all' gives the total.
+def read_hold_sources(path):
+    counts = {}
+    with open(path) as stream:
+        for line in stream:
+            if not line.strip() or line.startswith("#"):
+                continue
+            match = re.match(r"^\s*(\d+)\s+(\S.*)$", line)
+            if not match:
+                raise ValueError(f"{path}: cannot read '{line.strip()}'")
+            counts[match.group(2)] = int(match.group(1))
+    if "all" not in counts:
+        raise ValueError(f"{path} gives no total")
+    if sum(count for source, count in counts.items() if source != "all") != counts["all"]:
+        raise ValueError(f"{path}: the sources do not add up to the total")
+    return counts
+
+
 def read_drop(report, net, path):
     items = report.get("checks", {}).get("ir", {}).get("items")
     if not isinstance(items, list):
@@ -175,6 +212,11 @@ def main():
     parser.add_argument("--top-settings", required=True)
     parser.add_argument("--slice-report", required=True)
     parser.add_argument("--top-report", required=True)
+    parser.add_argument("--flat-setup", required=True, help="flat timing report at SS")
+    parser.add_argument("--flat-hold", required=True, help="flat timing report at FF")
+    parser.add_argument("--slice-hold-sources", required=True)
+    parser.add_argument("--top-hold-sources", required=True)
+    parser.add_argument("--top-clocks", required=True, help="the top's own clock report at SS")
     arguments = parser.parse_args()
 
     results = []
@@ -385,6 +427,47 @@ def main():
             return passed, ", ".join(parts) + f", at most {IR_DROP_MAX:.0f}%"
 
         run("ir_drop_125", ir_drop_125)
+
+        # Check the flat margins
+        def flat_margins():
+            setup = read_flat_slack(arguments.flat_setup, "setup")
+            hold = read_flat_slack(arguments.flat_hold, "hold")
+            return (setup >= FLAT_SETUP_MIN and hold >= FLAT_HOLD_MIN,
+                    f"setup {setup:+.1f} ps at SS (at least +{FLAT_SETUP_MIN:.0f}), "
+                    f"hold {hold:+.1f} ps at FF (at least +{FLAT_HOLD_MIN:.0f})")
+
+        run("flat_margins", flat_margins)
+
+        # Check the hold buffers by source
+        # The slice counts all of its hold buffers. The top counts those on paths that start at
+        # its own registers, SRAMs or the slices' outputs; its port paths are listed apart.
+        def hold_buffers():
+            slice_counts = read_hold_sources(arguments.slice_hold_sources)
+            top_counts = read_hold_sources(arguments.top_hold_sources)
+            own = sum(count for source, count in top_counts.items()
+                      if source in {"register", "sram"} or source.startswith("block "))
+            ports = sum(count for source, count in top_counts.items() if source.startswith("port "))
+            slice_limit = int(HOLD_BUFFERS_1_1["acm_slice"] * HOLD_BUFFER_SHARE)
+            top_limit = int(HOLD_BUFFERS_1_1["acm_top"] * HOLD_BUFFER_SHARE)
+            return (slice_counts["all"] <= slice_limit and own <= top_limit,
+                    f"acm_slice {slice_counts['all']} (1.1: {HOLD_BUFFERS_1_1['acm_slice']}, at most {slice_limit}), "
+                    f"acm_top from its registers, SRAMs and slice outputs {own} (1.1: {HOLD_BUFFERS_1_1['acm_top']}, "
+                    f"at most {top_limit}), from ports {ports} of {top_counts['all']}")
+
+        run("hold_buffers", hold_buffers)
+
+        # Check the top's tree to the slice pins
+        def slice_pin_latency():
+            with open(arguments.top_clocks) as stream:
+                pins = re.findall(r"^clk slice (\S+) pin (-?[0-9.]+) ", stream.read(), re.M)
+            if len(pins) != SLICE_COUNT:
+                raise ValueError(f"{arguments.top_clocks} gives {len(pins)} slice clk pins, not {SLICE_COUNT}")
+            latest = max(float(latency) for _, latency in pins)
+            return (latest <= SLICE_PIN_1_1,
+                    ", ".join(f"{name} {float(latency):.1f}" for name, latency in pins)
+                    + f" ps at SS, at most {SLICE_PIN_1_1} (1.1)")
+
+        run("slice_pin_latency", slice_pin_latency)
 
     failed = results.count(False)
     print(f"check_targets: {len(results) - failed} passed, {failed} failed", flush=True)

@@ -2,6 +2,7 @@
 # Scan shift testbench writer
 
 import argparse
+import fnmatch
 import pathlib
 import re
 import sys
@@ -33,7 +34,7 @@ def read_chains(path):
                 chain, port_in, port_out, count = map(int, header.groups())
                 if port_in != chain or port_out != chain or chain in chains:
                     fail(f"{path}:{number}: chain {chain} is named twice or on other ports")
-                current = {"count": count, "flops": 0, "lockups": 0}
+                current = {"count": count, "flops": 0, "lockups": 0, "names": []}
                 chains[chain] = current
             elif current is None:
                 fail(f"{path}:{number}: line before the first chain: {line!r}")
@@ -45,6 +46,7 @@ def read_chains(path):
                 if flop.group(3) != "H":
                     fail(f"{path}:{number}: falling-edge flop {flop.group(1)} in a chain")
                 current["flops"] += 1
+                current["names"].append(flop.group(1).replace("\\", ""))
             else:
                 fail(f"{path}:{number}: unparsed line {line!r}")
     if not chains:
@@ -94,6 +96,8 @@ def main():
     parser.add_argument("--clocks", nargs="+", required=True, help="inputs that take the shift clock")
     parser.add_argument("--high", nargs="+", required=True, help="inputs held at 1")
     parser.add_argument("--pattern", type=int, default=96, help="bits checked at each output")
+    parser.add_argument("--list", action="append", default=[], metavar="PATTERN",
+                        help="flops of the level to find on its chains and print, as a glob")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -103,6 +107,13 @@ def main():
     for chain, record in own.items():
         lengths[chain] = record
         print(f"scan_shift: {arguments.top} chain {chain}: {record['flops']} flops, {record['lockups']} lockup latches")
+    for pattern in arguments.list:
+        found = [(chain, position, name) for chain, record in own.items()
+                 for position, name in enumerate(record["names"]) if fnmatch.fnmatchcase(name, pattern)]
+        if not found:
+            fail(f"no flop on the chains of {arguments.top} matches {pattern}")
+        for chain, position, name in found:
+            print(f"scan_shift: {arguments.top} chain {chain} flop {position} of {own[chain]['flops']}: {name}")
     for macro in arguments.macro:
         try:
             instance, report, first = macro.rsplit(":", 2)

@@ -11,6 +11,33 @@ synth = "$build/acm_slice/1_synth.v"
 def = "$build/acm_slice/6_final.def"
 gds = "$build/acm_slice/6_final.gds"
 
+# Release 1.2 goals against release 1.1
+# Margins at sign-off, the clock's insertion delay at SS (the mean arrival at the registers) and
+# the skew between registers, power at the TT workload and routed cells.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.060
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.185
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.030
+
+[[goal]]
+figure = "power_mw"
+max = 32.5
+
+[[goal]]
+figure = "placed_cells"
+max = 35417
+
 [[mode]]
 name = "func"
 sdc = ["constraints/acm_slice.sdc"]
