@@ -11,7 +11,8 @@ TOP_NETLIST = $(TOP_DIR)/$(TOP_STAGE).v
 SLICE_NETLIST = $(SLICE)/6_final.v
 CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) \
   $(PLATFORM_DIR)/verilog/stdcell/empty.v
-PROJECT_MODELS = models/fakeram_256x64.v models/fakeram_32x46.v models/ICGx1_ASAP7_75t_R.sv
+PROJECT_MODELS = models/fakeram_256x64.v models/fakeram_32x46.v models/ICGx1_ASAP7_75t_R.sv \
+  models/ICGx2_ASAP7_75t_R.sv
 CONTROL_RTL ?= $(RTL)
 CONTROL_BENCH ?= tests/control_outputs_tb.sv
 
@@ -55,9 +56,12 @@ define scan_shift
 	@$(call simulate,$(2),files.f,scan_shift_tb,-nospecify)
 endef
 
+# The top's chains must hold the MBIST control's engine_flags register, which is on clk; the
+# TAP's synchronizers on tck stay off them.
 scan-shift:
 	@$(call scan_shift,acm_slice,$(CHECKS)/scan_shift/acm_slice,$(SLICE_NETLIST),$(SLICE)/scan_chains.txt)
-	@$(call scan_shift,acm_top,$(CHECKS)/scan_shift/acm_top,$(SLICE_NETLIST) $(TOP_NETLIST),$(TOP_DIR)/scan_chains.txt,$(SCAN_MACROS))
+	@$(call scan_shift,acm_top,$(CHECKS)/scan_shift/acm_top,$(SLICE_NETLIST) $(TOP_NETLIST),$(TOP_DIR)/scan_chains.txt,$(SCAN_MACROS) \
+	  --list 'u_mbist_control.engine_flags*')
 	@echo "checks: every scan chain of acm_slice and acm_top shifts"
 
 # Show that the scan shift fails on an inverted scan output
@@ -141,15 +145,21 @@ SIGNOFF_RUN_acm_top ?= $(SIGNOFF_OUT)/acm_top
 CHECK_TARGETS = python3 scripts/check_targets.py --slice-def $(SLICE)/6_final.def --slice-netlist $(SLICE)/1_synth.v \
   --lef $(CELL_LEFS) $(SRAM_LEFS) $(SLICE)/acm_slice.lef \
   --slice-settings $(SETTINGS_acm_slice) --top-settings $(SETTINGS_acm_top) \
-  --slice-report $(SIGNOFF_RUN_acm_slice)/report.json --top-report $(SIGNOFF_RUN_acm_top)/report.json
+  --slice-report $(SIGNOFF_RUN_acm_slice)/report.json --top-report $(SIGNOFF_RUN_acm_top)/report.json \
+  --flat-setup $(CHECKS)/flat_timing/SS.rpt --flat-hold $(CHECKS)/flat_timing/FF.rpt \
+  --slice-hold-sources $(SLICE)/hold_sources_FF.txt --top-hold-sources $(BUILD)/acm_top/hold_sources_FF.txt \
+  --top-clocks $(BUILD)/acm_top/clock_balance_SS.txt
+TARGET_REPORTS = $(SLICE)/hold_sources_FF.txt $(BUILD)/acm_top/hold_sources_FF.txt \
+  $(foreach level,acm_slice acm_top,$(foreach corner,$(BALANCE_CORNERS),$(BUILD)/$(level)/clock_balance_$(corner).txt))
 
-check-targets:
+# The target check reads flat timing's reports, so it runs after it.
+check-targets: flat-timing $(TARGET_REPORTS)
 	@echo "checks: targets of the routed acm_slice and acm_top"
 	@mkdir -p $(CHECKS)/targets
 	@$(CHECK_TARGETS) --top-def $(BUILD)/acm_top/6_final.def 2>&1 | tee $(CHECKS)/targets/check.log
 
 # Show that the target check fails on a wide channel and a mirrored slice
-check-targets-test:
+check-targets-test: $(TARGET_REPORTS)
 	@echo "checks: targets of acm_top with tests/cases/targets_faults.sed"
 	@mkdir -p $(CHECKS)/targets_test
 	@sed -f tests/cases/targets_faults.sed $(BUILD)/acm_top/6_final.def > $(CHECKS)/targets_test/6_final.def
@@ -162,6 +172,17 @@ check-targets-test:
 	  && grep -q 'FAIL slice_orientation: .*u_slice2 MY faces away from the spine' $(CHECKS)/targets_test/check.log \
 	  || { echo "checks: the target check missed a fault of tests/cases/targets_faults.sed" ; exit 1 ; }
 	@rm -f $(CHECKS)/targets_test/6_final.def
+	@echo "checks: release 1.2 goals of the target check with tests/cases/targets_*_fault.*"
+	@if $(CHECK_TARGETS) --top-def $(BUILD)/acm_top/6_final.def --flat-setup tests/cases/targets_flat_setup_fault.rpt \
+	  --top-hold-sources tests/cases/targets_hold_sources_fault.txt --top-clocks tests/cases/targets_top_clocks_fault.txt \
+	  > $(CHECKS)/targets_test/goals.log 2>&1 ; then \
+	  echo "checks: the target check passed tests/cases/targets_*_fault.*" ; exit 1 ; fi
+	@grep -E 'FAIL (flat_margins|hold_buffers|slice_pin_latency)' $(CHECKS)/targets_test/goals.log
+	@grep -q 'FAIL flat_margins: setup +30.0 ps' $(CHECKS)/targets_test/goals.log \
+	  && grep -q 'FAIL hold_buffers: .*slice outputs 700 ' $(CHECKS)/targets_test/goals.log \
+	  && grep -q 'FAIL slice_pin_latency: .*u_slice2/clk 230.0' $(CHECKS)/targets_test/goals.log \
+	  || { echo "checks: the target check missed a fault of tests/cases/targets_*_fault.*" ; exit 1 ; }
+	@echo "checks: the target check found the thin flat margin, the hold buffers and the late slice pin"
 	@echo "checks: the target check found the wide channel and the mirrored slice"
 
 # IR maps
