@@ -10,17 +10,41 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 set block [ord::get_db_block]
 
-# Read a block's own clock report
-# The block's report gives the mean latency of its flops for each clock at this corner. Its
-# SRAMs are clocked early on purpose, so the middle of its view's register spread would not do.
-proc block_mean {report clock_name} {
+# Read a block's clock insertion from its Liberty
+# The view states the latency from its clock pin to its latest register as
+# max_clock_tree_path; the value at the sharpest input slew is taken.
+proc block_insertion {master pin_name corner} {
+    foreach library $::env(LIBS_$corner) {
+        if {[file extension $library] eq ".gz"} continue
+        set stream [open $library]
+        set text [read $stream]
+        close $stream
+        if {![regexp -indices "cell *\\(\"?$master\"?\\)" $text cell]} continue
+        if {![regexp -indices -start [lindex $cell 1] "pin *\\(\"?$pin_name\"?\\)" $text found]} {
+            error "clock_balance: $master has no pin $pin_name in $library"
+        }
+        set pin_text [string range $text [lindex $found 0] [string first "\n    \}\n" $text [lindex $found 0]]]
+        if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.e]+)} $pin_text -> value]} {
+            error "clock_balance: $master/$pin_name states no insertion delay in $library"
+        }
+        return $value
+    }
+    error "clock_balance: no Liberty of $master at $corner"
+}
+
+# Read the mean latency of a block's flops from its pin
+# The block's own report gives the mean and latest latency of its flops, counted through the
+# driver that its constraints put on the clock port. The view's latest, counted from the pin,
+# less that spread gives the mean from the pin. The block's SRAMs are clocked early on purpose
+# and are left out.
+proc block_mean {report master clock_name corner} {
     set stream [open $report]
     set text [read $stream]
     close $stream
-    if {![regexp -line "^$clock_name flops \\d+ mean (\\S+) min" $text -> mean]} {
+    if {![regexp -line "^$clock_name flops \\d+ mean (\\S+) min \\S+ max (\\S+) ps\$" $text -> mean latest]} {
         error "clock_balance: no flops of $clock_name in $report"
     }
-    return $mean
+    return [expr {[block_insertion $master $clock_name $corner] - ($latest - $mean)}]
 }
 
 # Tell whether a flop's clock passes a clock gate
@@ -73,7 +97,7 @@ foreach clock_name {clk ring_clk} {
             if {[string match fakeram* $master]} {
                 lappend srams [pin_latency $pin]
             } else {
-                lappend slices [list [get_full_name $pin] [pin_latency $pin] [block_mean $::env(BLOCK_CLOCKS) $clock_name]]
+                lappend slices [list [get_full_name $pin] [pin_latency $pin] [block_mean $::env(BLOCK_CLOCKS) $master $clock_name $corner]]
             }
             continue
         }
