@@ -348,27 +348,47 @@ clock pins included, is tied low through its group's net ``spare_gNN_low``
 on M2 and above, and every output is open, so a fix needs no new cell and no
 change below V1.
 
-To make a fix on the top:
+A fix is made on the routed top of the release that it mends, so that every
+cell and every wire that the fix does not touch stays as built. To make a fix
+on a release 1.2 top:
 
-1. Put the RTL and bench change in a patch under ``eco/`` and write a change
-   script like ``flow/eco_mbist_flags.tcl``, which names each gate by its role
-   and its kind and connects it to base nets by name or to earlier gates.
-2. Run ``make eco``. It applies the patch to a copy, synthesizes the patched
-   RTL, takes the nearest free spare of each kind, routes the changed nets on
-   M2 to M5 with every other net held, and writes the changed layout, netlist
-   and parasitics into ``build/acm_top_eco``.
-3. Sign it off with ``signoff/acm_top_eco.toml``. Its ``[frozen]`` table starts
-   at the base's routed top and keeps the base layers, ports, pins, pin order
-   and outline, and the layers above the change (V6 to M9 for release 1.1).
-   Its goals allow no cell added, removed, moved or resized, ``equiv`` checks
-   the changed netlist against the patched RTL synthesized, and ``rtl``
-   against the patched RTL. Then run ``make checks-eco`` for flat timing, scan
-   shift and control outputs on the changed top.
+1. Build the release from its own commit into a build folder of its own, as
+   the README describes, and keep that folder. Its routed top
+   (``acm_top/6_final.def``, ``6_route.odb`` and ``6_final.spef``) and chain
+   report are the base of the fix.
+2. Commit the RTL and bench change in a checkout of the release's commit, and
+   write a change script (``flow/eco_NAME.tcl``). It sources
+   ``flow/eco.tcl``, calls ``eco_read_base``, and names each gate of the fix by
+   its role and kind with ``eco_gate``, each flop with ``eco_flop``, the pins
+   that it moves with ``eco_rewire`` and the terms that it adds to a next
+   state with ``eco_merge``. Base nets are found by name (``eco_net``,
+   ``eco_pin_net``, ``eco_driver``), and each role takes the free spare of its
+   kind nearest to the cells that it joins. It ends with ``eco_write``.
+3. Run ``make eco ECO_SCRIPT=flow/eco_NAME.tcl ECO_BASE=FOLDER/acm_top``. It
+   synthesizes the changed RTL for the equivalence check, maps the fix onto the
+   spares of the base, routes the changed nets on M2 to M5 with every other
+   net held as fixed wiring, splices them into the base's layout, and writes
+   the changed layout, netlist, parasitics, the region picture
+   (``7_eco_region.png``) and the clock reports of the new flops' leaves
+   before and after the fix into ``build/acm_top_eco``.
+4. Sign it off with a configuration of its own that includes the top's
+   limits, bumps and common files, names the changed files, and carries a
+   ``[frozen]`` table that starts at the base's routed DEF, keeps the base
+   layers, ports, pins, pin order and outline and the layers above the fix,
+   and goals that allow no cell added, removed, moved or resized. Its
+   ``equiv`` check then compares the changed netlist with the changed RTL
+   synthesized, and its ``rtl`` check with the changed RTL. Run ``make
+   checks-eco`` for flat timing, scan shift and control outputs on the
+   changed top, and ``make handoff HANDOFF_TOP=build/acm_top_eco`` for its
+   views.
 
-The layers that a fix changes depend on the nets that it joins: a net whose
-old wires climb above M5 loses them when it is routed again, so that mask
-changes too. The release 1.1 change altered V1 to M6 and kept V6 to M9 and
-every base layer.
+A spare flop that a fix takes stays off the scan chains, with its scan enable
+and scan input tied, so the fix's flops are covered by functional tests
+only. The layers that a fix changes depend on the nets that it joins: a net
+whose old wires climb above M5 loses them when it is routed again, so that
+mask changes too. Release 1.1's fix, which gave the MBIST engines their own
+fail flags, changed V1 to M6 and kept V6 to M9 and every base layer; release
+1.2 has those flags in its RTL.
 
 Hand-off views
 ==============
