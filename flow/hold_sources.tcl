@@ -4,6 +4,8 @@ set clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Name the source of a path's startpoint

@@ -16,16 +16,15 @@ report_stage 6_global
 
 # Repair timing on the global routes
 global_route -start_incremental
-repair_timing -setup -setup_margin [expr {$setup_margin / 2}]
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file 6_route_congestion.rpt
 
 # Route globally again
 # The incremental pass keeps the routes around the repair buffers and can leave overflow
-# beside them, at the top mostly where the spine's wires turn into the slices' pins, which
-# detailed routing then fails to clear. It may end with overflow, and a whole pass spreads it;
-# this pass must end clean.
+# beside them, at the top where the spine's wires turn into the slices' pins. It may end with
+# overflow, and a whole pass spreads it; this pass must end clean.
 global_route -congestion_report_file 6_route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 6_repaired
@@ -84,6 +83,16 @@ puts "route: [expr {[llength $via_figures] / 3}] via layers given their resistan
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef 6_final.spef
 read_spef 6_final.spef
+
+# Read the constraints again
+# The port delays count from a register at the mean clock arrival, which the constraints pick
+# when they are read. The pick made at the start of this session, before any wire had
+# parasitics, left release 1.1's top inputs 9 ps later at FF than sign-off's pick on the
+# extracted layout, and the final hold 5 ps better than sign-off's. The repair on the global
+# routes keeps that pick: read again before it, the constraints left the slice 3.7 ps of hold
+# after extraction and the top's repair overflowed beside the slice pins (run r29).
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_stage 6_route
 set summary [open 6_route_summary.txt a]
 puts $summary "router_violations $violations"

@@ -113,6 +113,7 @@ set macro_clock_pins {clk}
 set sram_clock_advance 30
 set macro_clock_candidates 24
 set setup_margin 20
+set route_setup_margin 10
 set hold_margin 10
 
 # Routing

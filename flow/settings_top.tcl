@@ -165,8 +165,10 @@ set sram_clock_advance 30
 set block_clock_allowance {clk 24 ring_clk 4}
 set macro_clock_candidates 16
 # Setup repair aims 50 ps above zero after the tree: global routing takes 30 to 70 ps off the
-# spine's worst paths, which repair on the global routes could not win back from 20.
+# spine's worst paths, which repair on the global routes could not win back from 20. Repair on
+# the global routes aims half as far.
 set setup_margin 50
+set route_setup_margin 25
 set hold_margin 5
 
 # Routing
