@@ -260,3 +260,72 @@ three tests one after another in one simulation.
        parasitics and chain report and on the patched RTL, and ``make
        signoff`` runs it after ``make checks``.
      - the release run's own-check lines for the changed top (run r26)
+
+Findings on the release 1.2 plan
+================================
+
+The plan for release 1.2, an all-layer respin that moves the per-engine MBIST
+fail flags into the RTL and spends the rest on clock and hold recovery, was
+read against release 1.1's run records, the scan rules and the top's sign-off
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The top's tree meets the middle of each slice's register spread, so the
+       top's insertion falls only as far as that middle does. With the slice
+       at 200 ps and 30 ps of skew, the top would reach about 396 ps, not
+       380 ps.
+     - high
+     - Fixed. The slice's goals are at most 185 ps of insertion and 30 ps of
+       skew at SS, the top's at most 390 ps with its tree to the slice pins
+       no later than in release 1.1. The top meets the mean of the slice's
+       flops from the slice's own clock report, and asks the slice pins later
+       by the spine's growth in routing, which shortens the spine's tree.
+     - the clock report of both levels and sign-off's ``clock_latency_ns``
+       and ``clock_skew_ns`` goals (slice 182.9 and 23.0 ps, top 335.7 ps;
+       slice pins 170.3 to 182.6 ps against 204.8 to 212.9 ps), flat timing's
+       slice-against-spine lines and the target check's
+       ``slice_pin_latency`` (runs r28, r29, release run)
+   * - F2
+     - About 730 of the top's 1,622 hold buffers are on ingress inputs with a
+       0 ps minimum delay, and less insertion barely shrinks their derate
+       term, so a goal on the total would need a 70% cut of the rest.
+     - high
+     - Fixed. Hold buffers are counted by the startpoint of their worst hold
+       path at FF (``make hold-sources``), at both levels, before and after.
+       The goals are a third fewer at the top on paths from its own
+       registers, SRAMs and the slices, port paths counted apart, and a third
+       fewer in the slice. The minimum input delays stay at 0 ps.
+     - the hold buffer tables of runs r27 to r29 and the target check's
+       ``hold_buffers`` (slice 2,203 against 3,460; top 260 against 840,
+       ports 668 against 782)
+   * - F3
+     - Four of the change's six flops are the TAP's synchronizer flops on
+       ``tck``. Shift mode clocks only ``clk`` and ``ring_clk``, and putting
+       them on a chain would fail the scan shift.
+     - high
+     - Fixed. Only the two ``engine_flags`` flops on ``clk`` join the top's
+       chains; the TAP's synchronizers stay off them with the rest of the
+       TAP, and the MBIST runs cover them.
+     - the top's chain report and ``make scan-shift``, which lists both
+       flops on chain 3 and shifts every chain
+   * - F4
+     - The flags' crossing into the TAP was declared only in the 1.1 change's
+       configuration, under the change's net names, so retiring it would fail
+       the top's crossings check.
+     - medium
+     - Fixed. The top's own configuration lists
+       ``u_mbist_control.engine_flags`` with the other MBIST status bits
+       under the synchronizer scheme. Only the 1.1 change's patch, mapping
+       script, configuration and patched copy are retired; the general steps
+       of a metal-only fix stay, and the integration notes say how a fix on
+       1.2 parts is made with them.
+     - the top's crossings check, with no new ``other`` entry (release run)

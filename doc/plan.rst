@@ -459,19 +459,37 @@ Clocking
 
 The three clocks are asynchronous to each other. ``clk`` and ``ring_clk``
 enter the top and are passed to every slice pin. Each slice has its own clock
-trees, and the top's tree is balanced to the slices' clock pins with the
-insertion delay from the slice timing model, as described under Top clock
-distribution. A ring access crosses between
+trees, and the top's tree is balanced to the slices' clock pins with the mean
+latency of the slice's flops, as described under Top clock distribution. A ring access crosses between
 ``ring_clk`` and ``clk`` by a four-phase request and acknowledge through
 ``acm_sync`` with the address and data held stable. MBIST control and status
 cross between ``tck`` and ``clk`` through ``acm_sync`` in the top. Clock gates
 are instantiated only through ``acm_clock_gate``.
 
 
+Slice clock tree
+----------------
+
+The slice's ``clk`` tree reaches 7,576 flops and eight SRAMs from the pin at
+the middle of the west edge. It is built from SLVT BUFx4 to BUFx12 buffers
+with a BUFx12 root, for at most 40 ps of skew, and its 60 clock gates are SLVT
+ICGx2 cells, swapped in for the RVT ICGx1 of synthesis before the tree is
+built. SLVT is used for nothing else. Each level of the tree takes 35 to 45 ps
+at SS, about 15% less than with LVT, so the flops sit at 183 ps on average
+(222 ps with LVT buffers and RVT gates) within 23 ps of each other, and the
+gated and ungated flops meet within 3 ps.
+
+The SRAMs leave the builder's sinks and are hung on the tree afterwards, each
+on a copy of a nearby tree buffer placed at its clock pin. The copy is chosen
+to clock the SRAM 30 ps before the flops' mean: every SRAM input needs 50 ps of
+hold at every corner, and the SRAMs' 218 ps read paths gain the same time.
+The slice's view therefore counts the SRAMs in its earliest register, and the
+top reads the slice's flops from the slice's own clock report instead.
+
 Top clock distribution
 ----------------------
 
-The top's ``clk`` tree has two kinds of sink. The spine holds 11,490 flops and
+The top's ``clk`` tree has two kinds of sink. The spine holds 11,492 flops and
 six SRAMs in a strip 48.4 um wide and 349 um tall along the west edge. The four
 slice clock pins are on the slices' west edges at y = 273.8 um (``u_slice0``,
 ``u_slice1``) and y = 95.8 um (``u_slice2``, ``u_slice3``), at x = 48.4 um for
@@ -479,78 +497,51 @@ the near slices and x = 170.2 um, in the channel between the slice columns, for
 the far ones. The root is the ``clk`` pin at the middle of the west edge
 (y = 222.4 um), so the far pins lie 221 and 297 um from it.
 
-A slice's registers are clocked well after its pin. The slice view gives the
-spread of its registers at each corner, and the tree is balanced to its middle:
+A slice's flops are clocked well after its pin, so the tree reaches the pins
+first and the spine's branches are built that much deeper. The builder
+balances a slice pin by the view's latest register, so each pin is asked later
+by the distance from the mean of the slice's flops to their latest, which the
+slice's own clock report gives (12.8 ps at SS). Once routed, the spine's tree
+comes out about 24 ps later than the builder's estimate, against about 8 ps on
+the trunks to the slice pins, and the pins are asked that much later again.
+As the pins are the deeper branch, this shortens the spine's tree: the slice
+pins are reached at 170 to 183 ps at SS and the spine's flops at 336 ps on
+average (205 to 213 ps and 419 ps in release 1.1). ``ring_clk`` is built the
+same way, with 4 ps for routing.
 
-.. list-table::
-   :header-rows: 1
+The tree is built from SLVT BUFx4 to BUFx12 buffers with a BUFx12 root, for at
+most 40 ps of skew. Wires are estimated at M5's resistance (19 ohm/um), and the
+router keeps every clock net of the top on M4 to M7 (12 to 20 ohm/um) at
+minimum width. With the clock free to take M2 and M3 (36 to 46 ohm/um), the
+routed spine came 50 to 60 ps later than built, and a wider rule on the trunks
+left shorts at the slice pins that detailed routing could not clear. Each SRAM
+takes its clock from a copy of a tree buffer, placed at its clock pin, that
+clocks it 30 ps before the spine's mean.
 
-   * - Corner
-     - Slice registers after the pin (view)
-     - Middle
-   * - SS
-     - 189.0 to 268.3 ps
-     - 228.6 ps
-   * - TT
-     - 138.3 to 205.6 ps
-     - 172.0 ps
-   * - FF
-     - 108.5 to 169.8 ps
-     - 139.1 ps
+Larger buffers (BUFx16f and BUFx24), a skew limit of 25 ps, and the SRAM clock
+copies placed beside the buffers that they copy were tried at the top. The
+first reached the pins later and overflowed at global routing beside the slice
+pins, and the others overflowed there after repair, so none is used.
 
-The spine's flops must therefore be clocked about 229 ps (SS) after the
-slice pins, so the tree reaches the pins first and the spine's branches are
-built that much deeper. The builder balances against the view's latest register,
-so each slice pin is asked half of the spread later (39.6 ps at SS), which puts
-the middle of the slice's registers on the spine's mean.
-
-The tree is built from BUFx4 to BUFx12 LVT buffers, with a BUFx12 root, for
-at most 40 ps of skew. Wires are estimated at M5's resistance (19 ohm/um), and
-the router keeps every clock net of the top on M4 to M7 (12 to 20 ohm/um) at
-minimum width, so that the routed tree keeps the built latencies. With the
-clock left free to take M2 and M3 (36 to 46 ohm/um), 64% of its wire went
-there and the routed spine came 50 to 60 ps later than built, against the
-slices, which hold repair then paid for at every slice output. A wider rule on
-the trunks left shorts at the slice pins that detailed routing could not clear.
-The slice pins are five buffer levels from the root, about 210 ps at SS, and the
-spine flops ten levels, 438 ps on average. Each SRAM takes its clock from a copy
-of the leaf buffer that brings it nearest the spine's mean latency, placed at
-its clock pin.
-
-Larger buffers were tried for the path to the slice pins (BUFx16f and BUFx24
-with a BUFx24 root). The builder then reached the pins later (245 to 250 ps at
-SS against 200 to 220), and the top overflowed at global route next to the
-slice pins, so they are not used. A skew limit of 25 ps was tried as well. It
-cost 517 more hold buffers than 40 ps and is not used.
-
-Measured on the routed top of run r15, and again with the same figures on the
-layout rebuilt from a clean checkout in run r19, the balance holds at every
-corner:
+In flat timing of the routed top the balance holds at both corners:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Spine flops, mean
-     - Slice pin plus middle, against the spine
-     - Slice registers in flat timing, against the spine
+     - Slice flops in flat timing, against the spine
    * - SS
-     - 437.9 ps
-     - -2.3 to +10.3 ps
-     - -13.5 to -0.9 ps
-   * - TT
-     - 325.0 ps
-     - +3.0 to +9.5 ps
-     - not run
+     - 335.7 ps
+     - +4.8 to +19.1 ps
    * - FF
-     - 260.3 ps
-     - +5.5 to +8.8 ps
-     - -6.5 to -3.2 ps
+     - 205.3 ps
+     - +10.4 to +15.4 ps
 
-The slices' cell-dominated trees and the top's buffered branches scale alike
-between corners, so the balance set at SS holds at TT and FF within 10 ps.
-``ring_clk`` is built the same way. Its slice pins reach 0 to 26 ps before the
-top's 164 ring flops, which is harmless on a 10 ns clock.
+The slices' flops sit a little after the spine's, because the allowance for
+routing was measured on a deeper spine than the one it produced. Flat timing
+meets setup with 62.6 ps and hold with 10.6 ps. ``ring_clk``'s slice flops lie
+within 30 ps of the top's 164 ring flops, which is harmless on a 10 ns clock.
 
 Resets
 ======
