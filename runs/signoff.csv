@@ -8,19 +8,19 @@ acm_slice,bench_random_elements_per_cycle,10.977
 acm_slice,bench_single_job_elements_per_cycle,16.005
 acm_slice,bench_workload_end_ns,23085.5
 acm_slice,bench_workload_start_ns,5309.5
-acm_slice,cell_area_um2,5575.26
+acm_slice,cell_area_um2,5458.74
 acm_slice,core_area_um2,18525.5
 acm_slice,die_area_um2,19130.4
 acm_slice,excepted_endpoints,1466
 acm_slice,exceptions,9
-acm_slice,hold_slack_ns,0.007008
+acm_slice,hold_slack_ns,0.009709
 acm_slice,max_delays_ns,11.111
 acm_slice,period_ns,1.111
-acm_slice,power_mw,32.4736
-acm_slice,setup_slack_ns,0.053771
+acm_slice,power_mw,32.5394
+acm_slice,setup_slack_ns,0.091182
 acm_slice,synth_cells,28530
 acm_slice,timed_endpoints,49087
-acm_slice,wire_length_um,333511
+acm_slice,wire_length_um,328481
 acm_top,bench_completion_latency_cycles,14
 acm_top,bench_cycles,27359
 acm_top,bench_drain_latency_cycles,13
@@ -30,17 +30,17 @@ acm_top,bench_random_elements_per_cycle,10.977
 acm_top,bench_single_job_elements_per_cycle,16.005
 acm_top,bench_workload_end_ns,23085.5
 acm_top,bench_workload_start_ns,5309.5
-acm_top,cell_area_um2,8688.16
-acm_top,core_area_um2,97949.4
-acm_top,die_area_um2,99313.4
-acm_top,excepted_endpoints,3038
+acm_top,cell_area_um2,8639.64
+acm_top,core_area_um2,98099.4
+acm_top,die_area_um2,99464.3
+acm_top,excepted_endpoints,3054
 acm_top,exceptions,17
-acm_top,hold_slack_ns,0.002031
+acm_top,hold_slack_ns,0.006233
 acm_top,lane_efficiency,0.993875
 acm_top,max_delays_ns,31.111
 acm_top,period_ns,1.111
-acm_top,power_mw,164.641
-acm_top,setup_slack_ns,0.069455
-acm_top,synth_cells,40923
-acm_top,timed_endpoints,76828
-acm_top,wire_length_um,740633
+acm_top,power_mw,164.982
+acm_top,setup_slack_ns,0.07445
+acm_top,synth_cells,41507
+acm_top,timed_endpoints,76852
+acm_top,wire_length_um,748581
