@@ -460,11 +460,12 @@ Clocking
 The three clocks are asynchronous to each other. ``clk`` and ``ring_clk``
 enter the top and are passed to every slice pin. Each slice has its own clock
 trees, and the top's tree is balanced to the slices' clock pins with the mean
-latency of the slice's flops, as described under Top clock distribution. A ring access crosses between
-``ring_clk`` and ``clk`` by a four-phase request and acknowledge through
-``acm_sync`` with the address and data held stable. MBIST control and status
-cross between ``tck`` and ``clk`` through ``acm_sync`` in the top. Clock gates
-are instantiated only through ``acm_clock_gate``.
+latency of the slice's flops, as described under Top clock distribution. A
+ring access crosses between ``ring_clk`` and ``clk`` by a four-phase request
+and acknowledge through ``acm_sync`` with the address and data held stable.
+MBIST control and status cross between ``tck`` and ``clk`` through
+``acm_sync`` in the top. Clock gates are instantiated only through
+``acm_clock_gate``.
 
 
 Slice clock tree

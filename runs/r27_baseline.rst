@@ -78,9 +78,10 @@ Flow and sign-off hold at FF
 ----------------------------
 
 The flow's final report read +7.3 ps of hold at FF on the top, from ``tdi``
-into ``u_tap.ir_shift[3]``, where sign-off read +2.0 ps, from ``ing_data[417]``
-into ``g_ingress[3].u_fifo.data_mem[4][33]``. On that path the flow's timer,
-in a session at FF alone with the flow's parasitics, read +12.7 ps. The inputs' minimum delay counts from the clock arrival at a
+into ``u_tap.ir_shift[3]``, where sign-off read +2.0 ps, from
+``ing_data[417]`` into ``g_ingress[3].u_fifo.data_mem[4][33]``. On that path
+the flow's timer, in a session at FF alone with the flow's parasitics, read
++12.7 ps. The inputs' minimum delay counts from the clock arrival at a
 reference register, the one nearest the mean arrival, which the constraints
 pick when they are read. The route stage read them at the start of its
 session, before any wire had parasitics, and kept the pick to the end:
@@ -88,10 +89,9 @@ session, before any wire had parasitics, and kept the pick to the end:
 reads the constraints on the extracted layout and picks
 ``u_egress.skid_count[11]`` at 227.3 ps. Read again after the routed
 parasitics, the constraints pick ``u_egress.arrive_body[367]`` at 224.8 ps,
-and the flow's worst hold at FF becomes +3.9 ps on the same path, within
-1.9 ps of sign-off. The rest is extraction: with sign-off's own parasitics
-loaded in the flow's timer the capturing register's clock arrives 4.0 ps
-later.
+and the flow's worst hold at FF becomes +3.9 ps on the same path, within 1.9
+ps of sign-off. The rest is extraction: with sign-off's own parasitics loaded
+in the flow's timer the capturing register's clock arrives 4.0 ps later.
 
 .. code-block:: text
 
@@ -100,6 +100,6 @@ later.
    flow, constraints read after routing       arrive_body[367] 224.8 ps  +3.9 ps
    sign-off                                   skid_count[11] 227.3 ps    +2.0 ps
 
-The route stage of release 1.2 reads the constraints again once the global
-routes have parasitics, before repair, and once more after extraction, before
-its final report.
+The route stage of release 1.2 reads the constraints again after extraction,
+before its final report (run r29 says why not before the repair on the global
+routes).

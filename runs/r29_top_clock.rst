@@ -138,10 +138,10 @@ No hold buffer is left on a path from a slice output (30 in release 1.1), and
 those from the top's own registers fall from 810 to 260. The ingress inputs
 need 566 against 689.
 
-The repair on the global routes keeps the inputs' reference register that
-the constraints pick at the start of the session. Read again before that
-repair (r29j), the constraints picked the reference on the estimated wires,
-the worst hold at FF before the repair fell from +0.5 to -5.1 ps, the repair
-padded more input paths, and the top overflowed beside the slice pins; the same change left the slice's inputs 3.7 ps of hold
-(run r28o). The flow reads the constraints again after extraction, for its
-final report only.
+The repair on the global routes keeps the inputs' reference register that the
+constraints pick at the start of the session. Read again before that repair
+(r29j), the constraints picked the reference on the estimated wires, the worst
+hold at FF before the repair fell from +0.5 to -5.1 ps, the repair padded more
+input paths, and the top overflowed beside the slice pins; the same change
+left the slice's inputs 3.7 ps of hold (run r28o). The flow reads the
+constraints again after extraction, for its final report only.
