@@ -290,7 +290,7 @@ configuration.
        flops from the slice's own clock report, and asks the slice pins later
        by the spine's growth in routing, which shortens the spine's tree.
      - the clock report of both levels and sign-off's ``clock_latency_ns``
-       and ``clock_skew_ns`` goals (slice 182.9 and 23.0 ps, top 335.7 ps;
+       and ``clock_skew_ns`` goals (slice 182.9 and 23.0 ps, top 345.6 ps;
        slice pins 170.3 to 182.6 ps against 204.8 to 212.9 ps), flat timing's
        slice-against-spine lines and the target check's
        ``slice_pin_latency`` (runs r28, r29, release run)

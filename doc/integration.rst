@@ -368,9 +368,10 @@ on a release 1.2 top:
    synthesizes the changed RTL for the equivalence check, maps the fix onto the
    spares of the base, routes the changed nets on M2 to M5 with every other
    net held as fixed wiring, splices them into the base's layout, and writes
-   the changed layout, netlist, parasitics, the region picture
-   (``7_eco_region.png``) and the clock reports of the new flops' leaves
-   before and after the fix into ``build/acm_top_eco``.
+   the changed layout, netlist and parasitics and the clock reports of the
+   new flops' leaves before and after the fix into ``build/acm_top_eco``.
+   ``make build/acm_top_eco/7_eco_region.png`` draws the spares that the fix
+   took and the nets that it routed.
 4. Sign it off with a configuration of its own that includes the top's
    limits, bumps and common files, names the changed files, and carries a
    ``[frozen]`` table that starts at the base's routed DEF, keeps the base
@@ -454,52 +455,50 @@ level's power at the workload.
 Release figures
 ===============
 
-These figures come from the release run r26 of release 1.1, with the top's
-after its metal-only change. The insertion delays per corner come from
-``make clock-balance`` on the same layouts: the mean of the top's flops, and
-for the slice the middle of its register spread. The change moved the mean
-clock arrival of the four leaves that it joined by less than 2 ps (run r25). Rows marked r11 were not
-measured again. Corners are SS (0.63 V, 100 C), TT (0.7 V) and FF.
+These figures come from the release run r31 of release 1.2. The insertion
+delays per corner come from ``make clock-balance`` on the same layouts: the
+mean latency of each level's flops (``tck``'s from sign-off). Rows marked r11
+were not measured again. Corners are SS (0.63 V, 100 C), TT (0.7 V) and FF.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 28 28
 
-   * - Figure (r26)
+   * - Figure (r31)
      - ``acm_top``
      - ``acm_slice``
    * - ``clk`` insertion delay, SS, TT, FF
-     - 419, 305, 240 ps
-     - 227, 161, 124 ps
+     - 336, 251, 205 ps
+     - 185, 139, 115 ps
    * - ``ring_clk`` insertion delay, SS, TT, FF
-     - 356, 268, 216 ps
-     - 77, 56, 44 ps
-   * - ``tck`` insertion delay, SS, TT, FF (r11)
-     - 92, 65, 51 ps
+     - 340, 265, 224 ps
+     - 68, 51, 42 ps
+   * - ``tck`` insertion delay, SS, TT, FF
+     - 92, 68, 56 ps
      - \-
    * - ``clk`` skew between registers
-     - 26 ps
-     - 39 ps
+     - 35 ps
+     - 23 ps
    * - Port register spread from the mean arrival, worst corner
-     - 15.4 ps
-     - 12.9 ps
+     - 23.3 ps
+     - 11.0 ps
    * - Setup slack at SS, hold slack at FF
-     - +69.3 ps, +2.0 ps
-     - +53.8 ps, +7.0 ps
+     - +74.5 ps, +6.2 ps
+     - +91.2 ps, +9.7 ps
    * - Power at TT on the workload run
-     - 164.6 mW, of which 139.1 mW in the slices and the top's SRAMs
+     - 165.0 mW, of which 139.4 mW in the slices and the top's SRAMs
      - 32.5 mW, of which 24.4 mW in the SRAMs
    * - Current in each of VDD and VSS at 0.7 V (power over voltage)
-     - 235 mA, about 16 mA per bump
+     - 236 mA, about 16 mA per bump
      - 46 mA
    * - Static IR drop at the workload, VDD and VSS
-     - 1.15% (8.07 mV), 1.28% (8.96 mV), bumps to the slices' pins
-     - 0.45% (3.14 mV), 0.23% (1.61 mV), pins to cells
+     - 1.16% (8.14 mV), 1.28% (8.98 mV), bumps to the slices' pins
+     - 0.31% (2.15 mV), 0.23% (1.60 mV), pins to cells
    * - Both levels added, at 1.25 times the workload power
-     - VDD 2.00%, VSS 1.89%
+     - VDD 1.84%, VSS 1.89%
      - \-
    * - Scan chain lengths in flops
-     - 2,911, 2,911, 2,911, 2,909
+     - 2,911, 2,911, 2,911, 2,911
      - 1,933, 1,933, 1,933, 1,930
    * - ``scan_en`` buffers (r11)
      - 1,092 in three levels
