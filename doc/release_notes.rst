@@ -2,6 +2,117 @@
 Glauconite-ACM release notes
 ============================
 
+Release 1.2
+===========
+
+Release 1.2 is an all-layer respin of release 1.1. It keeps 1.1's function,
+register map, outline, floorplan, spare groups and targets. The per-engine
+MBIST fail flags, a metal-only change in 1.1, are now part of the RTL, and the
+rest of the respin goes into the clock trees and hold repair. Both levels were
+built from a clean checkout into an empty build folder and signed off with
+``--release`` in run r31.
+
+What changed
+------------
+
+* **Per-engine fail flags in the RTL.** ``MBIST_STATUS[7:6]`` and
+  ``STATUS[4:3]`` come from the MBIST control's ``engine_flags`` register and
+  the TAP's own two-flop synchronizer, as the 1.1 register map gives. The two
+  ``engine_flags`` flops are on the top's scan chain 3; the four synchronizer
+  flops on ``tck`` stay off the chains with the rest of the TAP, and the MBIST
+  runs cover them. The bench is release 1.1's patched bench.
+* **Clock trees.** The trees of both levels take SLVT buffers, and the slice's
+  clock gates become SLVT ICGx2 cells; SLVT is used for nothing else (1.3% of
+  the slice's cells, 0.7% of the top's). Each SRAM is clocked 30 ps before the
+  flops around it. The top meets the mean of each slice's flops, read from the
+  slice's own clock report, and asks the slice pins 24 ps later for the
+  spine's growth in routing, which shortens the spine's tree.
+* **Hold repair.** The slice needs 36% fewer hold buffers, mostly on SRAM
+  inputs, and the top 69% fewer on paths from its own registers and the
+  slices. Setup repair after the top's tree aims at +50 ps.
+* **Flow against sign-off.** The flow's final report reads the constraints
+  again on the extracted wires, so that the inputs' reference register is the
+  one sign-off picks, and its hold at FF agrees with sign-off's within 0.2 ps
+  at both levels (it read 5.3 ps better at the top in 1.1, run r27).
+* **Metal-only fixes.** The 1.1 change's patch, mapping script and
+  configuration are retired; the general steps stay (``make eco`` with a
+  change script and the released top's build folder), as the integration
+  notes describe.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (1.1: runs r26 and r27; 1.2: run r31)
+     - Slice 1.1
+     - Slice 1.2
+     - Top 1.1
+     - Top 1.2
+   * - Setup at SS
+     - +53.8 ps
+     - +91.2 ps
+     - +69.5 ps
+     - +74.5 ps
+   * - Hold at FF
+     - +7.0 ps
+     - +9.7 ps
+     - +2.0 ps
+     - +6.2 ps
+   * - Flat timing, setup SS and hold FF
+     - \-
+     - \-
+     - +48.2, +7.8 ps
+     - +62.6, +10.6 ps
+   * - Insertion at SS (sign-off), skew
+     - 222 ps, 39 ps
+     - 182.9 ps, 23.0 ps
+     - 418 ps, 26 ps
+     - 345.6 ps (``ring_clk``; ``clk`` 336.3 ps), 35.2 ps
+   * - Slice clk pins at SS
+     - \-
+     - \-
+     - 204.8 to 212.9 ps
+     - 170.3 to 182.6 ps
+   * - Hold buffers: own paths and slices; ports
+     - 2,749; 711
+     - 1,541; 662
+     - 840; 782
+     - 260; 668
+   * - Routed cells
+     - 35,418
+     - 34,051
+     - 53,141
+     - 52,722
+   * - Power at TT, workload; clock network
+     - 32.474 mW; 1.873 mW
+     - 32.539 mW; 1.976 mW
+     - 164.6 mW; 5.430 mW
+     - 164.98 mW; 5.579 mW
+
+Runs r28 and r29 record how the clock and hold settings were chosen, failed
+attempts included, and run r30 the comparison in full.
+
+Known limits of release 1.2
+---------------------------
+
+Those of release 1.1 stand, except the three that the respin removes: the
+flags' flops are in the RTL and the ``engine_flags`` flops are scan-tested,
+the top's hold margin at FF is +6.2 ps, and the slice's adder path has
++91.2 ps of setup. In addition:
+
+* Power at the TT workload is 0.065 mW over release 1.1 in the slice and
+  0.38 mW at the top, 0.26 mW of that the slices'. The SLVT clock network
+  draws 0.10 mW more in each slice, which the fewer hold buffers pay back only
+  in part. Three attempts on the slice did not close it (run r28); both are
+  listed in ``signoff/pending``.
+* The four ``tck`` synchronizer flops of the engine flags are off the scan
+  chains, covered only by the MBIST runs.
+* The slices' flops sit 5 to 19 ps after the spine's at SS in flat timing, as
+  the allowance for routing was measured on a deeper spine.
+* The general steps of a metal-only fix have not been run on a 1.2 top.
+
 Release 1.1
 ===========
 

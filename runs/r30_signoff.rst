@@ -69,7 +69,7 @@ Release 1.1's figures are those of runs r26 and r27.
      - 222 ps, 39 ps
      - 182.9 ps, 23.0 ps
      - 418 ps, 26 ps
-     - 345.6 ps, 35.2 ps
+     - 345.6 ps (``ring_clk``; ``clk`` 336.3 ps), 35.2 ps
    * - Insertion at SS and skew, own clock report
      - 223.5 ps, 40.0 ps
      - 184.9 ps, 23.7 ps
@@ -118,6 +118,6 @@ survivors are the mutants of release 1.1: 9, 18 and 90 at the slice, 104 and
 106 at the top, settled as run r13 records, and mutant 90 still listed in
 ``signoff/pending``.
 
-At the top, sign-off's insertion (345.6 ps) and the clock report's mean of
-the ``clk`` flops (335.7 ps) differ by 10 ps; in the slice they agree within
-2 ps. This run did not trace the difference further.
+Sign-off's insertion is the later of a level's clocks' mean arrivals. At the
+top that is now ``ring_clk``'s (345.6 ps); ``clk``'s is 336.3 ps, where the
+clock report's mean of the ``clk`` flops reads 335.7 ps.

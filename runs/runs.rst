@@ -283,6 +283,56 @@ or the figure was not measured in that run.
      - 0 / 0 / 0 (sign-off)
      - 35,418 / 53,141 / 53,141
      - 61.0% / 88.9% / 88.9%
+   * - r27
+     - both
+     - release 1.1 rebuilt (16c2376), clock report, hold buffers by source, power and slack
+     - +69.5 (top, sign-off)
+     - \-
+     - +2.0 (top, FF, sign-off)
+     - \-
+     - \-
+     - 35,418 / 53,141
+     - 61.0% / 88.9%
+   * - r28
+     - acm_slice
+     - clock tree and hold repair, 19 runs to GDS or tree
+     - +81.0 (r28l, flow)
+     - 0
+     - +8.3 (r28l, FF, flow)
+     - 0
+     - 0 (router)
+     - 34,051 (r28l)
+     - 60.4%
+   * - r29
+     - acm_top
+     - clock tree and hold repair, 10 runs, 5 stopped at global route after repair
+     - +62.6 (r29h, flow)
+     - 0
+     - +10.1 (r29h, FF, flow)
+     - 0
+     - 0 (router)
+     - 52,722 (r29h)
+     - 88.7%
+   * - r30
+     - both
+     - sign-off of r28l and r29h in the working build
+     - +91.2 / +74.5 (sign-off)
+     - 0 / 0
+     - +9.7 / +6.2 (FF, sign-off)
+     - 0 / 0
+     - 0 / 0 (sign-off)
+     - 34,051 / 52,722
+     - 60.4% / 88.7%
+   * - r31
+     - both
+     - clean build, GDS, figures recorded and sign-off with --release, release 1.2
+     - +91.2 / +74.5 (sign-off)
+     - 0 / 0
+     - +9.7 / +6.2 (FF, sign-off)
+     - 0 / 0
+     - 0 / 0 (sign-off)
+     - 34,051 / 52,722
+     - 60.4% / 88.7%
 
 Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst>`_,
 `r03 top placement <r03_top_place.rst>`_,
@@ -296,5 +346,8 @@ Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst
 `r19 clean build and recorded figures <r19_record.rst>`_,
 `r20 mutant 90 <r20_mutant90.rst>`_, `r21 and r22 release 1.0 <r21_release.rst>`_,
 `r23 spare placement <r23_spare_placement.rst>`_, `r24 spare base <r24_spare_base.rst>`_,
-`r25 metal-only change <r25_eco.rst>`_, `r26 release 1.1 <r26_release.rst>`_.
+`r25 metal-only change <r25_eco.rst>`_, `r26 release 1.1 <r26_release.rst>`_,
+`r27 release 1.1 measured again <r27_baseline.rst>`_, `r28 slice clock <r28_slice_clock.rst>`_,
+`r29 top clock <r29_top_clock.rst>`_, `r30 sign-off of the 1.2 layouts <r30_signoff.rst>`_,
+`r31 release 1.2 <r31_release.rst>`_.
 From r08 on the slice figure comes first.
