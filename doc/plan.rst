@@ -743,11 +743,12 @@ the slice and 25.9 um in the top (``scripts/check_spares.py``, which
 Metal-only changes
 ------------------
 
-A change on the spares is made by ``make eco`` from the base's routed top, and
-never touches the base's database or scripts. Its RTL and bench change is a
-patch in ``eco/`` that make applies to a copy of the sources in
-``build/eco/src``, and the patched RTL is synthesized there for the
-equivalence check. The change script names each gate of the change by its role;
+A change on the spares is made by ``make eco`` from the routed top of the
+release that it mends, built from that release's commit, and never touches
+that build's database or scripts. The checkout holds the changed RTL and
+bench, and the changed RTL is synthesized for the equivalence check (release
+1.1's change was a patch applied to a copy of the sources; release 1.2 has it
+in its RTL). The change script names each gate of the change by its role;
 each role takes the free spare of its kind nearest the cells that it connects,
 under the spare's own name. A flop takes its clock from the nearest leaf of its
 clock whose wires stay on M2 to M5, and an input whose net climbs higher is
@@ -780,7 +781,9 @@ the slice, so the size check allows 48,000 and 78,000 cells.
 In release 1.1 the top synthesizes to 40,923 cells from the same RTL, because
 the top's synthesis reads the slice's slow timing view, which the slice's
 spares changed, and to 41,429 cells from the patched RTL of its metal-only
-change. The spares themselves are added in layout, not in synthesis.
+change. The spares themselves are added in layout, not in synthesis. In
+release 1.2, with the per-engine flags in the RTL, the top synthesizes to
+41,507 cells against the slice's new view.
 
 The split by unit comes from a second synthesis of the same RTL with every
 module kept (``make unit-sizes`` on the build of run r19), because the flat

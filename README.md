@@ -10,82 +10,91 @@ SRAM macros in all.
 
 ![Routed top](doc/images/acm_top_routed.png)
 
-*The routed top of release 1.1: the spine of top logic and six SRAMs along the
+*The routed top of release 1.2: the spine of top logic and six SRAMs along the
 west edge, and the four slices east of it. The routed slice is in
-[doc/images/acm_slice_routed.png](doc/images/acm_slice_routed.png), the region
-of the metal-only change in
-[doc/images/acm_top_eco_region.png](doc/images/acm_top_eco_region.png), and the
-IR-drop maps of both levels beside them. They were drawn from the release run
-r26 (`make doc-pictures`, `make ir-maps IR_SIGNOFF=build/signoff`).*
+[doc/images/acm_slice_routed.png](doc/images/acm_slice_routed.png), beside
+the IR-drop maps of both levels. They were drawn from the release run r31
+(`make doc-pictures`, `make ir-maps IR_SIGNOFF=build/signoff`). The region of
+release 1.1's metal-only change is in
+[doc/images/acm_top_eco_region.png](doc/images/acm_top_eco_region.png).*
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit **16c2376**; the commits after it change documents,
-pictures and how they are drawn, and the CI script only. It is release 1.0's RTL and flow with
-spare-cell groups in both levels, the base, and one metal-only change on the
-base's routed top, which gives the top's two MBIST engines their own fail flags
-(`MBIST_STATUS[7:6]` and `STATUS[4:3]`, every 1.0 bit in place). Run r26
-cloned the commit into an empty folder, with an empty build folder, and ran
+Release 1.2 is commit **7695e1a**, an all-layer respin of release 1.1
+with the same function, register map, outline, floorplan, spare groups and
+targets. The per-engine MBIST fail flags, a metal-only change in 1.1, are part
+of the RTL, and the respin goes into the clock trees and hold repair: the
+slice's clock insertion at SS falls from 222 to 183 ps, the top's from 418 to
+346 ps, and the top's hold margin at FF rises from +2.0 to +6.2 ps. The
+commits after it change documents, pictures and the CI script only. Run r31
+cloned its parent 8f59b52 into an empty folder, with an empty build folder,
+and renewed `runs/signoff.csv`; the renewed file is the release commit, which
+the same build then signed off with `--release`:
+
+    make THREADS=8 SIGNOFF_THREADS=14 SIGNOFF_OPTIONS=--record signoff
+    git commit runs/signoff.csv
+    make THREADS=8 SIGNOFF_THREADS=14 SIGNOFF_OPTIONS=--release signoff
+    make THREADS=8 handoff handoff-test checks-test
+
+With `--release` no sign-off check may fail or stand pending. Both levels are
+signed off, every one of the project's own checks passed, and `make handoff`
+wrote and checked every hand-off view:
+
+    SIGNOFF PASS acm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS acm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The runs are recorded in [runs/r31_release.rst](runs/r31_release.rst), the
+decision runs in [runs/r28_slice_clock.rst](runs/r28_slice_clock.rst) and
+[runs/r29_top_clock.rst](runs/r29_top_clock.rst), release 1.1's figures in
+[runs/r27_baseline.rst](runs/r27_baseline.rst), and the comparison in full in
+[runs/r30_signoff.rst](runs/r30_signoff.rst). The release notes are in
+[doc/release_notes.rst](doc/release_notes.rst), and the integration notes,
+with how to make and sign off a metal-only fix on a 1.2 top, in
+[doc/integration.rst](doc/integration.rst).
+
+### Earlier releases
+
+Release 1.1 is commit **16c2376** (run r26) and release 1.0 commit
+**58c5f5e** (run r22). To build either, clone its commit into an empty folder,
+link `build/` to an empty scratch folder and run the commands of its own
+README: for 1.1,
 
     make THREADS=8 SIGNOFF_THREADS=14 SIGNOFF_OPTIONS=--release signoff
     make THREADS=8 handoff handoff-test checks-test
 
-With `--release` no sign-off check may fail or stand pending. The slice, the
-base top and the changed top are signed off, every one of the project's own
-checks passed on the base and on the changed top, and `make handoff` wrote and
-checked every hand-off view, the top's from the changed layout:
-
-    SIGNOFF PASS acm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS acm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    SIGNOFF PASS acm_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
-
-The base was first built from a clean checkout of commit 23e6911 in run r24,
-which signed it off and recorded its figures in `runs/signoff.csv`; run r26
-rebuilt the same routed DEF files. The change was signed off and its figures
-recorded in run r25. The runs are recorded in
-[runs/r24_spare_base.rst](runs/r24_spare_base.rst),
-[runs/r25_eco.rst](runs/r25_eco.rst) and
-[runs/r26_release.rst](runs/r26_release.rst), the release notes are in
-[doc/release_notes.rst](doc/release_notes.rst), and the integration notes,
-with how to make and sign off a metal-only fix on the spares, in
-[doc/integration.rst](doc/integration.rst).
-
-Release 1.0 is commit **58c5f5e** (run r22). To build it, clone that commit
-into an empty folder and run the same two commands; its README gives its
-figures. Release 1.1's base and change leave the RTL of 1.0 as it is: the
-change's RTL and bench are the patch `eco/mbist_flags.patch`, which
-`make eco` applies to a copy.
+which builds the base, applies the patch of `eco/` for the metal-only change,
+signs off the slice, the base top and the changed top, and hands off the
+changed top. Run r27 rebuilt 1.1's routed layouts exactly from its commit.
 
 ## Targets against results
 
-Figures come from the release run r26 (sign-off, worst of the modes func,
-shift and mbist). The top's are those of the changed top, which is what 1.1
-hands off; the base top's are in [runs/r24_spare_base.rst](runs/r24_spare_base.rst)
-with release 1.0's beside them.
+Figures come from the release run r31 (sign-off, worst of the modes func,
+shift and mbist); release 1.1's are in [runs/r30_signoff.rst](runs/r30_signoff.rst)
+beside them. Release 1.2's own goals are marked 1.2.
 
 | Target (specification) | acm_slice | acm_top |
 |---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +53.8 ps (+48.2 ps in the flow) | +69.3 ps (+60.4 ps in the flow); TNS 0 at both levels |
-| Hold at SS, TT, FF, 8 ps uncertainty | +32.3, +17.8, +7.0 ps | +27.5, +11.5, +2.0 ps |
-| Flat timing across the hierarchy, registers and SRAMs (own check) | \- | +48.2 ps setup at SS, +7.8 ps hold at FF |
-| Port budgets: 550 ps `ing_*`, 450 ps `port_down`, 500 ps `egr_*`, 4 ns ring, 8 ns TAP | 40% of the period outside the slice on every pin (derived in the plan); port skew 12.9 ps (limit 55.6 ps) | as specified; port skew 15.4 ps |
-| Clock insertion at SS (sign-off), skew between registers | 222 ps, 39 ps | 418 ps, 26 ps |
-| Cells, planned 28,530 per slice and 42,402 in the top (synthesis of run r19) | 28,530 synthesized, 35,418 routed, of which 504 spares | 41,429 synthesized from the patched RTL (40,923 for the base), 53,141 routed, of which 784 spares (33 used by the change) and 1,622 hold buffers |
-| SLVT at most 35% of cells at each level | 0% (RVT and LVT only) | 0% |
-| Slice utilization 54%, outline 113.184 x 169.02 um (die area goal 19,129 to 19,131 um2) | 53.8% at synthesis, die 19,130.4 um2; 61.0% after routing | \- |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty; 1.2: at least +60 ps | +91.2 ps (+81.0 ps in the flow) | +74.5 ps (+62.6 ps in the flow); TNS 0 at both levels |
+| Hold at SS, TT, FF, 8 ps uncertainty; 1.2: at least +5 ps at FF | +31.0, +19.2, +9.7 ps (+9.9 ps at FF in the flow) | +29.7, +17.7, +6.2 ps (+6.4 ps at FF in the flow) |
+| Flat timing across the hierarchy, registers and SRAMs (own check); 1.2: at least +45 ps setup, +5 ps hold | \- | +62.6 ps setup at SS, +10.6 ps hold at FF |
+| Port budgets: 550 ps `ing_*`, 450 ps `port_down`, 500 ps `egr_*`, 4 ns ring, 8 ns TAP | 40% of the period outside the slice on every pin (derived in the plan); port skew 11.0 ps (limit 55.6 ps) | as specified, minimum input delays 0 ps; port skew 23.3 ps |
+| Clock insertion at SS (sign-off), skew between registers; 1.2: slice at most 185 ps and 30 ps, top at most 390 ps | 182.9 ps, 23.0 ps (own clock report 184.9 ps, 23.7 ps) | 345.6 ps, the later of `ring_clk` and `clk` (336.3 ps; own clock report 335.7 ps), 35.2 ps; slice pins 170.3 to 182.6 ps (1.1: 204.8 to 212.9 ps) |
+| Hold buffers by source at FF; 1.2: a third fewer than 1.1 (slice all, top own paths and slices) | 2,203 (1.1: 3,460) | 260 on own paths and slices (1.1: 840), 668 on ports (1.1: 782) |
+| Cells, planned 28,530 per slice and 42,402 in the top (synthesis of run r19); 1.2: fewer routed than 1.1 | 28,530 synthesized, 34,051 routed (1.1: 35,418), of which 504 spares | 41,507 synthesized, 52,722 routed (1.1: 53,141), of which 784 spares and 928 hold buffers |
+| SLVT at most 35% of cells at each level | 1.3% (the clock tree's 390 buffers and 60 gates) | 0.7% (the clock tree's buffers) |
+| Slice utilization 54%, outline 113.184 x 169.02 um (die area goal 19,129 to 19,131 um2) | 53.8% at synthesis, die 19,130.4 um2; 60.4% after routing | \- |
 | Channels between slices at most 12 um | \- | 8.64 and 8.96 um |
 | Routing: slice M1 to M6 with a third of M6 left to the top; top to M7; M8 and M9 power | M2 to M6, two M6 corridors of a sixth of the height each | M2 to M7, clock on M4 to M7, M8 and M9 power only |
-| Power at the peak workload (sign-off, TT, `+test=workload`) | 32.5 mW, of which 24.4 mW in the eight SRAMs | 164.6 mW, of which 139.1 mW in the slices and SRAMs |
-| Static IR drop at 1.25 x peak power, 3% per rail (0.6% slice and 1.8% top at the peak workload) | VDD 0.45%, VSS 0.23% | VDD 1.15%, VSS 1.28% from the bump sources; both levels added and scaled to 1.25x: VDD 2.00%, VSS 1.89% (own check) |
+| Power at the peak workload (sign-off, TT, `+test=workload`); 1.2: no higher than 1.1 | 32.54 mW, of which 24.4 mW in the eight SRAMs (1.1: 32.47 mW; missed, see open items) | 164.98 mW, of which 139.4 mW in the slices and SRAMs (1.1: 164.6 mW; missed) |
+| Static IR drop at 1.25 x peak power, 3% per rail (0.6% slice and 1.8% top at the peak workload) | VDD 0.31%, VSS 0.23% | VDD 1.16%, VSS 1.28% from the bump sources; both levels added and scaled to 1.25x: VDD 1.84%, VSS 1.89% (own check) |
 | Sustained rate at least 90% of 4 x LANES (LANES = 4) | 15.90 elements per cycle, 99% | 15.90 elements per cycle, 99% |
 | First egress beat within 16 cycles of the last child's final beat | 14 cycles | 14 cycles |
-| DRC and LVS | 0 DRC violations (markers of the rules that stock blocks break too are not judged); LVS 0 shorts, 0 of 35,920 nets open | 0 DRC violations; LVS 0 shorts, 0 of 54,478 nets open, 1,468 of 1,468 port labels |
-| Coverage and mutants | lines 99.7%, branches 99.0%; mutants 28 of 30, control 19 of 20 | patched RTL: lines 99.0%, branches 96.4%; mutants 30 of 30, control 18 of 20 |
-| Scan shift through every chain, final netlist (own check) | 4 chains pass | 20 chains pass (4 top, 16 in the slices), on the base and on the changed top |
-| MBIST names the failing engine (bench `+test=mbist_fault`) | RTL and both netlists | a slice-only, a job-table-only and a directory-only fault, every bit of MBIST_STATUS and STATUS, on the patched RTL and both netlists |
-| Metal-only change (`frozen` against the base's routed top) | \- | 0 cells added, removed, resized or moved; 64 nets routed again; V6 to M9 and every cell layer unchanged |
-| CI (`.ci/run`, empty build folder, 15 cores), aim 20 minutes | \- | 9 min 48 s on 4be072f, passed, with a release sign-off running beside it on the same cores (8 min 21 s on the 1.0 release commit) |
-| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS, base and changed top |
+| DRC and LVS | 0 DRC violations (markers of the rules that stock blocks break too are not judged); LVS 0 shorts, 0 of 34,552 nets open | 0 DRC violations; LVS 0 shorts, 0 of 54,027 nets open, 1,468 of 1,468 port labels |
+| Coverage and mutants | lines 99.7%, branches 99.0%; mutants 28 of 30, control 19 of 20 | lines 99.0%, branches 96.4%; mutants 30 of 30, control 18 of 20 |
+| Scan shift through every chain, final netlist (own check) | 4 chains pass | 20 chains pass (4 top, 16 in the slices); `engine_flags[1:0]` at flops 2045 and 2046 of chain 3 |
+| MBIST names the failing engine (bench `+test=mbist_fault`) | RTL and both netlists | a slice-only, a job-table-only and a directory-only fault, every bit of MBIST_STATUS and STATUS, on the RTL and both netlists |
+| CI (`.ci/run`, empty build folder, 15 cores), aim 20 minutes | \- | 7 min 53 s on 735abdc, passed, on otherwise idle cores (9 min 48 s for release 1.1 with its patched-bench lane) |
+| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS |
 
 The SRAM power is the specification's 3 mW for each 256x64 and 0.8 mW for
 each 32x46 macro, since sign-off times the SRAMs from views without their
@@ -104,15 +113,16 @@ folder before you start, since a full build takes several gigabytes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the bench and coverage of the patched sources of the metal-only change, the slice flow through placement with its checks, equivalence of the placed netlist, early sign-off of both levels and the floorplan check with its spare cells, in lanes side by side (see tools/README.rst for its time) |
-| `make signoff` | both levels from synthesis to GDS, the metal-only change of release 1.1, sign-off of the slice, the base top and the changed top, and the project's own checks on the base and on the changed top (`SIGNOFF_OPTIONS=--release` for a release, `--record` to renew `runs/signoff.csv`) |
-| `make eco` | the metal-only change on the routed base top: the patch of `eco/` applied to a copy of the sources, the patched RTL synthesized, the change mapped onto spare cells and its nets routed with every other net held, in `build/acm_top_eco` |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the slice flow through placement with its checks, equivalence of the placed netlist, early sign-off of both levels and the floorplan check with its spare cells, in lanes side by side (see tools/README.rst for its time) |
+| `make signoff` | both levels from synthesis to GDS, sign-off of the slice and the top, and the project's own checks (`SIGNOFF_OPTIONS=--release` for a release, `--record` to renew `runs/signoff.csv`) |
+| `make eco ECO_SCRIPT=... ECO_BASE=...` | a metal-only fix on a released top: the checkout's changed RTL synthesized, the fix mapped onto the spare cells of the top in `ECO_BASE` by its change script, and its nets routed with every other net held, in `build/acm_top_eco` (see the integration notes) |
 | `make slice-routed` | the slice from synthesis to GDS, with its abstract and timing views |
 | `make top-routed` | the top from synthesis to GDS, with the slice's views |
-| `make checks` | the project's own checks: scan shift through every chain, control outputs known after reset, flat timing across the hierarchy, the spare cells of both levels, and the targets that sign-off does not measure (`make checks-eco` runs scan shift, control outputs and flat timing on the changed top) |
+| `make checks` | the project's own checks: scan shift through every chain, control outputs known after reset, flat timing across the hierarchy, the spare cells of both levels, and the targets that sign-off does not measure, release 1.2's goals among them (`make checks-eco` runs scan shift, control outputs and flat timing on a top after a metal-only fix) |
 | `make checks-test` | each own check fed a known fault from `tests/cases`, which it must find |
-| `make handoff` | the hand-off views of the slice and of the changed top in `build/handoff`, with the check of the top's abstract and timing model against the routed top (`make handoff-test` shows the check failing on planted faults; `HANDOFF_TOP=build/acm_top` hands off the base top) |
-| `make clock-balance` | each level's clock balance per corner, and for the top each slice pin against the spine |
+| `make handoff` | the hand-off views of the slice and the top in `build/handoff`, with the check of the top's abstract and timing model against the routed top (`make handoff-test` shows the check failing on planted faults; `HANDOFF_TOP=build/acm_top_eco` hands off a top after a metal-only fix) |
+| `make clock-balance` | each level's clock report per corner: insertion, skew, gated and ungated flops, SRAMs, and for the top each slice's flops against the spine |
+| `make hold-sources` | each level's hold buffers by the startpoint of their worst hold path at FF |
 | `make unit-sizes` | cells and flops by unit, from a synthesis that keeps every module |
 | `make ir-maps IR_SIGNOFF=FOLDER` | the IR-drop maps of both levels from a sign-off run |
 | `make pin-order` | the committed pin order in `doc/` from the routed layouts |
@@ -127,9 +137,42 @@ gave the same routed DEF files as an earlier build of the same layout inputs.
 - [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking and the derived sizes and margins
 - [doc/interface.rst](doc/interface.rst): ports, registers and the rules at every boundary
 - [doc/integration.rst](doc/integration.rst): integration notes for a chip team, with the hand-off views
-- [doc/release_notes.rst](doc/release_notes.rst): what releases 1.0 and 1.1 contain and their known limits
+- [doc/release_notes.rst](doc/release_notes.rst): what releases 1.0, 1.1 and 1.2 contain and their known limits
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [runs/runs.rst](runs/runs.rst): the run table and the record of each run that decided something
+
+## Closed in release 1.2
+
+- **Per-engine MBIST fail flags in the RTL.** The flags of release 1.1's
+  metal-only change are part of the RTL and the bench, and the interface's 1.1
+  register map stands. The two `engine_flags` flops on `clk` are on the top's
+  chain 3, which `make scan-shift` lists and shifts; the TAP's four
+  synchronizer flops on `tck` stay off the chains with the rest of the TAP.
+  The flags' crossing into the TAP is declared in the top's own configuration,
+  and the crossings check passes with no new `other` entry. The 1.1 change's
+  patch, mapping script, configuration, patched copy and CI lane are retired;
+  `make eco` keeps the general steps of a fix.
+- **Clock insertion and skew.** The slice's insertion at SS is 182.9 ps with
+  23.0 ps between flops (222 ps and 39 ps), and the top's 345.6 ps (418 ps),
+  with its tree to the slice pins 30 ps shorter than in 1.1. SLVT tree
+  buffers and gates make each level of the tree about 15% faster, the SRAMs
+  are clocked 30 ps before their flops, and the top meets the slices' flop
+  mean with an allowance for the spine's growth in routing (runs r28, r29).
+- **Setup and hold margins.** Setup at SS is +91.2 ps in the slice (+53.8 ps)
+  and +74.5 ps at the top (+69.5 ps); hold at FF +9.7 ps and +6.2 ps (+7.0 and
+  +2.0 ps); flat timing +62.6 ps and +10.6 ps (+48.2 and +7.8 ps). The lane 2
+  adder path's launch-capture skew came from 130 ps of derated, unshared tree
+  behind two clock gates; its branches now differ by 5 ps before derates.
+- **Hold buffers.** The slice has 2,203 (3,460), the top 260 on paths from its
+  own registers and the slices (840) and 668 on port paths (782), counted by
+  the startpoint of each buffer's worst hold path (`make hold-sources`).
+- **Routed cells.** 34,051 in the slice (35,418) and 52,722 at the top
+  (53,141).
+- **Flow against sign-off.** The flow's final report picked the inputs'
+  reference register before any wire had parasitics, which made release 1.1's
+  top hold at FF read 5.3 ps better than sign-off (run r27). It now reads the
+  constraints again after extraction, and its hold at FF lies within 0.2 ps of
+  sign-off's at both levels.
 
 ## Closed in release 1.1
 
@@ -145,9 +188,9 @@ gave the same routed DEF files as an earlier build of the same layout inputs.
   their groups, share and reach, and fail on a spare on a chain, a lost group
   and a short share (`tests/cases/spares_*`).
 - **Per-engine MBIST fail flags, as a metal-only change.** The patch in
-  `eco/` adds `MBIST_STATUS[7:6]` and `STATUS[4:3]` and keeps every 1.0 bit.
+  `eco/` of release 1.1's commit adds `MBIST_STATUS[7:6]` and `STATUS[4:3]` and keeps every 1.0 bit.
   `make eco` maps it onto 33 spares of the routed base top and routes its 64
-  nets with every other net held. The changed top signs off in
+  nets with every other net held. The changed top signed off in
   `signoff/acm_top_eco.toml` with `frozen` (no cell added, removed, resized or
   moved; V6 to M9 unchanged), `equiv` against the patched RTL synthesized and
   `rtl` against the patched RTL, and the bench's three single-fault MBIST runs
@@ -227,30 +270,34 @@ gave the same routed DEF files as an earlier build of the same layout inputs.
 
 ## Open items
 
-- **Top hold at FF is +2.0 ps** (+5.3 ps in 1.0). The worst path is an
-  ingress input, `ing_data[417]` into the stream 3 FIFO, whose 0 ps minimum
-  delay counts from the spine registers' mean clock arrival with no credit for
-  the shared clock path. The spine's tree, built around the spare groups, is
-  21 ps shallower at SS than in 1.0, and the flow's hold repair saw +7.3 ps on
-  its own timing (run r24). The top has 1,622 hold buffers (1,934 in 1.0).
-- **The slice's setup margin at SS is +53.8 ps** (+69.4 ps in 1.0), on the
-  FP32 adder of lane 2, whose launching flop behind the stage 1 clock gate is
-  clocked 38 ps after the capturing flop behind the stage 2 gate. The spare
-  groups take sites in the middle band among the adder lanes (run r24).
-- **The top's insertion delay is 418 ps at SS** (439 ps in 1.0). The slice pins
-  sit five buffer levels from the root and the slices' own trees add about
-  220 ps at SS, so the spine is built that much deeper. Larger buffers reached
-  the pins later and overflowed at global route (run r16).
-- **The change reroutes each base net that it joins.** The router cannot add a
-  branch to a net and keep the rest of its wires, so the 23 base nets that the
-  change joins were routed again whole. Four of them ran on M5 or M6, so those
-  masks changed by removed wires, and only V6 and up are kept (run r25). The
-  groups' tie nets were routed again too, so the spare inputs' vias did not
-  stay where the tie wires left them; M1 and V1 change in any case, since the
-  spares' open outputs need new vias.
-- **The change's flops are off the scan chains.** Scan neither loads nor
-  observes the change's 6 flops and 27 gates; the MBIST runs of the bench and
-  gate-level simulation cover them.
+- **Power at the TT workload is above release 1.1's at both levels**: 32.539
+  mW in the slice against 32.474 mW, and 164.98 mW at the top against
+  164.6 mW, 0.26 mW of that the four slices'. The SLVT clock network draws
+  0.10 mW more in each slice (buffers 0.064 mW, gates 0.024 mW, SRAM clock
+  buffers 0.014 mW), and the fewer hold buffers pay back 0.04 mW. Power
+  recovery after repair, SLVT ICGx1 gates and LVT leaf buffers did not close
+  it (run r28); the first saved 0.005 mW, the others broke the 185 ps
+  insertion goal. The top had no attempt of its own. Both stand in
+  `signoff/pending` (`slice_power`, `top_power`), and the power goals are
+  recorded in each configuration without a bound.
+- **The top's repair on the global routes can overflow beside the slice
+  pins.** Five of the top's decision runs stopped at global routing after the
+  repair, at 160 to 189% of the tracks at the spine's east edge beside
+  `u_slice2`'s upper pins (run r29). The release layout routes clean, but a
+  change that adds buffers there may not.
+- **The repair on the global routes keeps the constraints as read at the start
+  of its session**, so the inputs' reference register for that repair is
+  picked before any wire has parasitics. Picked again on the estimated wires,
+  it cost the slice's inputs hold after extraction and overflowed the top
+  (runs r28o, r29j); the final report reads the constraints again.
+- **The slices' flops sit 5 to 19 ps after the spine's at SS** in flat
+  timing, and 10 to 15 ps at FF, as the allowance for routing was measured on
+  a deeper spine. Flat timing meets setup with 62.6 ps and hold with 10.6 ps.
+- **The TAP's synchronizer flops for the engine flags are off the scan
+  chains**, as the TAP is; the MBIST runs of the bench and gate-level
+  simulation cover them.
+- **The steps of a metal-only fix have not been run on a 1.2 top.** They were
+  last run for release 1.1's change (run r25).
 - **The top's crossing entry for the slices' reset pins** is taken on its
   reason by the top's check; the slice's own check verifies the synchronizer
   behind each pin.
@@ -268,8 +315,8 @@ gave the same routed DEF files as an earlier build of the same layout inputs.
   bench drives the slice through the top only, so no test can give the slice
   that packet; the random run samples the fact behind the mutant, that no
   closed context holds sums.
-- **Mutant survivors** in r26: slice 9, 18 and 90, top 104 and 106, the same
-  on the patched RTL of the change. Mutants 9 and 106 rest on the SBY proofs,
+- **Mutant survivors** in r31: slice 9, 18 and 90, top 104 and 106, the
+  same as in releases 1.0 and 1.1. Mutants 9 and 106 rest on the SBY proofs,
   18 and 104 on interface rules
   ([runs/r13_mutants_mbist.rst](runs/r13_mutants_mbist.rst)), and sign-off
   counts all five as survivors. The SBY proofs are run by hand, not by
