@@ -16,7 +16,7 @@ if {$mode ni {func shift mbist}} {
 if {$mode eq "shift"} {
     set clk_period 10000
 } else {
-    set clk_period 1111
+    set clk_period 1000
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 
@@ -57,7 +57,7 @@ set_load 25 [all_outputs]
 # Every pin is registered inside the slice, and the top meets it with one register stage in the
 # spine. The top's share is the spine register's clock-to-output (about 100 ps at SS), two spine
 # buffers and up to 130 um of M6 to a far slice, about 250 ps in all, plus the skew between the
-# top's and the slice's clock trees. Inputs therefore arrive 40% of the period (444 ps) after the
+# top's and the slice's clock trees. Inputs therefore arrive 40% of the period (400 ps) after the
 # clock and outputs are due 40% before it, which leaves the slice 60% for its pin and register.
 source /opt/signoff/sdc.tcl
 set port_share 0.4

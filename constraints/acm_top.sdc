@@ -16,7 +16,7 @@ if {$mode ni {func shift mbist}} {
 if {$mode eq "shift"} {
     set clk_period 10000
 } else {
-    set clk_period 1111
+    set clk_period 1000
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 
@@ -81,7 +81,7 @@ set_input_delay {*}$outside -min 0 [get_ports port_down*]
 # Scan
 # Scan data moves only in shift mode, where the tester takes 40% of the 10 ns period. In the
 # functional and MBIST modes scan_en holds every chain off and the tester holds the scan ports
-# still, so they take only 10% of the 900 MHz period, which leaves the wire from the north edge
+# still, so they take only 10% of the core period, which leaves the wire from the north edge
 # to the far slices' chains its share.
 set scan_budget [expr {round(($mode eq "shift" ? 0.4 : 0.1) * $clk_period)}]
 set scan_inputs [get_ports {scan_in* scan_en test_mode}]

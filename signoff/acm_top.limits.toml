@@ -5,10 +5,11 @@ kit = "asap7"
 # the top's own 16,000 cells; synthesis settings alone move the count by half
 cells = 32000
 
+# 1 GHz grade from release 2.0; release 1.2 is the 900 MHz part
 [[timing.clock]]
 name = ["clk"]
 modes = ["func", "mbist"]
-period_ns = 1.111
+period_ns = 1.000
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -60,9 +61,10 @@ ir_drop_pct = 1.8
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# 3 mW and 0.8 mW at the 900 MHz peak workload; the same accesses at 1 GHz
 [power]
-macro_mw.fakeram_256x64 = 3.0
-macro_mw.fakeram_32x46 = 0.8
+macro_mw.fakeram_256x64 = 3.333
+macro_mw.fakeram_32x46 = 0.889
 
 # sustained workload: elements accumulated per cycle by the four slices, against 4 x LANES
 [[goal]]
