@@ -112,10 +112,11 @@ control-outputs-test:
 # TOP_STAGE=4_place times the placed top without parasitics of its own.
 FLAT_TOP_SPEF = $(if $(filter 6_final,$(TOP_STAGE)),$(TOP_DIR)/6_final.spef,none)
 FLAT_EXTRA ?=
+FLAT_SDC ?= constraints/acm_top.sdc
 flat_timing = mkdir -p $(1) && cd $(1) && env CORNER=$(2) TOP=acm_top BLOCK=acm_slice \
   LIBS="$(abspath $(LIBS_$(2)))" TOP_NETLIST=$(abspath $(TOP_NETLIST)) BLOCK_NETLIST=$(abspath $(SLICE_NETLIST)) \
   TOP_SPEF=$(if $(filter none,$(FLAT_TOP_SPEF)),none,$(abspath $(FLAT_TOP_SPEF))) BLOCK_SPEF=$(abspath $(SLICE)/6_final.spef) \
-  SDC=$(ROOT)/constraints/acm_top.sdc REPORT=$(2).rpt EXTRA_TCL=$(if $(FLAT_EXTRA),$(abspath $(FLAT_EXTRA))) \
+  SDC=$(ROOT)/$(FLAT_SDC) REPORT=$(2).rpt EXTRA_TCL=$(if $(FLAT_EXTRA),$(abspath $(FLAT_EXTRA))) \
   laypnr -threads $(THREADS) -no_init -no_splash -exit $(ROOT)/scripts/flat_timing.tcl 2>&1 | tee $(2).log \
   | sed -n -u '/^flat_timing:/s/^/$(2) /p'
 
