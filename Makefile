@@ -227,6 +227,42 @@ $(BUILD)/%/hold_sources_FF.txt: $(BUILD)/%/6_route.odb $(BUILD)/%/6_final.spef f
 .PHONY: hold-sources
 hold-sources: $(BUILD)/acm_slice/hold_sources_FF.txt $(BUILD)/acm_top/hold_sources_FF.txt
 
+# Routed timing at another period
+# Times the routed levels of BUILD with the constraints in PERIOD_SDC_DIR, setup at SS and hold
+# at FF, at each level and flat, and sorts each failing endpoint by unit and by cause. BUILD may
+# hold another commit's build, whose stages are read and never rebuilt. PERIOD_SDC_COMMIT takes
+# the constraints of a commit in place of the checkout's.
+PERIOD_SDC_COMMIT ?=
+PERIOD_NAME ?= $(if $(PERIOD_SDC_COMMIT),$(PERIOD_SDC_COMMIT),checkout)
+PERIOD_OUT = $(BUILD)/period_$(PERIOD_NAME)
+PERIOD_SDC_DIR = $(if $(PERIOD_SDC_COMMIT),$(PERIOD_OUT)/constraints,constraints)
+PERIOD_CLASSES = python3 scripts/endpoint_classes.py --macro acm_slice
+period_level = test -s $(BUILD)/$(1)/6_route.odb -a -s $(BUILD)/$(1)/6_final.spef \
+  || { echo "make: no routed $(1) in $(BUILD)" ; exit 1 ; } ; \
+  $(call layout,$(1),period_timing,DB_IN=$(ROOT)/$(BUILD)/$(1)/6_route.odb SPEF=$(ROOT)/$(BUILD)/$(1)/6_final.spef \
+    CORNER=$(2) SDC=$(ROOT)/$(PERIOD_SDC_DIR)/$(1).sdc REPORT=$(ROOT)/$(PERIOD_OUT)/$(1)_$(2),8_period_$(2)) ; \
+  cd $(ROOT) && $(PERIOD_CLASSES) $(PERIOD_OUT)/$(1)_$(2).json --title "$(1) at $(2), constraints $(PERIOD_NAME)" \
+    -o $(PERIOD_OUT)/$(1)_$(2)_classes.txt > /dev/null
+.PHONY: period-timing
+period-timing:
+	@echo "make: routed timing of $(BUILD) with the constraints of $(PERIOD_NAME)"
+	@rm -rf $(PERIOD_OUT) && mkdir -p $(PERIOD_OUT) $(PERIOD_SDC_DIR)
+	@$(if $(PERIOD_SDC_COMMIT),for level in acm_slice acm_top ; do \
+	  git show $(PERIOD_SDC_COMMIT):constraints/$$level.sdc > $(PERIOD_SDC_DIR)/$$level.sdc ; done)
+	@( $(call period_level,acm_slice,SS) ) & slice_setup=$$! ; ( $(call period_level,acm_slice,FF) ) & slice_hold=$$! ; \
+	  ( $(call period_level,acm_top,SS) ) & top_setup=$$! ; ( $(call period_level,acm_top,FF) ) & top_hold=$$! ; \
+	  status=0 ; for job in $$slice_setup $$slice_hold $$top_setup $$top_hold ; do wait $$job || status=1 ; done ; \
+	  exit $$status
+	@$(MAKE) --no-print-directory CHECKS=$(PERIOD_OUT) FLAT_SDC=$(PERIOD_SDC_DIR)/acm_top.sdc \
+	  FLAT_EXTRA=flow/failing_paths.tcl flat-timing > $(PERIOD_OUT)/flat.log 2>&1 || true
+	@for corner in SS FF ; do test -s $(PERIOD_OUT)/flat_timing/$$corner.rpt -a -s $(PERIOD_OUT)/flat_timing/$$corner.json \
+	  || { echo "make: flat timing wrote no report at $$corner, see $(PERIOD_OUT)/flat.log" ; exit 1 ; } ; \
+	  $(PERIOD_CLASSES) --depth 3 $(PERIOD_OUT)/flat_timing/$$corner.json --title "flat at $$corner, constraints $(PERIOD_NAME)" \
+	    -o $(PERIOD_OUT)/flat_$${corner}_classes.txt > /dev/null ; done
+	@grep -h 'wns\|tns' $(PERIOD_OUT)/*.txt | paste - - | sed 's/^/period_timing: /' ; \
+	  grep -h 'flat_timing: .* worst' $(PERIOD_OUT)/flat.log || true
+	@grep -H -A7 '^class' $(PERIOD_OUT)/*_classes.txt | grep -v ' 0  *0.0  *0.0$$' || true
+
 # Prove the synthesized netlists
 $(BUILD)/%/1_synth.equiv: $(BUILD)/%/1_synth.v
 	@echo "make: equivalence of $*"
