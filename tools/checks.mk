@@ -149,7 +149,8 @@ CHECK_TARGETS = python3 scripts/check_targets.py --slice-def $(SLICE)/6_final.de
   --slice-report $(SIGNOFF_RUN_acm_slice)/report.json --top-report $(SIGNOFF_RUN_acm_top)/report.json \
   --flat-setup $(CHECKS)/flat_timing/SS.rpt --flat-hold $(CHECKS)/flat_timing/FF.rpt \
   --slice-hold-sources $(SLICE)/hold_sources_FF.txt --top-hold-sources $(BUILD)/acm_top/hold_sources_FF.txt \
-  --top-clocks $(BUILD)/acm_top/clock_balance_SS.txt
+  --top-clocks $(BUILD)/acm_top/clock_balance_SS.txt \
+  --slice-flow-summary $(SLICE)/6_route_summary.txt --top-flow-summary $(BUILD)/acm_top/6_route_summary.txt
 TARGET_REPORTS = $(SLICE)/hold_sources_FF.txt $(BUILD)/acm_top/hold_sources_FF.txt \
   $(foreach level,acm_slice acm_top,$(foreach corner,$(BALANCE_CORNERS),$(BUILD)/$(level)/clock_balance_$(corner).txt))
 
@@ -159,7 +160,7 @@ check-targets: flat-timing $(TARGET_REPORTS)
 	@mkdir -p $(CHECKS)/targets
 	@$(CHECK_TARGETS) --top-def $(BUILD)/acm_top/6_final.def 2>&1 | tee $(CHECKS)/targets/check.log
 
-# Show that the target check fails on a wide channel and a mirrored slice
+# Show that the target check fails on a wide channel, a mirrored slice and each release goal
 check-targets-test: $(TARGET_REPORTS)
 	@echo "checks: targets of acm_top with tests/cases/targets_faults.sed"
 	@mkdir -p $(CHECKS)/targets_test
@@ -173,17 +174,18 @@ check-targets-test: $(TARGET_REPORTS)
 	  && grep -q 'FAIL slice_orientation: .*u_slice2 MY faces away from the spine' $(CHECKS)/targets_test/check.log \
 	  || { echo "checks: the target check missed a fault of tests/cases/targets_faults.sed" ; exit 1 ; }
 	@rm -f $(CHECKS)/targets_test/6_final.def
-	@echo "checks: release 1.2 goals of the target check with tests/cases/targets_*_fault.*"
+	@echo "checks: release 2.0 goals of the target check with tests/cases/targets_*_fault.*"
 	@if $(CHECK_TARGETS) --top-def $(BUILD)/acm_top/6_final.def --flat-setup tests/cases/targets_flat_setup_fault.rpt \
 	  --top-hold-sources tests/cases/targets_hold_sources_fault.txt --top-clocks tests/cases/targets_top_clocks_fault.txt \
-	  > $(CHECKS)/targets_test/goals.log 2>&1 ; then \
+	  --top-flow-summary tests/cases/targets_flow_hold_fault.txt > $(CHECKS)/targets_test/goals.log 2>&1 ; then \
 	  echo "checks: the target check passed tests/cases/targets_*_fault.*" ; exit 1 ; fi
-	@grep -E 'FAIL (flat_margins|hold_buffers|slice_pin_latency)' $(CHECKS)/targets_test/goals.log
-	@grep -q 'FAIL flat_margins: setup +30.0 ps' $(CHECKS)/targets_test/goals.log \
+	@grep -E 'FAIL (flat_margins|hold_buffers|flow_hold|slice_pin_latency)' $(CHECKS)/targets_test/goals.log
+	@grep -q 'FAIL flat_margins: setup +10.0 ps' $(CHECKS)/targets_test/goals.log \
 	  && grep -q 'FAIL hold_buffers: .*slice outputs 700 ' $(CHECKS)/targets_test/goals.log \
+	  && grep -q 'FAIL flow_hold: .*acm_top flow +99.0 ps' $(CHECKS)/targets_test/goals.log \
 	  && grep -q 'FAIL slice_pin_latency: .*u_slice2/clk 230.0' $(CHECKS)/targets_test/goals.log \
 	  || { echo "checks: the target check missed a fault of tests/cases/targets_*_fault.*" ; exit 1 ; }
-	@echo "checks: the target check found the thin flat margin, the hold buffers and the late slice pin"
+	@echo "checks: the target check found the thin flat margin, the hold buffers, the flow's optimistic hold and the late slice pin"
 	@echo "checks: the target check found the wide channel and the mirrored slice"
 
 # IR maps
