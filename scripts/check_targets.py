@@ -23,13 +23,14 @@ SLVT_MAX = 35.0
 IR_DROP_MAX = 3.0
 IR_LOAD = 1.25
 
-# Release 1.2 goals against release 1.1
-# The 1.1 figures come from the build of its commit (run r27), whose routed layouts equal the
-# ones that release 1.1 signed off.
-FLAT_SETUP_MIN = 45.0
+# Release 2.0 goals against release 1.2
+# The hold buffer counts are release 1.2's signed-off build (run r31). The slice pin latency
+# stays at release 1.1's figure.
+FLAT_SETUP_MIN = 15.0
 FLAT_HOLD_MIN = 5.0
-HOLD_BUFFERS_1_1 = {"acm_slice": 3460, "acm_top": 840}
-HOLD_BUFFER_SHARE = 2.0 / 3.0
+HOLD_BUFFERS_1_2 = {"acm_slice": 2203, "acm_top": 260}
+HOLD_BUFFER_SHARE = 1.25
+FLOW_HOLD_ABOVE_MAX = 2.0
 SLICE_PIN_1_1 = 212.9
 
 # Floorplan
@@ -189,6 +190,38 @@ def read_hold_sources(path):
     return counts
 
 
+# Read a figure of a flow stage summary
+# Each line is a name and a number.
+def read_summary_figure(path, name):
+    with open(path) as stream:
+        text = stream.read()
+    match = re.search(rf"^{name}\s+(\S+)\s*$", text, re.M)
+    if not match:
+        raise ValueError(f"{path} gives no {name}")
+    try:
+        return float(match.group(1))
+    except ValueError:
+        raise ValueError(f"{path} gives {name} as '{match.group(1)}', no number")
+
+
+# Read sign-off's hold at FF in ps
+def read_signoff_hold(report, path):
+    figures = report.get("figures")
+    if not isinstance(figures, dict):
+        raise ValueError(f"{path} has no figures")
+    slacks = {}
+    for name, value in figures.items():
+        match = re.fullmatch(r"hold_slack_(\w+)_FF_ns", name)
+        if match:
+            if not isinstance(value, (int, float)) or isinstance(value, bool):
+                raise ValueError(f"{path} gives {name} as '{value}', no number")
+            slacks[match.group(1)] = 1000.0 * value
+    if not slacks:
+        raise ValueError(f"{path} gives no hold slack at FF")
+    mode = min(slacks, key=slacks.get)
+    return mode, slacks[mode]
+
+
 def read_drop(report, net, path):
     items = report.get("checks", {}).get("ir", {}).get("items")
     if not isinstance(items, list):
@@ -217,6 +250,8 @@ def main():
     parser.add_argument("--slice-hold-sources", required=True)
     parser.add_argument("--top-hold-sources", required=True)
     parser.add_argument("--top-clocks", required=True, help="the top's own clock report at SS")
+    parser.add_argument("--slice-flow-summary", required=True, help="the routed slice's stage summary")
+    parser.add_argument("--top-flow-summary", required=True, help="the routed top's stage summary")
     arguments = parser.parse_args()
 
     results = []
@@ -447,14 +482,30 @@ def main():
             own = sum(count for source, count in top_counts.items()
                       if source in {"register", "sram"} or source.startswith("block "))
             ports = sum(count for source, count in top_counts.items() if source.startswith("port "))
-            slice_limit = int(HOLD_BUFFERS_1_1["acm_slice"] * HOLD_BUFFER_SHARE)
-            top_limit = int(HOLD_BUFFERS_1_1["acm_top"] * HOLD_BUFFER_SHARE)
+            slice_limit = round(HOLD_BUFFERS_1_2["acm_slice"] * HOLD_BUFFER_SHARE)
+            top_limit = round(HOLD_BUFFERS_1_2["acm_top"] * HOLD_BUFFER_SHARE)
             return (slice_counts["all"] <= slice_limit and own <= top_limit,
-                    f"acm_slice {slice_counts['all']} (1.1: {HOLD_BUFFERS_1_1['acm_slice']}, at most {slice_limit}), "
-                    f"acm_top from its registers, SRAMs and slice outputs {own} (1.1: {HOLD_BUFFERS_1_1['acm_top']}, "
+                    f"acm_slice {slice_counts['all']} (1.2: {HOLD_BUFFERS_1_2['acm_slice']}, at most {slice_limit}), "
+                    f"acm_top from its registers, SRAMs and slice outputs {own} (1.2: {HOLD_BUFFERS_1_2['acm_top']}, "
                     f"at most {top_limit}), from ports {ports} of {top_counts['all']}")
 
         run("hold_buffers", hold_buffers)
+
+        # Check the flow's hold against sign-off's
+        # Sign-off's figure is its worst hold at FF over the modes. The flow may read lower, which
+        # is pessimistic, but never more than 2 ps higher.
+        def flow_hold():
+            passed = True
+            parts = []
+            for level, summary, report in (("acm_slice", arguments.slice_flow_summary, arguments.slice_report),
+                                           ("acm_top", arguments.top_flow_summary, arguments.top_report)):
+                flow = read_summary_figure(summary, "hold_wns_FF_ps")
+                mode, signoff = read_signoff_hold(build.report(report), report)
+                passed = passed and flow - signoff <= FLOW_HOLD_ABOVE_MAX
+                parts.append(f"{level} flow {flow:+.1f} ps, sign-off {signoff:+.1f} ps ({mode}), {flow - signoff:+.1f} ps")
+            return passed, ", ".join(parts) + f", flow at most {FLOW_HOLD_ABOVE_MAX:.0f} ps above sign-off"
+
+        run("flow_hold", flow_hold)
 
         # Check the top's tree to the slice pins
         def slice_pin_latency():

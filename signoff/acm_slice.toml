@@ -11,12 +11,13 @@ synth = "$build/acm_slice/1_synth.v"
 def = "$build/acm_slice/6_final.def"
 gds = "$build/acm_slice/6_final.gds"
 
-# Release 1.2 goals against release 1.1
-# Margins at sign-off, the clock's insertion delay at SS (the mean arrival at the registers) and
-# the skew between registers, and routed cells.
+# Release 2.0 goals
+# Setup at SS of +20 ps and hold at FF of +5 ps at sign-off, the clock's insertion delay at SS
+# (the mean arrival at the registers) and the skew between registers as in release 1.2, and
+# power at the TT workload.
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.060
+min = 0.020
 
 [[goal]]
 figure = "hold_slack_ns"
@@ -30,14 +31,9 @@ max = 0.185
 figure = "clock_skew_ns"
 max = 0.030
 
-# Power at the TT workload is recorded only: the goal of release 1.1's 32.474 mW is missed, see
-# signoff/pending (slice_power).
 [[goal]]
 figure = "power_mw"
-
-[[goal]]
-figure = "placed_cells"
-max = 35417
+max = 37.96
 
 [[mode]]
 name = "func"

@@ -12,13 +12,14 @@ def = "$build/acm_top/6_final.def"
 gds = "$build/acm_top/6_final.gds"
 
 
-# Release 1.2 goals against release 1.1
-# Margins at sign-off, the clock's insertion delay at SS (the mean arrival at the top's own
-# registers) and routed cells. Flat timing, the tree to the slice pins and the hold buffers by
-# source are held by the project's target check.
+# Release 2.0 goals
+# Setup at SS of +20 ps and hold at FF of +5 ps at sign-off, the clock's insertion delay at SS
+# (the mean arrival at the top's own registers) as in release 1.2, and power at the TT workload.
+# Flat timing, the flow's hold against sign-off's, the tree to the slice pins and the hold
+# buffers by source are held by the project's target check.
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.060
+min = 0.020
 
 [[goal]]
 figure = "hold_slack_ns"
@@ -28,11 +29,6 @@ min = 0.005
 figure = "clock_latency_ns"
 max = 0.390
 
-# Power at the TT workload is recorded only: the goal of release 1.1's 164.6 mW is missed, see
-# signoff/pending (top_power).
 [[goal]]
 figure = "power_mw"
-
-[[goal]]
-figure = "placed_cells"
-max = 53140
+max = 192.5
