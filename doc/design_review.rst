@@ -329,3 +329,51 @@ configuration.
        of a metal-only fix stay, and the integration notes say how a fix on
        1.2 parts is made with them.
      - the top's crossings check, with no new ``other`` entry (release run)
+
+Findings on the release 2.0 plan
+================================
+
+The plan for release 2.0, the 1 GHz grade of release 1.2's block, was read
+against the requirements, the locked limits and release 1.2's records. Its
+budgets for the grade were recomputed: the boundary split, the port budgets,
+the SRAM read, power, IR drop, the SLVT share and the latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The port budgets count from the mean clock arrival at the top's port
+       registers, 336 ps at SS and 205 ps at FF for ``clk`` in release 1.2.
+       The rebuilt trees may move it as far as the 390 ps insertion goal.
+       With the arrival at 360 ps at SS and 220 ps at FF, a chip that kept
+       1.2's figures sees ``egr_*`` 24 ps late and loses 15 ps of hold on
+       every input at FF, where the top's worst hold is +6.2 ps. The planned
+       run at 1.111 ns times only the inside of the block and passes.
+     - high
+     - Fixed. The plan no longer calls the grade a drop-in for 1.2's timing
+       views, and names the run at 1.111 ns as the block's side only. The
+       integration notes give the arrivals of ``clk`` and ``ring_clk`` at
+       the port registers at SS, TT and FF for 1.2 and 2.0 side by side, and
+       say that a chip takes the grade with its own views and re-times its
+       side to them.
+     - a table of the port-register arrivals per corner, 1.2 against 2.0,
+       from the release run's clock report (integration notes)
+   * - G2
+     - Release 1.2's commit holds the 900 MHz limits. With the 1 GHz limits
+       locked beside it, its rebuild and any fix on a 1.2 part fail the lock
+       check, and copying the new limits into it fails the constraints
+       check, because its constraints set 1.111 ns. The checkout's lock check
+       fails until the grade's first commit.
+     - medium
+     - Fixed. Release 1.2 and fixes on 1.2 parts are signed off against the
+       900 MHz limits, which are put back in the locked limits for any later
+       work on 1.2 parts. The grade's first commit copies the new limits and
+       moves the constraints' period with them.
+     - CI's lock check on the grade's first commit, d7d8813, where sign-off's
+       lock check passes

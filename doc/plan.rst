@@ -9,11 +9,13 @@ chunks of 128 BF16 elements. The engine adds the chunks of every child in
 FP32, rounds the sum to BF16 and sends it to the parent port once every live
 child has arrived or has been pruned.
 
-The engine is built in ASAP7 for a 900 MHz core clock (1.111 ns). It has one
-top level, ``acm_top``, and four identical hardened slices, ``acm_slice``
-(instances ``u_slice0`` to ``u_slice3``). The top holds the job table, the
-context directory, the crossbar, the parent credits, the timeout scanner and
-the register ring. Each slice holds 32 contexts with their partial sums and
+The engine is built in ASAP7 for a 1 GHz core clock (1.000 ns) from release
+2.0. Release 1.2 is the same block for a 900 MHz clock (1.111 ns) and is built
+from its own commit. The engine has one top level, ``acm_top``, and four
+identical hardened slices, ``acm_slice`` (instances ``u_slice0`` to
+``u_slice3``). The top holds the job table, the context directory, the
+crossbar, the parent credits, the timeout scanner and the register ring. Each
+slice holds 32 contexts with their partial sums and
 ``LANES`` = 4 FP32 accumulate lanes, so a slice takes one beat every two
 cycles. There are 38 SRAM macros in all: eight
 ``fakeram_256x64`` in each slice, and two ``fakeram_256x64`` and four
@@ -445,7 +447,7 @@ Clocking
      - Source
      - Logic
    * - ``clk``
-     - 1.111 ns (func, mbist), 10 ns (shift)
+     - 1.000 ns (func, mbist; 1.111 ns in release 1.2), 10 ns (shift)
      - port
      - datapath, lookup, slices, MBIST
    * - ``ring_clk``
@@ -584,7 +586,7 @@ Modes
      - Meaning
    * - func
      - ``scan_en`` = 0, ``test_mode`` = 0
-     - normal operation at 900 MHz
+     - normal operation at 1 GHz (900 MHz in release 1.2)
    * - shift
      - ``scan_en`` = 1, ``test_mode`` = 1
      - scan shift with ``clk`` and ``ring_clk`` at 100 MHz
@@ -758,12 +760,156 @@ that turns every other net into fixed special wires, and the routed nets are
 spliced into the changed layout. Nets that the change joins and that ran higher
 lose those wires, so the masks that change are counted per run.
 
+Release 2.0: the 1 GHz speed grade
+==================================
+
+Release 2.0 is the 1 GHz grade of the same block. ``clk`` runs at 1.000 ns in
+the func and mbist modes and at 10 ns in shift. Everything else is as in
+release 1.2: the function, register map and testbench, ``LANES`` = 4, the
+outline, floorplan and channels, the spare groups, the routing layers, the
+port budgets in ps (550 ps ``ing_*``, 450 ps ``port_down``, 500 ps ``egr_*``,
+4 ns ring, 8 ns TAP), the uncertainties (30 ps setup, 8 ps hold), the 5% OCV
+derates and the IR-drop shares (1.8% top and 0.6% slice at the workload).
+Release 1.2 remains the 900 MHz part and is built from its own commit
+(7695e1a).
+
+The locked limits carry the 1 GHz period and the SRAM power of the 1 GHz
+workload, 3.333 mW per 256x64 and 0.889 mW per 32x46 macro, which are the
+specification's 900 MHz figures for the same accesses. The constraints set
+``clk_period`` to 1000 ps at both levels, and the slice's port share stays 40%
+of the period, now 400 ps from the mean clock arrival. A rebuild of release
+1.2, or a fix on a 1.2 part, is signed off against the 900 MHz limits that it
+was built for. Those limits must be put back in the locked limits for that
+work, because its commit fails the lock check against the 1 GHz ones.
+
+Every figure measured on a layout elsewhere in this specification comes from
+release 1.2 or an earlier release, at 1.111 ns, until the grade's release run
+replaces it. The figures that follow from the period are derived under Sizes
+and margins for both releases. Every time inside the block is counted in
+``clk`` cycles, so the same register values give shorter times at 1 GHz. A
+timeout tick (``TICK_PERIOD``, 1,024 cycles after reset) lasts 1.024 us
+against 1.138 us at 900 MHz, and the switch sets ``TICK_PERIOD`` for the time
+it wants.
+
+Goals
+-----
+
+At 1.000 ns every path between registers loses 111 ps, so release 1.2's
+layouts would miss setup by about 20 ps in the slice, 37 ps at the top and
+49 ps in flat timing (estimate). Release 2.0 must meet the goals below, and
+release 1.2's figures are given beside them (run r31, at 1.111 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Item
+     - Release 2.0 goal
+     - Release 1.2 (r31)
+   * - setup at SS
+     - at least +20 ps at each level and +15 ps in flat timing
+     - +91.2 ps slice, +74.5 ps top, +62.6 ps flat
+   * - hold at FF
+     - at least +5 ps at each level and in flat timing
+     - +9.7 ps slice, +6.2 ps top, +10.6 ps flat
+   * - the flow's hold at FF
+     - within 2 ps of sign-off's, or more pessimistic
+     - within 0.2 ps
+   * - clock insertion at SS
+     - slice at most 185 ps with 30 ps of skew, top at most 390 ps
+     - slice 182.9 ps with 23.0 ps, top 345.6 ps
+   * - power at the TT workload
+     - at most 37.96 mW per slice and 192.5 mW at the top
+     - 32.539 mW per slice, 164.98 mW at the top
+   * - hold buffers by source at FF
+     - slice at most 2,754; top's own paths and slices at most 325; port
+       paths counted apart
+     - slice 2,203; top 260; ports 668
+   * - SLVT cells
+     - at most 35% at each level, reported by unit
+     - 1.3% and 0.7%, clock trees only
+   * - port skew
+     - 5% of the period, 50.0 ps
+     - 11.0 ps slice, 23.3 ps top (limit 55.6 ps)
+   * - IR drop at 1.25 times the 1 GHz workload
+     - 3% per rail, with the shares of the two levels
+     - VDD 1.84%, VSS 1.89% at 900 MHz, both levels added
+   * - sustained rate
+     - at least 90% of 4 x ``LANES``, 14.4 elements per cycle
+       (14.4 G elements/s at 1 GHz)
+     - 15.90 elements per cycle (15.9 G elements/s at 1 GHz, 14.3 G at
+       900 MHz)
+   * - completion latency
+     - at most 16 cycles (16 ns)
+     - 14 cycles (14 ns at 1 GHz, 15.6 ns at 900 MHz)
+
+The power goal keeps the energy of a cycle within 5% of release 1.2's. Each
+figure is 1.2's scaled by 1000/900 and by 1.05: 32.539 mW x 1.1667 = 37.96 mW
+per slice and 164.98 mW x 1.1667 = 192.5 mW at the top. The hold buffers are
+reported by source against release 1.2, and the target check allows 1.2's
+counts plus a quarter (2,203 x 1.25 = 2,754 rounded up, and 260 x 1.25 =
+325).
+
+Every other item of release 1.2 holds: the outline, channels and routing
+layers, DRC and LVS, the port budgets in ps, the spares, scan shift at 100 MHz
+with the engine flags on chain 3, at-speed MBIST on the final netlists (now at
+1.000 ns), the hand-off views, and CI within 20 minutes.
+
+Closure
+-------
+
+You start by timing release 1.2's routed layouts at 1.000 ns, at both levels
+and flat (``make period-timing``), which sorts every failing endpoint by unit
+and by cause: port, SRAM, hold buffer, clock skew, wire or logic depth. Each
+cause is then fixed where it arises, in this order:
+
+#. Placement and repair. Setup repair may take LVT and then SLVT cells on
+   failing paths only, with no blanket swap, and the SLVT share is reported by
+   unit. The clock trees keep their release 1.2 cells unless a report shows a
+   cause to change them.
+#. The RTL, only for a path that the reports show cannot meet its goal by
+   sizing and threshold voltage. A change is a retiming inside one level that
+   keeps every port's cycle behaviour. The locked testbench passes unchanged,
+   the completion latency stays within 16 cycles, and an arrival and a prune on
+   one context are still merged and tested for completion in one cycle.
+#. The boundary. The slice has 0.400 ns outside its pins against 0.570 ns
+   inside. The top's longest wire to a far slice (about 250 ps at SS,
+   estimate) and ``acc_ready`` into the crossbar's load enable must fit the
+   0.400 ns.
+
+In the clock runs of release 1.2 the repair on the global routes overflowed five
+tops beside the upper pins of ``u_slice2``, at 160 to 189% of the tracks at the
+spine's east edge (run r29). At 1 GHz the repair adds more buffers there, so
+that congestion is fixed at its cause first and judged at global route. The
+SRAMs keep their typical-only views with the 10% derate, so paths through them
+remain estimates.
+
+The 900 MHz chip
+----------------
+
+Inside the block every constraint keeps its value in ps or scales with the
+period, so a layout that meets 1.000 ns also meets 1.111 ns. One timing run of
+the 2.0 layouts at 1.111 ns with the flow's timer and release 1.2's constraints
+(``make period-timing PERIOD_SDC_COMMIT=7695e1a``) shows this, at both levels
+and flat. That run covers the block's side only.
+
+The port budgets count from the mean clock arrival at the top's port
+registers, and the rebuilt trees move it (336 ps at SS and 205 ps at FF for
+``clk`` in release 1.2). If it moved to 360 ps at SS and 220 ps at FF, a chip
+that kept 1.2's figures would see ``egr_*`` 24 ps late and lose 15 ps of hold
+on every input at FF. The grade is therefore not a drop-in for release 1.2's
+timing views. A chip takes it with its own views and re-times its side to
+them. The integration notes give the arrivals of ``clk`` and ``ring_clk`` at
+the port registers at SS, TT and FF for releases 1.2 and 2.0 side by side.
+
 Sizes and margins
 =================
 
 Figures in this section marked as estimates rest on the first estimate of the
 cell counts or on the typical-only SRAM model. The others come from synthesis
-and layout runs.
+and layout runs of release 1.2 and earlier. Figures that follow from the
+period are given for release 2.0 (1.000 ns), with release 1.2's (1.111 ns)
+beside them.
 
 Planned size
 ------------
@@ -1043,46 +1189,59 @@ inside the ring station, where ``ring_in_ready`` and ``ring_out_valid`` are
 each the AND of two flops. The top drives every slice input from a register and
 takes every slice output into a plain spine register, except ``acc_ready``,
 which goes into the crossbar's load enable (see Crossbar). A path across the
-boundary is therefore one register to one register, and the 1.111 ns period is
-split as follows.
+boundary is therefore one register to one register, and the period is split
+as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 56 22 22
 
    * - Share of the period
-     - ns
+     - Release 2.0, ns
+     - Release 1.2, ns
    * - outside the slice (top register, its buffers, the top wire)
+     - 0.400
      - 0.444
    * - setup uncertainty
      - 0.030
+     - 0.030
    * - inside the slice (pin to register, or register to pin)
+     - 0.570
      - 0.637
    * - period
+     - 1.000
      - 1.111
 
 The slice is constrained with an input and output delay of 40% of the period
-(0.444 ns) on every core-clock pin, measured from the mean clock arrival. Its
-reset pins are checked as recovery and removal in its timing views, so that the
-top has no unconstrained endpoint. The longest top wire runs from the spine to
-a far slice's pins, at least 122 um of unbuffered M6 (the near slice and the
-channel) in line with the corridor, and with the register's clock-to-output and buffers it takes about 250 ps at
-the slow corner (estimate), well inside the top's share. ``acc_ready`` carries
-logic as well as the wire, because it drives the load enable of the crossbar's
-output register, and it must fit the same share.
+(0.400 ns, and 0.444 ns in release 1.2) on every core-clock pin, measured from
+the mean clock arrival. Its reset pins are checked as recovery and removal in
+its timing views, so that the top has no unconstrained endpoint. The longest
+top wire runs from the spine to a far slice's pins, at least 122 um of
+unbuffered M6 (the near slice and the channel) in line with the corridor. With
+the register's clock-to-output and buffers it takes about 250 ps at the slow
+corner (estimate), inside the top's 400 ps. ``acc_ready`` carries logic as well
+as the wire, because it drives the load enable of the crossbar's output
+register, and it must fit the same share.
+
+Sign-off holds every register on a port path within 5% of the period of the
+mean clock arrival at every corner. That is 50.0 ps at 1.000 ns (55.6 ps at
+1.111 ns), at both levels. The scan ports are held still outside shift and take
+10% of the period in the func and mbist modes, 100 ps (111 ps in release 1.2).
 
 Lookup timing
 -------------
 
 The SRAM clock-to-output is 0.218 ns in the typical-only model and is derated
 by 10% to 0.240 ns. In the read cycle the read data goes straight into a
-register beside the macro, which uses about 0.3 ns of the period with the wire
-and setup. Comparing in the same cycle would put a corner-free 0.240 ns in
-front of about ten levels of compare and select logic, so the compare has a
-cycle of its own (``t+3``), with the full period for roughly ten of the 14 to
-18 levels that fit. In the read cycle the address runs from the request
-registers through the arbiter and the address multiplexer to the macro pins,
-which need 0.050 ns of setup.
+register beside the macro, which with the wire and setup uses about 0.3 ns,
+30% of the 1.000 ns period (27% of 1.111 ns). Comparing in the same cycle
+would put a corner-free 0.240 ns in front of about ten levels of compare and
+select logic, so the compare has a cycle of its own (``t+3``). That cycle
+gives the full period to roughly ten levels, where 13 to 16 fit at 1.000 ns
+(14 to 18 at 1.111 ns). These are estimates, as is every path through the
+SRAMs. In the read cycle the address runs from the request registers through
+the arbiter and the address multiplexer to the macro pins, which need 0.050 ns
+of setup.
 
 IR drop
 -------
@@ -1094,13 +1253,42 @@ slice (its pins to its cells), because the drops of the two levels add. At
 the nominal 0.7 V that is 12.6 mV for the top and 4.2 mV for each slice.
 
 The peak workload is the sustained testbench run. Each SRAM counts at its
-whole figure of 3 mW (256x64) or 0.8 mW (32x46), which is 32 x 3 + 2 x 3 +
-4 x 0.8 = 105.2 mW for the 38 macros. The kit's fakeram Liberty carries about
-2.4 mW of clock-pin internal power per macro at 900 MHz, so the flow gives the
-power analysis SRAM timing views without internal power, made at run time
-outside the repository, and the macro figures stand alone. With the cells the
-engine takes about 185 mW (estimate) on 0.0998 mm2, near 1.9 W/mm2, so the M8
-and M9 straps must be wide. At 0.7 V that is about 264 mA, or about 18 mA for
-each of the 15 VDD bumps at the peak workload and 22 mA at 1.25 times it
-(estimate). Each slice draws about 40 mW of it, 24 mW in its eight SRAMs
+whole figure from the limits, 3.333 mW per 256x64 and 0.889 mW per 32x46 at
+1 GHz. These are the specification's 3 mW and 0.8 mW at 900 MHz for the same
+accesses, which release 1.2 uses. The kit's fakeram Liberty carries about
+2.4 mW of clock-pin internal power per macro at 900 MHz (2.7 mW at 1 GHz), so
+the flow gives the power analysis SRAM timing views without internal power,
+made at run time outside the repository, and the macro figures stand alone.
+The cells' power is scaled with the clock from the first estimate.
+
+.. list-table:: Power and supply current at the peak workload (estimates)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Release 2.0, 1 GHz
+     - Release 1.2, 900 MHz
+   * - 38 SRAMs, 34 of 256x64 and 4 of 32x46
+     - 116.9 mW (34 x 3.333 + 4 x 0.889)
+     - 105.2 mW (34 x 3 + 4 x 0.8)
+   * - cells
+     - 88.7 mW
+     - 79.8 mW
+   * - engine, on 0.0995 mm2
+     - 205.5 mW, 2.1 W/mm2
+     - 185 mW, 1.9 W/mm2
+   * - current at 0.7 V
+     - 294 mA
+     - 264 mA
+   * - each of the 15 VDD bumps, at the workload and at 1.25 times it
+     - 19.6 mA, 24.5 mA
+     - 18 mA, 22 mA
+   * - one slice, of which its eight SRAMs
+     - 44.4 mW, 26.7 mW
+     - 40 mW, 24 mW
+
+The M8 and M9 straps must therefore be wide. The IR-drop limits in percent do
+not change with the clock. Release 1.2 drew 164.98 mW at 900 MHz (run r31),
+below the estimate, and its drops at 1.25 times the workload, both levels
+added (VDD 1.84%, VSS 1.89%), scale to about 2.04% and 2.10% at 1 GHz
 (estimate).

@@ -11,10 +11,10 @@ here.
 
 The release 1.2 scripts were run on these layouts: the clock report
 (``flow/clock_balance.tcl``, one corner a session) and the hold buffer count by
-source (``flow/hold_sources.tcl``, at FF), each through laypnr from the release
-1.2 checkout. Sign-off's power check ran on both levels (``--only power``) for
-the clock network's power, and its slack check on the top (``--only slack``)
-for the comparison of the flow's hold with sign-off's.
+source (``flow/hold_sources.tcl``, at FF), each in the layout tool from the
+release 1.2 checkout. Sign-off's power check ran on both levels (``--only
+power``) for the clock network's power, and its slack check on the top
+(``--only slack``) for the comparison of the flow's hold with sign-off's.
 
 Clocks at SS
 ------------
