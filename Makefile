@@ -259,7 +259,7 @@ period-timing:
 	  || { echo "make: flat timing wrote no report at $$corner, see $(PERIOD_OUT)/flat.log" ; exit 1 ; } ; \
 	  $(PERIOD_CLASSES) --depth 3 $(PERIOD_OUT)/flat_timing/$$corner.json --title "flat at $$corner, constraints $(PERIOD_NAME)" \
 	    -o $(PERIOD_OUT)/flat_$${corner}_classes.txt > /dev/null ; done
-	@grep -h 'wns\|tns' $(PERIOD_OUT)/*.txt | paste - - | sed 's/^/period_timing: /' ; \
+	@grep -h 'wns\|tns' $(PERIOD_OUT)/acm_*_[SF][SF].txt | paste - - | sed 's/^/period_timing: /' ; \
 	  grep -h 'flat_timing: .* worst' $(PERIOD_OUT)/flat.log || true
 	@grep -H -A7 '^class' $(PERIOD_OUT)/*_classes.txt | grep -v ' 0  *0.0  *0.0$$' || true
 
