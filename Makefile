@@ -263,6 +263,15 @@ period-timing:
 	  grep -h 'flat_timing: .* worst' $(PERIOD_OUT)/flat.log || true
 	@grep -H -A7 '^class' $(PERIOD_OUT)/*_classes.txt | grep -v ' 0  *0.0  *0.0$$' || true
 
+# Threshold flavours by unit
+# Counts each level's routed cells by unit and flavour. Like period-timing it reads the layouts of
+# BUILD as they are and rebuilds nothing.
+.PHONY: vt-share
+vt-share:
+	@$(foreach level,acm_slice acm_top,test -s $(BUILD)/$(level)/6_final.def || { echo "make: no routed $(level) in $(BUILD)" ; exit 1 ; } ; \
+	  ( $(call layout,$(level),vt_share,DEF_IN=$(ROOT)/$(BUILD)/$(level)/6_final.def REPORT=vt_share.txt,7_vt_share) ) ; \
+	  cat $(BUILD)/$(level)/vt_share.txt ; )
+
 # Prove the synthesized netlists
 $(BUILD)/%/1_synth.equiv: $(BUILD)/%/1_synth.v
 	@echo "make: equivalence of $*"
