@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 set_routing_layers -signal $routing_layers
 set_dont_use $dont_use
+set_max_transition $layout_max_slew [current_design]
 set block [ord::get_db_block]
 
 # Estimate clock wires on the trunk layer

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/load.tcl
 set_routing_layers -signal $routing_layers
 set_dont_use $dont_use
+set_max_transition $layout_max_slew [current_design]
 
 # Buffer the ports
 # Several pin registers take a reset or enable gate ahead of their D pin, and some output
@@ -12,7 +13,15 @@ set earlier_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
     dict set earlier_cells [$inst getName] 1
 }
-buffer_ports -inputs -outputs
+# Outputs take the level's own port buffer where it names one: the default, the smallest
+# buffer, is held against resizing below and can't drive the wire to the pin and the load
+# beyond it within the slew limit.
+buffer_ports -inputs
+if {$output_port_buffer ne ""} {
+    buffer_ports -outputs -buffer_cell $output_port_buffer
+} else {
+    buffer_ports -outputs
+}
 set port_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![dict exists $earlier_cells [$inst getName]]} {
@@ -43,7 +52,50 @@ puts "place: [llength $held] of [llength $port_buffers] port buffers held"
 # Place for timing
 global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
+
+# Put the output port buffers at their pins
+# The timing-driven placement leaves an output's buffer halfway to its register, and the
+# buffer's wire to the pin is then the port's own: with the buffer held, no repair can split
+# it. At 1 GHz such wires of 90 um on the slice's egress outputs reached 407 ps at the pin,
+# and 330 ps at the top's egress registers behind it (run r34). Moved to the core's edge
+# beside its pin, the buffer drives the pin at once, and the long wire from the register
+# becomes an inner net that repair can buffer. Detailed placement legalizes them below.
+if {$output_buffers_at_pins} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal] || [lsearch -exact $port_buffers [$inst getName]] < 0} {
+                continue
+            }
+            set box [$bterm getBBox]
+            set width [[$inst getMaster] getWidth]
+            set height [[$inst getMaster] getHeight]
+            set x [expr {([$box xMin] + [$box xMax]) / 2 - $width / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2 - $height / 2}]
+            set x [expr {max([$core xMin], min([$core xMax] - $width, $x))}]
+            set y [expr {max([$core yMin], min([$core yMax] - $height, $y))}]
+            $inst setLocation $x $y
+            incr moved
+        }
+    }
+    puts "place: $moved output port buffers moved to their pins"
+    estimate_parasitics -placement
+}
+
+# Repair slews and loads
+# The timer gives no slew to a net that set_case_analysis holds, while sign-off's timer reports
+# the real one, and the scan enable tree is held in every mode. The test controls are freed
+# for the repair and the constraints read again after it: with them held, a BUFx2 of the
+# slice's tree drove 27 loads at 334 ps, over the 320 ps limit (run r34).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+read_sdc $::env(SDC)
 detailed_placement
 improve_placement
 check_placement -verbose

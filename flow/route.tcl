@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/report.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_dont_use $dont_use
+set_max_transition $layout_max_slew [current_design]
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Route globally

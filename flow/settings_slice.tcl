@@ -94,6 +94,14 @@ set spare_reach 30
 set routing_layers M2-M6
 set partition_masters {}
 set place_density 0.62
+# Layout stages hold slews to 280 ps, 87.5% of the cells' 320 ps limit, for what detailed
+# routing adds to the global routes' estimate: up to 9% on the top's repaired nets (run r34).
+set layout_max_slew 280
+# The outputs' port buffer: a BUFx3 some 78 um from its pin drove egr_data at 370 ps in the
+# slice and 330 ps into the top's egress registers (run r34).
+set output_port_buffer BUFx6f_ASAP7_75t_L
+# Output port buffers go to their pins after timing-driven placement (run r34).
+set output_buffers_at_pins 1
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
 
 # Clock tree
@@ -106,7 +114,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_gate_master ICGx2_ASAP7_75t_SL
 set clock_wire_layer M5
-set clock_skew 40
+# The builder spends skew on data paths up to its bound: at 40 the 1 GHz slice came out at
+# 201.6 ps with 39.8 ps of skew, at 20 at 189.7 ps with 28.0 ps (run r33).
+set clock_skew 20
 set clock_routing_layers M2-M6
 set clock_ndr half
 set macro_clock_pins {clk}

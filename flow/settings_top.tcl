@@ -140,6 +140,13 @@ set spare_reach 30
 set routing_layers M2-M7
 set partition_masters [list $slice_master]
 set place_density 0.6
+# Layout stages hold slews to 280 ps, 87.5% of the cells' 320 ps limit, for what detailed
+# routing adds to the global routes' estimate: up to 9% on the top's repaired nets (run r34).
+set layout_max_slew 280
+# The outputs' port buffer: the default
+set output_port_buffer ""
+# Output port buffers stay where timing-driven placement puts them.
+set output_buffers_at_pins 0
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
 
 # Clock tree
@@ -150,7 +157,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_S
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_wire_layer M5
-set clock_skew 40
+# The builder spends skew on data paths up to its bound: at 40 the 1 GHz top came out at
+# 376.7 ps with 47.0 ps of skew, at 20 at 348.3 ps with 30.9 ps (run r34).
+set clock_skew 20
 # Clock wires are routed on M4 to M7, near the M5 figure that the tree is built with. Left on
 # M2 and M3, as the router chose, they made the spine's tree 50 to 60 ps later than built.
 set clock_routing_layers M4-M7
@@ -169,6 +178,10 @@ set macro_clock_candidates 16
 # the global routes aims half as far.
 set setup_margin 50
 set route_setup_margin 25
+# Hold repair aims 5 ps above zero. With a skew bound of 40 ps that left +3.4 ps at sign-off on
+# ring_in_data into the stations; with the bound at 20 ps it leaves +9.0 ps in the flow. A margin
+# of 8 ps put two hold buffers on egr_ready and ing_valid behind their input buffers, which
+# left +9.3 ps of setup at sign-off, and 360 buffers on the top's own paths (run r34).
 set hold_margin 5
 
 # Routing
