@@ -333,6 +333,36 @@ or the figure was not measured in that run.
      - 0 / 0 (sign-off)
      - 34,051 / 52,722
      - 60.4% / 88.7%
+   * - r32
+     - both
+     - release 1.2's routed layouts timed at 1.000 ns
+     - -30.0 / -48.4 (flow), -48.4 flat
+     - -0.79 / -0.85
+     - +9.9 / +6.6 (FF, flow)
+     - \-
+     - \-
+     - 33,547 / 51,938
+     - \-
+   * - r33
+     - acm_slice
+     - routed at 1.000 ns, the tree's skew bound
+     - +30.3 to +54.8
+     - 0
+     - +5.6 to +9.0 (FF)
+     - 0
+     - 0
+     - 34,681 to 35,087
+     - \-
+   * - r34
+     - both
+     - routed at 1.000 ns and signed off in the working build (r34b, r34h)
+     - +39.3 / +9.3 (sign-off)
+     - 0 / 0
+     - +9.5 / +9.1 (FF, sign-off)
+     - 0 / 0
+     - 0 / 0 (sign-off)
+     - 34,768 / 54,620
+     - 61.0% / 88.8%
 
 Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst>`_,
 `r03 top placement <r03_top_place.rst>`_,
@@ -349,5 +379,8 @@ Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst
 `r25 metal-only change <r25_eco.rst>`_, `r26 release 1.1 <r26_release.rst>`_,
 `r27 release 1.1 measured again <r27_baseline.rst>`_, `r28 slice clock <r28_slice_clock.rst>`_,
 `r29 top clock <r29_top_clock.rst>`_, `r30 sign-off of the 1.2 layouts <r30_signoff.rst>`_,
-`r31 release 1.2 <r31_release.rst>`_.
+`r31 release 1.2 <r31_release.rst>`_,
+`r32 release 1.2 at 1 GHz <r32_grade_baseline.rst>`_,
+`r33 the slice at 1 GHz <r33_slice_grade.rst>`_,
+`r34 slews, outputs and the top at 1 GHz <r34_grade_layout.rst>`_.
 From r08 on the slice figure comes first.
