@@ -4,9 +4,10 @@ Glauconite-ACM is the reduction-tree aggregation context manager of a 32-port AI
 fabric switch. Children of a reduction job send 128-element BF16 chunks, the
 engine sums each chunk in FP32 across the job's children, and the rounded BF16
 result leaves toward the job's parent port once every live child has arrived
-or been pruned. It is built in ASAP7 at 900 MHz as one top level (`acm_top`)
-with four identical hardened slices (`acm_slice`, four FP32 lanes each), 38
-SRAM macros in all.
+or been pruned. It is built in ASAP7 as one top level (`acm_top`) with four
+identical hardened slices (`acm_slice`, four FP32 lanes each), 38
+SRAM macros in all. Release 1.2 is the signed-off 900 MHz part; release 2.0,
+the 1 GHz speed grade, is in work on this branch and is not signed off.
 
 ![Routed top](doc/images/acm_top_routed.png)
 
@@ -17,6 +18,54 @@ the IR-drop maps of both levels. They were drawn from the release run r31
 (`make doc-pictures`, `make ir-maps IR_SIGNOFF=build/signoff`). The region of
 release 1.1's metal-only change is in
 [doc/images/acm_top_eco_region.png](doc/images/acm_top_eco_region.png).*
+
+## Release 2.0, the 1 GHz grade: not signed off
+
+Release 2.0 closes the same block with `clk` at 1.000 ns in the `func` and
+`mbist` modes, every other target as in release 1.2. The locked limits, the
+constraints and the design descriptions carry the new period, the plan's
+section "Release 2.0: the 1 GHz speed grade" derives the figures that follow
+from it (the boundary split of 0.400 ns outside the slice, 0.030 ns
+uncertainty and 0.570 ns inside; a port skew limit of 50.0 ps), and the
+goals of release 2.0 stand in each level's sign-off configuration and in the
+target check. **Release 2.0 is not signed off yet, and release 1.2 (commit
+7695e1a, below) remains the signed-off part.** No release run has been made
+from a clean checkout at 1 GHz, and `runs/signoff.csv` still holds release
+1.2's figures, so sign-off's record check fails at both levels until a
+release run renews it with `--record`.
+
+Where the grade stands, from a working build of commit e20cb90 with the top's hold margin at
+8 ps in place of its 5 ps (runs r33
+and r34, `make THREADS=8 SIGNOFF_THREADS=14 signoff`, without `--record`):
+
+| Figure, release 2.0 goal | acm_slice | acm_top |
+|---|---|---|
+| Setup at SS, at least +20 ps | +39.3 ps (met) | +9.3 ps with a hold margin of 8 ps (missed, run r34h); the committed flow's margin of 5 ps is built but not yet signed off |
+| Hold at FF, at least +5 ps | +9.5 ps | +9.1 ps |
+| Clock insertion at SS; slice at most 185 ps and 30 ps of skew, top at most 390 ps | 198.6 ps (missed, pending), own clock report 200.2 ps with 26.6 ps of skew | 374.6 ps in the own clock report |
+| Power at the TT workload, at most 37.96 and 192.5 mW | 36.158 mW | 183.48 mW |
+| Hold buffers, slice at most 2,754, top own paths and slices at most 325 | 2,137 | 360 with the 8 ps margin (missed, r34h) |
+| Every other check of sign-off (design, bench, equivalence, electrical, crossings, clocks, DRC, LVS, IR, mutants, coverage) | pass | pass |
+| Sustained rate and latency at 1 GHz | 15.915 elements per cycle, 15.9 G elements/s; completion 14 cycles | same |
+
+Open for release 2.0:
+
+- **The slice's clock insertion at SS** is 198.6 ps against the goal of 185 ps.
+  Six attempts on causes that the reports showed (the tree's skew bound, a
+  tree built without the data paths, other clock layers, the tree without its
+  BUFx4, duller leaf edges, a held scan enable tree) left it at 198 ps or
+  later: every flop sits five levels of 30 to 40 ps below the clock pin. It
+  stands in `signoff/pending` (`acm_slice:goals:clock_latency_ns`), so the
+  slice reads SIGNOFF OPEN at best, and a `--release` run fails it.
+- **The top's setup goal** was missed at +9.3 ps by input paths of `ing_valid`
+  and `egr_ready` that carried two hold buffers from the 8 ps hold margin;
+  the committed margin is 5 ps (run r34).
+- **Not run yet for 2.0:** the release run from a clean checkout (`--record`,
+  then `--release`), flat timing and the own checks on a 1 GHz build, the
+  hand-off views and their check, the 2.0 layouts timed at 1.111 ns with
+  release 1.2's constraints (`make period-timing PERIOD_SDC_COMMIT=7695e1a`),
+  the integration notes' table of clock arrivals for 2.0, the 2.0 section of
+  the release notes, and CI's time on this commit.
 
 ## Release 1.2
 
