@@ -87,6 +87,12 @@ Runs
      - 225.3, 34.5
      - \-
      - 2,510
+   * - r34f2
+     - slice: r34b, leaves aimed at a 28 ps slew
+     - +38.5, +9.1
+     - 197.0, 35.3
+     - \-
+     - 2,742
    * - 1.2
      - top, release 1.2 at 1.111 ns (run r31)
      - sign-off +74.5, +6.2
@@ -139,6 +145,7 @@ the skew bound (run r33, 201.6 to 189.7 ps on one placement, 200.2 ps on the
 final one), the tree built without the data paths (r33g, 221.7 ps), the clock
 nets on M4 to M6 (r33h, no change), the tree without its weakest buffer
 (r34d, 198.1 ps with 35.1 ps of skew and hold buffers over the limit), duller
-(r34e, 225.3 ps) and sharper edges at the leaves (see the release record), and
+(r34e, 225.3 ps) and sharper edges at the leaves (r34f2, 197.0 ps with
+35.3 ps of skew), and
 the scan enable tree held (r34c, 203.8 ps). The goal stays open with its own
 row in ``signoff/pending``.
