@@ -35,7 +35,11 @@ Causes and changes
   those input paths then left +9.3 ps of setup at sign-off against the goal of
   +20 ps; it also took the hold buffers on the top's own paths to 360 against
   the 325 allowed. The margin is back at 5 ps, which with the skew bound at
-  20 ps left +9.0 ps of hold at FF in the flow (run r34g).
+  20 ps had left +9.0 ps of hold at FF in the flow (run r34g). On the r34b
+  slice it left +24.6 ps of setup and +4.0 ps of hold at sign-off (run r34i,
+  sign-off's slack, clock, electrical, power and goal checks alone), and 374
+  hold buffers on the top's own paths: neither margin meets both the setup and
+  the hold goal on this placement, and both miss the hold-buffer rule.
 
 Runs
 ----
@@ -118,6 +122,12 @@ Runs
      - 374.6, 39.9
      - 54,620
      - 360 own, 972 ports
+   * - r34i
+     - top: r34h with hold margin 5 ps (the committed flow)
+     - +24.6, +4.5; sign-off +24.6, +4.0
+     - 372.2, 42.6
+     - 55,877
+     - 374 own, 1,053 ports
 
 r34f's sign-off also failed the electrical check on two pins (330 ps into
 ``u_egress.arrive_body[104]``, from ``u_slice0/egr_data[100]``), which

@@ -40,11 +40,11 @@ and r34, `make THREADS=8 SIGNOFF_THREADS=14 signoff`, without `--record`):
 
 | Figure, release 2.0 goal | acm_slice | acm_top |
 |---|---|---|
-| Setup at SS, at least +20 ps | +39.3 ps (met) | +9.3 ps with a hold margin of 8 ps (missed, run r34h); the committed flow's margin of 5 ps is built but not yet signed off |
-| Hold at FF, at least +5 ps | +9.5 ps | +9.1 ps |
+| Setup at SS, at least +20 ps | +39.3 ps (met) | +9.3 ps with a hold margin of 8 ps (missed, run r34h); +24.6 ps with the committed margin of 5 ps (run r34i) |
+| Hold at FF, at least +5 ps | +9.5 ps | +9.1 ps with the 8 ps margin; +4.0 ps with 5 ps (missed, r34i) |
 | Clock insertion at SS; slice at most 185 ps and 30 ps of skew, top at most 390 ps | 198.6 ps (missed, pending), own clock report 200.2 ps with 26.6 ps of skew | 374.6 ps in the own clock report |
 | Power at the TT workload, at most 37.96 and 192.5 mW | 36.158 mW | 183.48 mW |
-| Hold buffers, slice at most 2,754, top own paths and slices at most 325 | 2,137 | 360 with the 8 ps margin (missed, r34h) |
+| Hold buffers, slice at most 2,754, top own paths and slices at most 325 | 2,137 | 360 with the 8 ps margin, 374 with 5 ps (missed, r34h and r34i) |
 | Every other check of sign-off (design, bench, equivalence, electrical, crossings, clocks, DRC, LVS, IR, mutants, coverage) | pass | pass |
 | Sustained rate and latency at 1 GHz | 15.915 elements per cycle, 15.9 G elements/s; completion 14 cycles | same |
 
@@ -57,9 +57,12 @@ Open for release 2.0:
   later: every flop sits five levels of 30 to 40 ps below the clock pin. It
   stands in `signoff/pending` (`acm_slice:goals:clock_latency_ns`), so the
   slice reads SIGNOFF OPEN at best, and a `--release` run fails it.
-- **The top's setup goal** was missed at +9.3 ps by input paths of `ing_valid`
-  and `egr_ready` that carried two hold buffers from the 8 ps hold margin;
-  the committed margin is 5 ps (run r34).
+- **The top's setup and hold goals are not met together.** With a hold margin
+  of 8 ps, input paths of `ing_valid` and `egr_ready` carried two hold buffers
+  and left +9.3 ps of setup; with the committed 5 ps, setup is +24.6 ps and
+  hold at FF +4.0 ps (goal +5 ps), with the flow at +4.5 ps (runs r34h,
+  r34i). The top's own paths carry 360 and 374 hold buffers against the 325
+  allowed. Neither figure of r34i comes from a full sign-off run.
 - **Not run yet for 2.0:** the release run from a clean checkout (`--record`,
   then `--release`), flat timing and the own checks on a 1 GHz build, the
   hand-off views and their check, the 2.0 layouts timed at 1.111 ns with
