@@ -34,9 +34,11 @@ from a clean checkout at 1 GHz, and `runs/signoff.csv` still holds release
 1.2's figures, so sign-off's record check fails at both levels until a
 release run renews it with `--record`.
 
-Where the grade stands, from a working build of commit e20cb90 with the top's hold margin at
-8 ps in place of its 5 ps (runs r33
-and r34, `make THREADS=8 SIGNOFF_THREADS=14 signoff`, without `--record`):
+Where the grade stands, from working builds of commit e20cb90's flow (runs
+r33 and r34; r34i is that flow exactly, r34h the same with the top's hold
+margin at 8 ps), signed off with `make THREADS=8 SIGNOFF_THREADS=14 signoff`
+without `--record` (r34i with sign-off's slack, clock, electrical, power and
+goal checks alone):
 
 | Figure, release 2.0 goal | acm_slice | acm_top |
 |---|---|---|
