@@ -53,9 +53,9 @@ goal checks alone):
 Open for release 2.0:
 
 - **The slice's clock insertion at SS** is 198.6 ps against the goal of 185 ps.
-  Six attempts on causes that the reports showed (the tree's skew bound, a
+  Seven attempts on causes that the reports showed (the tree's skew bound, a
   tree built without the data paths, other clock layers, the tree without its
-  BUFx4, duller leaf edges, a held scan enable tree) left it at 198 ps or
+  BUFx4, duller or sharper leaf edges, a held scan enable tree) left it at 197 ps or
   later: every flop sits five levels of 30 to 40 ps below the clock pin. It
   stands in `signoff/pending` (`acm_slice:goals:clock_latency_ns`), so the
   slice reads SIGNOFF OPEN at best, and a `--release` run fails it.
