@@ -125,6 +125,11 @@ set macro_clock_candidates 24
 set setup_margin 20
 set route_setup_margin 10
 set hold_margin 10
+# The routed slice needs no hold repair after extraction.
+set eco_hold_margin ""
+set eco_setup_margin 0
+set eco_hold_cell BUFx2_ASAP7_75t_R
+set eco_hold_buffers 0
 
 # Routing
 set route_threads 8

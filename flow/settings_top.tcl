@@ -183,6 +183,13 @@ set route_setup_margin 25
 # of 8 ps put two hold buffers on egr_ready and ing_valid behind their input buffers, which
 # left +9.3 ps of setup at sign-off, and 360 buffers on the top's own paths (run r34).
 set hold_margin 5
+# After extraction, each endpoint under 6 ps of hold gets up to three BUFx2 before its pin, and
+# keeps at least the release's +20 ps of setup. The 6 ps are 1 ps over the goal of +5 ps, for the
+# 0.5 ps by which sign-off read below the flow in run r34i. Run r35c put two buffers there.
+set eco_hold_margin 6
+set eco_setup_margin 20
+set eco_hold_cell BUFx2_ASAP7_75t_R
+set eco_hold_buffers 3
 
 # Routing
 # Signals stay on M2 to M7, as M8 and M9 carry the grid. Buses to the far slices cross the
