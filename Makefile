@@ -722,15 +722,16 @@ check-spares-test:
 # Pictures for the documents
 # Smaller copies of the routed layouts, for the README.
 .PHONY: doc-pictures
-doc-pictures: doc/images/acm_slice_routed.png doc/images/acm_top_routed.png
-doc/images/acm_slice_routed.png: $(SLICE)/6_final.def flow/picture.tcl
-	@mkdir -p doc/images
+PICTURE_DIR ?= doc/images
+doc-pictures: $(PICTURE_DIR)/acm_slice_routed.png $(PICTURE_DIR)/acm_top_routed.png
+$(PICTURE_DIR)/acm_slice_routed.png: $(SLICE)/6_final.def flow/picture.tcl
+	@mkdir -p $(@D)
 	@cd $(SLICE) && QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_acm_slice)" DEF=6_final.def \
-	  IMAGE=$(ROOT)/$@ RESOLUTION=0.3 openroad -no_init -no_splash -exit $(ROOT)/flow/picture.tcl > doc_picture.log 2>&1
-doc/images/acm_top_routed.png: $(BUILD)/acm_top/6_final.def flow/picture.tcl
-	@mkdir -p doc/images
+	  IMAGE=$(abspath $@) RESOLUTION=0.3 openroad -no_init -no_splash -exit $(ROOT)/flow/picture.tcl > doc_picture.log 2>&1
+$(PICTURE_DIR)/acm_top_routed.png: $(BUILD)/acm_top/6_final.def flow/picture.tcl
+	@mkdir -p $(@D)
 	@cd $(BUILD)/acm_top && QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_acm_top)" DEF=6_final.def \
-	  IMAGE=$(ROOT)/$@ RESOLUTION=0.6 openroad -no_init -no_splash -exit $(ROOT)/flow/picture.tcl > doc_picture.log 2>&1
+	  IMAGE=$(abspath $@) RESOLUTION=0.6 openroad -no_init -no_splash -exit $(ROOT)/flow/picture.tcl > doc_picture.log 2>&1
 
 # Bump sources for sign-off
 # The committed copy must match the grid as built: make bumps-config renews it.
