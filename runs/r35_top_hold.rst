@@ -1,14 +1,13 @@
 r35: the top's last hold misses, and its hold buffers
-====================================================
+=====================================================
 
 These runs rebuilt the top at 1.000 ns on run r34b's slice, each from
 placement (``make THREADS=8 top-routed``) in a build folder of its own, and
 judged it with the flow's routed summary, the project's clock report at SS and
 the hold buffers by source (``make hold-sources``). The chosen run, r35c, was
-then signed off in full in the working build (``make THREADS=8
-SIGNOFF_THREADS=14 signoff``). Run r34i, the committed flow before these runs,
-rebuilt exactly on a new machine (the same summary and cell count), is the
-reference.
+then signed off in full from a clean checkout in run r36. Run r34i, the
+committed flow before these runs, rebuilt exactly in an empty build folder
+(the same summary and cell count), is the reference.
 
 Causes
 ------
@@ -69,10 +68,10 @@ Runs
      - after extraction, up to three BUFx2 before each endpoint under 6 ps,
        each timed on the extracted wires and taken out again if it leaves less
        than +20 ps of setup (the committed flow)
-     - +24.6, +6.7; sign-off SIGNOFF_SETUP, SIGNOFF_HOLD
-     - SIGNOFF_INSERTION
+     - +24.6, +6.7; sign-off +24.6, +6.4 (run r36)
+     - 372.2, 42.6; sign-off 370.0
      - 55,879
-     - SIGNOFF_HB
+     - 374; 1,429
 
 What each run showed
 --------------------

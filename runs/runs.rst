@@ -363,6 +363,28 @@ or the figure was not measured in that run.
      - 0 / 0 (sign-off)
      - 34,768 / 54,620
      - 61.0% / 88.8%
+   * - r35
+     - acm_top
+     - routed at 1.000 ns: hold repair on the extracted layout (r35c; r35a and
+       r35b rejected)
+     - +24.6
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 55,879
+     - 88.9%
+   * - r36
+     - both
+     - release 2.0 build from a clean checkout, signed off with --record and
+       --release (not signed off: the slice's insertion goal)
+     - +39.3 / +24.6 (sign-off)
+     - 0 / 0
+     - +9.5 / +6.4 (FF, sign-off)
+     - 0 / 0
+     - 0 / 0 (sign-off)
+     - 34,768 / 55,879
+     - 61.0% / 88.9%
 
 Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst>`_,
 `r03 top placement <r03_top_place.rst>`_,
@@ -382,5 +404,7 @@ Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst
 `r31 release 1.2 <r31_release.rst>`_,
 `r32 release 1.2 at 1 GHz <r32_grade_baseline.rst>`_,
 `r33 the slice at 1 GHz <r33_slice_grade.rst>`_,
-`r34 slews, outputs and the top at 1 GHz <r34_grade_layout.rst>`_.
+`r34 slews, outputs and the top at 1 GHz <r34_grade_layout.rst>`_,
+`r35 the top's last hold misses <r35_top_hold.rst>`_,
+`r36 the 1 GHz grade from a clean checkout <r36_grade_release.rst>`_.
 From r08 on the slice figure comes first.

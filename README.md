@@ -17,7 +17,11 @@ west edge, and the four slices east of it. The routed slice is in
 the IR-drop maps of both levels. They were drawn from the release run r31
 (`make doc-pictures`, `make ir-maps IR_SIGNOFF=build/signoff`). The region of
 release 1.1's metal-only change is in
-[doc/images/acm_top_eco_region.png](doc/images/acm_top_eco_region.png).*
+[doc/images/acm_top_eco_region.png](doc/images/acm_top_eco_region.png). The
+release 2.0 layouts and IR-drop maps of run r36 are in
+[doc/images/release_2_0](doc/images/release_2_0) (`make doc-pictures
+PICTURE_DIR=doc/images/release_2_0`, `make ir-maps IR_SIGNOFF=build/signoff
+IR_MAP_DIR=doc/images/release_2_0`).*
 
 ## Release 2.0, the 1 GHz grade: not signed off
 
@@ -28,49 +32,77 @@ section "Release 2.0: the 1 GHz speed grade" derives the figures that follow
 from it (the boundary split of 0.400 ns outside the slice, 0.030 ns
 uncertainty and 0.570 ns inside; a port skew limit of 50.0 ps), and the
 goals of release 2.0 stand in each level's sign-off configuration and in the
-target check. **Release 2.0 is not signed off yet, and release 1.2 (commit
-7695e1a, below) remains the signed-off part.** No release run has been made
-from a clean checkout at 1 GHz, and `runs/signoff.csv` still holds release
-1.2's figures, so sign-off's record check fails at both levels until a
-release run renews it with `--record`.
+target check. **Release 2.0 is not signed off, and release 1.2 (commit
+7695e1a, below) remains the signed-off part.** Two goals stay open after
+three attempts or more each: the slice's clock insertion, which keeps the
+slice at SIGNOFF OPEN and with it the top's levels check, and the hold buffers
+on the top's own paths, which fails the target check.
 
-Where the grade stands, from working builds of commit e20cb90's flow (runs
-r33 and r34; r34i is that flow exactly, r34h the same with the top's hold
-margin at 8 ps), signed off with `make THREADS=8 SIGNOFF_THREADS=14 signoff`
-without `--record` (r34i with sign-off's slack, clock, electrical, power and
-goal checks alone):
+Run r36 cloned a36011f into an empty folder with an empty build folder and
+renewed `runs/signoff.csv` (commit 249b3c1); the same build then ran the
+release sign-off on 249b3c1, the commit whose figures the table gives:
 
-| Figure, release 2.0 goal | acm_slice | acm_top |
+    make THREADS=8 SIGNOFF_THREADS=14 SIGNOFF_OPTIONS=--record signoff
+    git commit runs/signoff.csv
+    make THREADS=8 SIGNOFF_THREADS=14 SIGNOFF_OPTIONS=--release signoff
+    make THREADS=8 handoff handoff-test checks-test
+
+The release sign-off fails both levels, since `--release` allows no pending
+row: the slice on its insertion goal, the top on its levels check, which reads
+the slice's verdict. Every other check of both levels passed, the recorded
+figures among them; the project's own checks passed but for the target
+check's hold buffer count, and `make handoff` wrote and checked every hand-off view (2,914 figures per corner
+within 1.41 ps of the routed top), with `handoff-test` and `checks-test`
+finding every planted fault.
+
+    SIGNOFF FAIL acm_slice (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL acm_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+| Figure, release 2.0 goal (run r36) | acm_slice | acm_top |
 |---|---|---|
-| Setup at SS, at least +20 ps | +39.3 ps (met) | +9.3 ps with a hold margin of 8 ps (missed, run r34h); +24.6 ps with the committed margin of 5 ps (run r34i) |
-| Hold at FF, at least +5 ps | +9.5 ps | +9.1 ps with the 8 ps margin; +4.0 ps with 5 ps (missed, r34i) |
-| Clock insertion at SS; slice at most 185 ps and 30 ps of skew, top at most 390 ps | 198.6 ps (missed, pending), own clock report 200.2 ps with 26.6 ps of skew | 374.6 ps in the own clock report |
-| Power at the TT workload, at most 37.96 and 192.5 mW | 36.158 mW | 183.48 mW |
-| Hold buffers, slice at most 2,754, top own paths and slices at most 325 | 2,137 | 360 with the 8 ps margin, 374 with 5 ps (missed, r34h and r34i) |
-| Every other check of sign-off (design, bench, equivalence, electrical, crossings, clocks, DRC, LVS, IR, mutants, coverage) | pass | pass |
-| Sustained rate and latency at 1 GHz | 15.915 elements per cycle, 15.9 G elements/s; completion 14 cycles | same |
+| Setup at SS, at least +20 ps (flat +15 ps) | +39.3 ps (flow +32.4 ps) | +24.6 ps (flow +24.6 ps); flat +27.2 ps |
+| Hold at FF, at least +5 ps (flat too) | +9.5 ps (flow +9.4 ps) | +6.4 ps (flow +6.7 ps); flat +9.1 ps |
+| The flow's hold within 2 ps of sign-off's, or pessimistic | -0.1 ps | +0.3 ps |
+| Clock insertion at SS; slice at most 185 ps and 30 ps of skew, top at most 390 ps | **198.6 ps (missed, pending)**, skew 23.8 ps | 370.0 ps |
+| Power at the TT workload, at most 37.96 and 192.5 mW | 36.158 mW, clock network 2.215 mW | 183.55 mW, clock network 6.244 mW |
+| Hold buffers by source at FF, slice at most 2,754, top own paths and slices at most 325 | 2,137 | **374 (missed, pending)**; 1,055 on port paths |
+| Port skew, at most 50.0 ps | 13.0 ps | 26.4 ps |
+| SLVT at most 35% of cells, by unit | 1.4% (the clock tree only) | 0.8% (the clock tree only) |
+| IR drop at 1.25 times the 1 GHz workload, 3% per rail (own check) | VDD 0.33%, VSS 0.30% at the workload | VDD 1.29%, VSS 1.43% at the workload; both levels at 1.25x: VDD 2.03%, VSS 2.16% |
+| Cells routed | 34,768 | 55,879 |
+| Sustained rate, at least 90% of 4 x LANES; latency at most 16 cycles | 15.915 elements per cycle (99.5%), 15.9 G elements/s; completion 14 cycles (14 ns) | same |
+| Every other check of sign-off (design, bench, equivalence, electrical, crossings, clocks, DRC, LVS, IR, mutants, coverage, gate-level MBIST) and the own checks (scan shift through all 20 chains, control outputs, flat timing, spares) | pass | pass |
+| The 2.0 layouts at 1.111 ns with release 1.2's constraints (flow's timer) | setup +143.4 ps, hold +9.4 ps | setup +134.8 ps, hold +6.7 ps; flat +138.2 ps, +9.1 ps |
 
 Open for release 2.0:
 
 - **The slice's clock insertion at SS** is 198.6 ps against the goal of 185 ps.
   Seven attempts on causes that the reports showed (the tree's skew bound, a
   tree built without the data paths, other clock layers, the tree without its
-  BUFx4, duller or sharper leaf edges, a held scan enable tree) left it at 197 ps or
-  later: every flop sits five levels of 30 to 40 ps below the clock pin. It
-  stands in `signoff/pending` (`acm_slice:goals:clock_latency_ns`), so the
-  slice reads SIGNOFF OPEN at best, and a `--release` run fails it.
-- **The top's setup and hold goals are not met together.** With a hold margin
-  of 8 ps, input paths of `ing_valid` and `egr_ready` carried two hold buffers
-  and left +9.3 ps of setup; with the committed 5 ps, setup is +24.6 ps and
-  hold at FF +4.0 ps (goal +5 ps), with the flow at +4.5 ps (runs r34h,
-  r34i). The top's own paths carry 360 and 374 hold buffers against the 325
-  allowed. Neither figure of r34i comes from a full sign-off run.
-- **Not run yet for 2.0:** the release run from a clean checkout (`--record`,
-  then `--release`), flat timing and the own checks on a 1 GHz build, the
-  hand-off views and their check, the 2.0 layouts timed at 1.111 ns with
-  release 1.2's constraints (`make period-timing PERIOD_SDC_COMMIT=7695e1a`),
-  the integration notes' table of clock arrivals for 2.0, the 2.0 section of
-  the release notes, and CI's time on this commit.
+  BUFx4, duller or sharper leaf edges, a held scan enable tree) left it at 197
+  ps or later: every flop sits five levels of 30 to 40 ps below the clock pin
+  (runs r33 and r34). It stands in `signoff/pending`
+  (`acm_slice:goals:clock_latency_ns`), so the slice reads SIGNOFF OPEN, the
+  top's levels check reads the slice's verdict and stays open, and a
+  `--release` run fails both.
+- **The hold buffers on the top's own paths** are 374 against 325 (release
+  1.2: 260). 354 of them delay scan shifts between neighbouring flops on
+  different leaves of a tree with 42 ps of spread. Hold margins of 8 and 5 ps
+  and the kit's hold cells in a setup-bounded repair left 360, 374 and 396
+  (runs r34 and r35); stitching the chains after the tree by clock arrival
+  was not tried. The target check fails on it, and it stands in
+  `signoff/pending` under the project's own key `top_hold_buffers`.
+- **The grade is not a drop-in for release 1.2's timing views**: the top's
+  `clk` reaches its port registers 36 ps later at SS and 26 ps later at FF
+  than in 1.2 (the integration notes give the table, finding G1).
+- CI on this branch: CI_LINE
+
+The run records are [runs/r32_grade_baseline.rst](runs/r32_grade_baseline.rst)
+(release 1.2 at 1 GHz), [runs/r33_slice_grade.rst](runs/r33_slice_grade.rst),
+[runs/r34_grade_layout.rst](runs/r34_grade_layout.rst),
+[runs/r35_top_hold.rst](runs/r35_top_hold.rst) and
+[runs/r36_grade_release.rst](runs/r36_grade_release.rst); the release notes
+have a 2.0 section with the figures before and after.
 
 ## Release 1.2
 
@@ -89,6 +121,13 @@ the same build then signed off with `--release`:
     git commit runs/signoff.csv
     make THREADS=8 SIGNOFF_THREADS=14 SIGNOFF_OPTIONS=--release signoff
     make THREADS=8 handoff handoff-test checks-test
+
+To build release 1.2, clone 7695e1a into an empty folder, link `build/` to
+an empty scratch folder and run the four commands above. Its commit holds the
+900 MHz limits and constraints, and it is signed off against the 900 MHz
+limits: sign-off compares the project's copy of the limits with the locked
+ones, so work on a 1.2 part needs the 900 MHz limits back in the lock, as the
+plan's section on release 2.0 says (review finding G2).
 
 With `--release` no sign-off check may fail or stand pending. Both levels are
 signed off, every one of the project's own checks passed, and `make handoff`
@@ -120,7 +159,7 @@ which builds the base, applies the patch of `eco/` for the metal-only change,
 signs off the slice, the base top and the changed top, and hands off the
 changed top. Run r27 rebuilt 1.1's routed layouts exactly from its commit.
 
-## Targets against results
+## Targets against results, release 1.2
 
 Figures come from the release run r31 (sign-off, worst of the modes func,
 shift and mbist); release 1.1's are in [runs/r30_signoff.rst](runs/r30_signoff.rst)
@@ -191,7 +230,7 @@ gave the same routed DEF files as an earlier build of the same layout inputs.
 - [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking and the derived sizes and margins
 - [doc/interface.rst](doc/interface.rst): ports, registers and the rules at every boundary
 - [doc/integration.rst](doc/integration.rst): integration notes for a chip team, with the hand-off views
-- [doc/release_notes.rst](doc/release_notes.rst): what releases 1.0, 1.1 and 1.2 contain and their known limits
+- [doc/release_notes.rst](doc/release_notes.rst): what releases 1.0, 1.1, 1.2 and 2.0 contain and their known limits
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [runs/runs.rst](runs/runs.rst): the run table and the record of each run that decided something
 
@@ -322,7 +361,7 @@ gave the same routed DEF files as an earlier build of the same layout inputs.
   per mode for both levels, and checks the top's model against the routed top
   (worst difference 3.19 ps at SS, limit 1% or 5 ps).
 
-## Open items
+## Open items of release 1.2
 
 - **Power at the TT workload is above release 1.1's at both levels**: 32.539
   mW in the slice against 32.474 mW, and 164.98 mW at the top against
@@ -331,9 +370,9 @@ gave the same routed DEF files as an earlier build of the same layout inputs.
   buffers 0.014 mW), and the fewer hold buffers pay back 0.04 mW. Power
   recovery after repair, SLVT ICGx1 gates and LVT leaf buffers did not close
   it (run r28); the first saved 0.005 mW, the others broke the 185 ps
-  insertion goal. The top had no attempt of its own. Both stand in
-  `signoff/pending` (`slice_power`, `top_power`), and the power goals are
-  recorded in each configuration without a bound.
+  insertion goal. The top had no attempt of its own. Both stood in
+  release 1.2's `signoff/pending` (`slice_power`, `top_power`); release 2.0
+  replaces that goal with its own power goals, which both levels meet.
 - **The top's repair on the global routes can overflow beside the slice
   pins.** Five of the top's decision runs stopped at global routing after the
   repair, at 160 to 189% of the tracks at the spine's east edge beside
