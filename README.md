@@ -95,7 +95,8 @@ Open for release 2.0:
 - **The grade is not a drop-in for release 1.2's timing views**: the top's
   `clk` reaches its port registers 36 ps later at SS and 26 ps later at FF
   than in 1.2 (the integration notes give the table, finding G1).
-- CI on this branch: CI_LINE
+- CI: `.ci/run` passed with an empty HOME in 7 min 41 s on commit 1e6a627
+  (15 otherwise idle cores).
 
 The run records are [runs/r32_grade_baseline.rst](runs/r32_grade_baseline.rst)
 (release 1.2 at 1 GHz), [runs/r33_slice_grade.rst](runs/r33_slice_grade.rst),
