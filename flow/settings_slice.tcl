@@ -111,7 +111,12 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_S
 # builder's sinks and are hung on the register tree afterwards, each about 30 ps before the
 # flops around it, since every SRAM input needs 50 ps of hold.
 set clock_root_buffer BUFx12_ASAP7_75t_SL
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+# At 1 GHz the tree of BUFx4 to BUFx12 stood five stages of 30 to 40 ps deep, 200.2 ps in the
+# clock report (run r34b). With BUFx16f and BUFx24 as well, the stronger stages bring it to
+# 186.2 ps with 30.0 ps of skew in the clock report, and sign-off reads 183.6 ps and 28.5 ps
+# (run r37).
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+    BUFx24_ASAP7_75t_SL}
 set clock_gate_master ICGx2_ASAP7_75t_SL
 set clock_wire_layer M5
 # The builder spends skew on data paths up to its bound: at 40 the 1 GHz slice came out at
