@@ -512,7 +512,7 @@ Release 2.0, the 1 GHz grade, is not a drop-in for release 1.2's timing
 views. Its rebuilt clock trees move the mean arrival at the port registers,
 from which every port budget counts. The table gives that arrival for both
 releases side by side: release 1.2 from the release run r31, release 2.0 from
-``make clock-balance`` on the layouts of run r36, the release 2.0 build from a
+``make clock-balance`` on the layouts of run r38, the release 2.0 build from a
 clean checkout.
 
 .. list-table::
@@ -521,26 +521,27 @@ clean checkout.
 
    * - Mean arrival at the port registers
      - Release 1.2 (r31), SS, TT, FF
-     - Release 2.0 (r36), SS, TT, FF
+     - Release 2.0 (r38), SS, TT, FF
    * - ``clk``, ``acm_top``
      - 336, 251, 205 ps
-     - 372, 281, 231 ps
+     - 380, 293, 246 ps
    * - ``ring_clk``, ``acm_top``
      - 340, 265, 224 ps
-     - 341, 269, 230 ps
+     - 360, 282, 240 ps
    * - ``clk``, ``acm_slice``
      - 185, 139, 115 ps
-     - 200, 151, 125 ps
+     - 186, 140, 116 ps
    * - ``ring_clk``, ``acm_slice``
      - 68, 51, 42 ps
-     - 66, 50, 41 ps
+     - 64, 48, 40 ps
 
-At the top, ``clk`` reaches the port registers 36 ps later at SS and 26 ps
-later at FF than in release 1.2. A chip that kept release 1.2's views would see
-the ``egr_*`` outputs up to 36 ps later than it expects at SS, and would lose
-up to 26 ps of hold on every ``clk`` input at FF. Take release 2.0 with its own
+At the top, ``clk`` reaches the port registers 44 ps later at SS and 41 ps
+later at FF than in release 1.2, and ``ring_clk`` 20 and 16 ps later. A chip
+that kept release 1.2's views would see the ``egr_*`` outputs up to 44 ps later
+than it expects at SS, and would lose up to 41 ps of hold on every ``clk``
+input at FF. Take release 2.0 with its own
 views (``make handoff`` in its commit) and time your side again against them;
 balance the chip's ``clk`` to the top's pin as to a sink with release 2.0's
-insertion delay. The run at 1.111 ns with release 1.2's constraints (run r36,
+insertion delay. The run at 1.111 ns with release 1.2's constraints (run r38,
 ``make period-timing PERIOD_SDC_COMMIT=7695e1a``) shows only that the inside of
 the block meets 900 MHz, not that the grade fits a 1.2 chip.

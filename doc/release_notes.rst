@@ -2,18 +2,17 @@
 Glauconite-ACM release notes
 ============================
 
-Release 2.0 (not signed off)
-============================
+Release 2.0
+===========
 
 Release 2.0 is the 1 GHz speed grade of the same block: ``clk`` at 1.000 ns
 in ``func`` and ``mbist``, every other target as in release 1.2. It has the
 same RTL, register map, outline, floorplan, spare groups and bench as release
-1.2. It is **not signed off**: the slice's clock insertion at SS (198.6 ps
-against the goal of 185 ps) keeps the slice at SIGNOFF OPEN, and with it the
-top's levels check, and the top's own paths carry 374 hold buffers against
-the 325 that the target check allows. Both stand in ``signoff/pending`` with
-their causes and attempts. Release 1.2 remains the signed-off 900 MHz part.
-The figures below come from run r36, a build from a clean checkout.
+1.2. Both levels were built from a clean checkout into an empty build folder
+and signed off with ``--release`` in run r38. Two of the project's own targets
+are missed and listed: the hold buffers on the top's own paths (342 against
+325, in ``signoff/pending``) and the top's tree to one slice ``clk`` pin
+(214.4 ps against 212.9 ps). Release 1.2 remains the 900 MHz part.
 
 What changed
 ------------
@@ -28,7 +27,9 @@ What changed
   in the slice, -48.4 ps at the top and flat, run r32) showed clock skew and
   logic depth, both of which the layout closed.
 * **Clock trees.** The tree builder's skew bound is 20 ps at both levels, down
-  from 40, which it spent on data paths at 1 GHz (run r33).
+  from 40, which it spent on data paths at 1 GHz (run r33). The slice's tree
+  also takes BUFx16f and BUFx24 (SLVT), whose shorter stages bring its
+  insertion from 198.6 to 183.6 ps at SS (run r37).
 * **Slews.** Placement, the tree and routing hold slews to 280 ps, 87.5% of
   the cells' 320 ps, for what detailed routing adds; placement repair runs
   with the test controls free, so that the scan enable tree is repaired too
@@ -37,7 +38,7 @@ What changed
   their pins (run r34).
 * **Hold on the extracted top.** The route stage times the extracted layout
   and puts a buffer before each endpoint still under 6 ps of hold at FF, with
-  +20 ps of setup kept; on the release top that was two buffers (run r35).
+  +20 ps of setup kept (run r35); the release top needed none.
 
 Figures
 -------
@@ -45,90 +46,96 @@ Figures
 .. list-table::
    :header-rows: 1
 
-   * - Figure (1.2: run r31 at 1.111 ns; 2.0: run r36 at 1.000 ns)
+   * - Figure (1.2: run r31 at 1.111 ns; 2.0: run r38 at 1.000 ns)
      - Slice 1.2
      - Slice 2.0
      - Top 1.2
      - Top 2.0
    * - Setup at SS (goal +20 ps)
      - +91.2 ps
-     - +39.3 ps
+     - +41.6 ps
      - +74.5 ps
-     - +24.6 ps
+     - +58.5 ps
    * - Hold at FF (goal +5 ps)
      - +9.7 ps
-     - +9.5 ps
+     - +9.2 ps
      - +6.2 ps
-     - +6.4 ps
+     - +5.6 ps
    * - Flat timing, setup SS and hold FF (goals +15 and +5 ps)
      - \-
      - \-
      - +62.6, +10.6 ps
-     - +27.2, +9.1 ps
+     - +34.3, +9.2 ps
    * - Insertion at SS (sign-off), skew between flops
      - 182.9 ps, 23.0 ps
-     - 198.6 ps (goal 185), 23.8 ps
+     - 183.6 ps (goal 185), 28.5 ps (goal 30)
      - 345.6 ps, 35.2 ps
-     - 370.0 ps (goal 390), 42.6 ps
+     - 379.1 ps (goal 390), 57.6 ps in the clock report
+   * - Slice ``clk`` pins at SS (target at most 212.9 ps)
+     - \-
+     - \-
+     - 170.3 to 182.6 ps
+     - 201.3 to 214.4 ps
    * - Port skew, worst corner
      - 11.0 ps
-     - 13.0 ps
+     - 12.9 ps
      - 23.3 ps
-     - 26.4 ps
+     - 12.6 ps
    * - Hold buffers: slice all; top own paths and slices, ports
      - 2,203
-     - 2,137 (at most 2,754)
+     - 2,471 (at most 2,754)
      - 260; 668
-     - 374 (at most 325); 1,055
+     - 342 (at most 325); 1,011
    * - Cells routed
      - 34,051
-     - 34,768
+     - 35,296
      - 52,722
-     - 55,879
+     - 54,095
    * - SLVT share, by unit: the clock trees alone
      - 1.3%
-     - 1.4%
+     - 1.3%
      - 0.7%
-     - 0.8%
+     - 0.9%
    * - Power at the TT workload (goals 37.96 and 192.5 mW); clock network
      - 32.539 mW; 1.976 mW
-     - 36.158 mW; 2.215 mW
+     - 36.216 mW; 2.282 mW
      - 164.98 mW; 5.579 mW
-     - 183.55 mW; 6.244 mW
+     - 184.16 mW; 6.563 mW
    * - IR drop at the workload, VDD and VSS
      - 0.31%, 0.23%
-     - 0.33%, 0.30%
+     - 0.30%, 0.31%
      - 1.16%, 1.28%
-     - 1.29%, 1.43%
+     - 1.30%, 1.43%
    * - Both levels at 1.25 times the workload (limit 3%)
      - \-
      - \-
      - 1.84%, 1.89%
-     - 2.03%, 2.16%
+     - 1.99%, 2.17%
    * - Sustained rate, completion latency
      - 15.90 per cycle, 14 cycles
      - 15.915 per cycle (15.9 G elements/s), 14 cycles
      - same
      - same
 
-The SLVT share and the LVT cells of each unit are in run r36's record. The
-clock network's power is the top's own tree's, without the slices'; release
-1.2's comes from a rebuild of its commit whose total power equals run r31's,
-and scaled to 1 GHz it would be 2.196 and 6.199 mW. The
-energy of a cycle is within 0.2% of release 1.2's: 36.158 mW at 1 GHz in the
-slice against 32.539 mW at 900 MHz, 36.154 mW scaled to 1 GHz, and 183.55 mW
-at the top against 183.31 mW scaled.
+The SLVT share and the LVT cells of each unit are in run r38's record. The
+top's clock network is its own tree's, without the slices'; release 1.2's
+clock networks come from a rebuild of its commit whose total power equals run
+r31's, and scaled to 1 GHz they would draw 2.196 and 6.199 mW. The energy of a
+cycle is 0.2% above release 1.2's in the slice (36.216 mW at 1 GHz against
+36.154 mW scaled from 900 MHz) and 0.5% above it at the top (184.16 against
+183.31 mW).
 
 Known limits
 ------------
 
-* **Not signed off**: the slice's insertion goal and the top's hold buffer
-  count, above. The README's section on release 2.0 lists the attempts.
+* **The top's hold buffers and its tree to one slice pin** miss the target
+  check, as above; the README's section on release 2.0 gives the attempts and
+  causes.
 * **Not a drop-in for release 1.2's views.** The top's ``clk`` reaches its
-  port registers 36 ps later at SS and 26 ps later at FF than in release 1.2;
+  port registers 44 ps later at SS and 41 ps later at FF than in release 1.2;
   a chip re-times its side with release 2.0's views (integration notes,
   "Release 2.0 at the chip"). Inside the block, the 2.0 layouts meet 1.111 ns
-  with release 1.2's constraints (run r36).
+  with release 1.2's constraints (run r38).
 * Every known limit of release 1.2 below still holds.
 
 Release 1.2

@@ -12,6 +12,9 @@ checked out at 249b3c1, then ran::
     make THREADS=8 SIGNOFF_THREADS=14 SIGNOFF_OPTIONS=--release signoff
     make THREADS=8 handoff handoff-test checks-test
 
+Run r38 replaced this build as release 2.0, after the slice's tree took
+stronger buffers (run r37); the figures here are those of run r34b's slice.
+
 The routed DEF files of both levels equal, byte for byte, those of the working
 build from which runs r35c and the timing at 1.111 ns below were made.
 

@@ -385,6 +385,28 @@ or the figure was not measured in that run.
      - 0 / 0 (sign-off)
      - 34,768 / 55,879
      - 61.0% / 88.9%
+   * - r37
+     - both
+     - the slice's tree with BUFx16f and BUFx24 (r37b; r37a rejected), and the
+       top on it
+     - +34.3 / +55.5
+     - 0 / 0
+     - +9.2 / +6.5 (FF)
+     - 0 / 0
+     - 0 / 0
+     - 35,296 / 54,095
+     - \-
+   * - r38
+     - both
+     - release 2.0 from a clean checkout: SIGNOFF PASS with --record and
+       --release
+     - +41.6 / +58.5 (sign-off)
+     - 0 / 0
+     - +9.2 / +5.6 (FF, sign-off)
+     - 0 / 0
+     - 0 / 0 (sign-off)
+     - 35,296 / 54,095
+     - \-
 
 Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst>`_,
 `r03 top placement <r03_top_place.rst>`_,
@@ -406,5 +428,7 @@ Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst
 `r33 the slice at 1 GHz <r33_slice_grade.rst>`_,
 `r34 slews, outputs and the top at 1 GHz <r34_grade_layout.rst>`_,
 `r35 the top's last hold misses <r35_top_hold.rst>`_,
-`r36 the 1 GHz grade from a clean checkout <r36_grade_release.rst>`_.
+`r36 the 1 GHz grade from a clean checkout <r36_grade_release.rst>`_,
+`r37 the slice's clock tree with stronger buffers <r37_slice_tree.rst>`_,
+`r38 release 2.0 <r38_release.rst>`_.
 From r08 on the slice figure comes first.
