@@ -86,6 +86,12 @@ Open for release 2.0:
   181.4 ps, and the top, which meets the slices' flops with its own, asks the
   pins that much later. No attempt was made on it; the target check fails on
   it. The slices' flops sit 11.9 ps before to 1.1 ps after the spine's.
+- **The top's congestion beside the slice pins was not fixed at its cause.**
+  The incremental global route after the repair on the global routes still
+  leaves overflow (1,553 in run r38), which the whole pass that follows
+  clears, as in release 1.2. Every 1 GHz top of runs r34 to r38 ended global
+  routing clean and routed with no router violation, but a change that adds
+  buffers beside the slices' upper pins may not.
 - **The grade is not a drop-in for release 1.2's timing views**: the top's
   `clk` reaches its port registers 44 ps later at SS and 41 ps later at FF
   than in 1.2 (the integration notes give the table, finding G1).
