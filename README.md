@@ -89,7 +89,7 @@ Open for release 2.0:
 - **The top's congestion beside the slice pins was not fixed at its cause.**
   The incremental global route after the repair on the global routes still
   leaves overflow (1,553 in run r38), which the whole pass that follows
-  clears, as in release 1.2. Every 1 GHz top of runs r34 to r38 ended global
+  clears, as in release 1.2. Every 1 GHz top of runs r35 to r38 ended global
   routing clean and routed with no router violation, but a change that adds
   buffers beside the slices' upper pins may not.
 - **The grade is not a drop-in for release 1.2's timing views**: the top's
