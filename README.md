@@ -98,9 +98,8 @@ Open for release 2.0:
 - The own checks stop at the target check when it fails, so `make checks`
   and `make signoff` end with an error; the spare check, which comes after it,
   ran on its own in the same build and passed.
-- CI: `.ci/run` passed with an empty HOME in 7 min 41 s on commit 1e6a627 (15
-  otherwise idle cores); the release commit's flow and constraints are those of
-  2a70821, and CI was not run again on them.
+- CI: `.ci/run` passed with an empty HOME in 7 min 54 s on commit ec212ea,
+  which holds the release's flow and constraints (15 otherwise idle cores).
 
 Run r36 was an earlier clean-checkout build of the grade, before the slice's
 stronger tree buffers; its slice missed the insertion goal (198.6 ps) and
