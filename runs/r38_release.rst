@@ -69,7 +69,14 @@ The slice pin latency item holds the top's tree to the slices' ``clk`` pins
 to release 1.1's 212.9 ps at SS. The slice's faster tree of run r37 puts its
 flops 166.3 ps behind the pin instead of 181.4 ps, and the top's tree, which
 meets the slices' flops with the spine's, asks the pins that much later:
-``u_slice0`` at 214.4 ps. No attempt was made on it.
+``u_slice0`` at 214.4 ps. One attempt after the release (r38a, not released)
+asked the slice pins 20 ps later for routing instead of 24 ps, in a build
+folder of its own from run r38's top placement (``make THREADS=8
+top-routed``). Its global routing after the repair ended with overflow, 10,856
+after the incremental pass and not cleared by the whole pass, at the spine's
+east edge beside ``u_slice2``'s upper pins (x 45 to 49 um, y 141 to 154 um),
+where release 1.2's top runs overflowed too (run r29). The stage stopped
+there, so the attempt gave no timing.
 
 Hand-off
 --------

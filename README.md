@@ -84,8 +84,13 @@ Open for release 2.0:
   over the 212.9 ps that the target check holds from release 1.1. The slice's
   faster tree (run r37) puts its flops 166.3 ps behind the pin instead of
   181.4 ps, and the top, which meets the slices' flops with its own, asks the
-  pins that much later. No attempt was made on it; the target check fails on
-  it. The slices' flops sit 11.9 ps before to 1.1 ps after the spine's.
+  pins that much later. The target check fails on it. The slices' flops sit
+  11.9 ps before to 1.1 ps after the spine's. One attempt, not released,
+  asked the pins 20 ps later for routing instead of 24 ps, on run r38's
+  placement: the top's global routing after the repair then ended with
+  overflow (10,856 after the incremental pass, not cleared by the whole pass)
+  at the spine's east edge beside `u_slice2`'s upper pins, x 45 to 49 um, y
+  141 to 154 um, so the item waits on the congestion item below.
 - **The top's congestion beside the slice pins was not fixed at its cause.**
   The incremental global route after the repair on the global routes still
   leaves overflow (1,553 in run r38), which the whole pass that follows
