@@ -627,9 +627,14 @@ can add more than one. The job registers of job ``j`` (0 to 255) occupy
 
 To load a job, write ``W0`` and ``W1``, which are held in staging registers
 and answered at once, and then write ``W2``. The write of ``W2`` commits the
-child mask, parent, timeout and enable from the staging registers, with the
-base from ``W2`` and a clear done map, to the job entry, and is answered when
-the entry is written. A write of ``W3`` is answered and ignored. Reads of
+child mask, parent, timeout and enable from the staging registers to the job
+entry, and is answered when the entry is written. It sets the window to the
+base from ``W2`` with a clear done map, unless the job is enabled both before
+and after the commit and the written base lies at or up to 31 chunks below the
+job's base when the entry is written (modulo 2^16). The job then keeps its base
+and done map. To change a running job, write ``W0`` and ``W1`` and then ``W2``
+with the base last read from ``W2``, which may have moved on by up to 31 chunks
+since. A write of ``W3`` is answered and ignored. Reads of
 ``W0`` and ``W1`` return the job entry, not the staging registers. To disable
 a job, write ``W1`` with enable 0 and then ``W2``. A timeout of 0 means 32767
 ticks. Ring accesses to the job entries wait until INIT is done. A core reset
@@ -924,8 +929,11 @@ Where requests meet
    * - A ring write to a job with packets in flight
      - Every lookup decided after the commit uses the new entry. A lookup that
        read the old entry and meets the commit in its last stage is repeated.
-       Packets already looked up keep the old live mask. The commit also
-       replaces the window, so commit a running job with its current base.
+       Packets already looked up keep the old live mask. A commit that leaves
+       an enabled job enabled keeps the job's base and done map when the
+       written base lies at or up to 31 chunks below the job's base, so every
+       chunk sent under the contract still leaves. Any other commit sets the
+       written base with a clear done map.
    * - Two slices start chunks for one parent port in one cycle
      - The lower-numbered slice takes the credit. The other waits at least one
        cycle.
