@@ -626,7 +626,9 @@ can add more than one. The job registers of job ``j`` (0 to 255) occupy
 ``0x1000`` to ``0x13FF``, and the credit registers ``0x0100`` to ``0x011F``.
 
 To load a job, write ``W0`` and ``W1``, which are held in staging registers
-and answered at once, and then write ``W2``. The write of ``W2`` commits the
+and answered at once, and then write ``W2``. One set of staging registers
+serves every job, so a write of ``W2`` commits the ``W0`` and ``W1`` last
+written, whichever job they addressed. The write of ``W2`` commits the
 child mask, parent, timeout and enable from the staging registers to the job
 entry, and is answered when the entry is written. It sets the window to the
 base from ``W2`` with a clear done map, unless the job is enabled both before
