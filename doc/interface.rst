@@ -9,8 +9,10 @@ It returns parent credits and reports link state on ``port_down``. Jobs are
 loaded and counters read over the register ring. The TAP starts memory BIST.
 
 Every valid/ready interface of ``acm_top`` transfers on a rising edge of its
-clock with valid and ready both high. Once you raise valid you must hold it,
-and the data with it, until the transfer. No ready output of the engine depends
+clock with valid and ready both high. Whichever side raises valid holds it,
+and the data with it, until the transfer or a reset of that clock domain. You
+must do so on ``ing_*``, ``crd_*`` and ``ring_in_*``, and the engine does so on
+``egr_*`` and ``ring_out_*``. No ready output of the engine depends
 combinationally on the valid it answers. The slice boundary uses other
 handshakes, given under Slice ports.
 
@@ -166,7 +168,7 @@ carries the chunks of slice ``i``.
      - out
      - 1
      - ``ring_clk``
-     - ring word valid
+     - ring word valid, low in ring reset
    * - ``ring_out_ready``
      - in
      - 1
@@ -529,7 +531,7 @@ words, each one valid/ready transfer, a header and then a data word.
 The data word carries the write data of a write. For a read its value is
 ignored. The station that answers a request returns a response frame (op
 ``11``) with the same station field and address, and in the data word the
-read data or, for a write, the written data.
+read data or, for a write, the request's data word.
 
 The top's station is station 0. It answers requests with station field 0 and
 passes every other frame unchanged. The slices have no station number of their
@@ -541,7 +543,8 @@ A request to station 5, 6 or 7 leaves ``ring_out`` unanswered with its station
 field reduced by 4. Frames leave in the order they entered.
 
 A write to a read-only register or to an unused address changes nothing and is
-answered as a write. A read of an unused address returns zero.
+answered as a write. A read of an unused address returns zero. Bits that a
+register does not define read as zero.
 
 Top registers
 =============
@@ -717,7 +720,7 @@ register, because the pads are outside this block.
    * - ``1000``
      - MBIST_CTRL
      - 1
-     - Update-DR with 1 starts MBIST on all 38 SRAMs
+     - captures 0, Update-DR with 1 starts MBIST on all 38 SRAMs
    * - ``1001``
      - MBIST_STATUS
      - 8 (6 in release 1.0)
