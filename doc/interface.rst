@@ -836,9 +836,11 @@ context also clears the bits set in ``port_down`` as registered at the slice
 pin (three register stages after the top's pin). A timeout command for the
 context's current generation clears every remaining bit. The partial flag is
 set when a prune or timeout clears a bit that is still remaining, when a live
-child is already down at the opening, or from ``acc_partial``. A child pruned
-while its own packet is in the slice, before that packet's bit is cleared,
-still has its packet added, and the chunk is marked partial.
+child is already down at the opening, or from the opening packet's
+``acc_partial``. A child port that goes down close to that child's packet
+leaves the packet either dropped, with the chunk marked partial, or added,
+with or without the partial flag. The chunk counts in ``CHUNK_COUNT`` or
+``DRAIN_COUNT`` by the path that it leaves on.
 
 A context is complete when its remaining vector is empty and no packet of it
 is in flight. A packet whose source is the only remaining child at its beat 0
