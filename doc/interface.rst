@@ -995,10 +995,12 @@ MBIST runs with no traffic, in six March C- engines at once. The top has one
 for its two 256x64 SRAMs and one for its four 32x46 SRAMs, and each slice has
 one. While it runs, ``ing_ready`` and ``crd_ready`` are low. At its start the
 top drops any free it holds, and every slice clears its contexts, pipeline and
-egress as at reset but keeps its counters. Each slice keeps ``acc_ready`` low
-until its engine has finished. When every engine has finished, the top runs
-INIT again, so every job must be reloaded after MBIST. ``bist_done`` and
-``bist_fail`` hold until the next start or reset. The start crosses from
+egress as at reset but keeps its counters. The top keeps its counters, its
+credit counters and ``TICK_PERIOD``. Each slice keeps ``acc_ready`` low until
+its engine has finished. When every engine has finished, the top runs INIT
+again, so every job must be reloaded after MBIST. ``bist_done`` and
+``bist_fail`` hold until the next start or reset. An Update-DR of
+``MBIST_CTRL`` with 1 during a run restarts the run. The start crosses from
 ``tck`` to ``clk`` as a level, so the ``tck`` period must be at least two
 ``clk`` periods.
 
