@@ -20,7 +20,8 @@ interface (Switch contract section). In practice this means:
 
 * The switch numbers each job's chunks in the order the children send them and
   tracks, per job, which chunks are open until their last egress beat has left
-  the engine. It sends a new chunk only when no chunk 16 or more below it is
+  the engine or, for a chunk discarded at egress, until ``W2`` or ``W3`` shows
+  it done. It sends a new chunk only when no chunk 16 or more below it is
   still open.
 * The switch tracks the open chunks per set index ``job[4:0] ^ chunk[4:0]``
   and holds the packets of a fifth chunk of one set in its own buffers, not in

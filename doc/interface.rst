@@ -1029,13 +1029,17 @@ except where a counter says so.
 
 * The chunks of a job are numbered in the order the children send them.
 * A job has at most 16 chunks open. A chunk is open from its first packet
-  until its last egress beat has left the engine. You may send chunk ``c``
-  only when chunk ``c - 16`` and every chunk before it have finished egress.
+  until it has finished egress, that is until its last egress beat has left
+  the engine. A discarded chunk has finished once the base has passed it or
+  its done bit is set (``W2``, ``W3``). You may send chunk ``c`` only when
+  chunk ``c - 16`` and every chunk before it have finished egress.
 * At most four open chunks share one set index ``job[4:0] ^ chunk[4:0]``. The
   switch holds the packets of further chunks outside the ingress streams. The
-  overflow table covers a short excess.
+  overflow table covers the few cycles in which a chunk that has left still
+  holds its directory slot.
 * A packet is never cut short, its beats come in order 0 to 15, and its
-  sideband is constant within the packet.
+  sideband is constant within the packet. After a core reset, the switch
+  sends every unfinished packet again from beat 0.
 * After a core reset the switch returns one credit for each free buffer of
   each parent port, because the credit counters start at zero.
 * The switch reloads every job after a core reset or an MBIST run.
