@@ -133,8 +133,14 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # MBIST crossings
 # The MBIST start pulse and the done and fail levels cross between tck and clk through two-flop
-# synchronizers, with the status held stable while it is read. Bound them as the ring's.
+# synchronizers, with the status held stable while it is read. The start is bound as the ring's.
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] $clk_period
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] $clk_period
+
+# Bound the status to half a core period
+# The fail flags are registered one clk period ahead of done, so that a tck edge that sees done
+# also sees every fail bit. That holds while the slowest flag path less the fastest done path,
+# plus the launch skew between their registers, stays under one period. Half a period for every
+# path leaves the other half for the skew, which is below the tree's insertion delay.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] [expr {$clk_period / 2}]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -155,14 +155,16 @@ Resets
 
 ``rst_n``, ``ring_rst_n`` and ``trst_n`` are active low and may be asserted
 asynchronously. The block releases each one synchronously to its own clock,
-in the top and again in each slice, so you need not align them. Hold a reset
-for at least four cycles of its clock with the clock running, because every
-flop except the synchronizers takes the reset synchronously. While a domain is
-in reset its ready outputs are low, so you may keep offering transfers.
+in the top and again in each slice, so you need not align them. Hold
+``rst_n`` and ``ring_rst_n`` for at least four cycles of their clocks with the
+clocks running, because their flops take the reset synchronously. ``trst_n``
+resets the TAP at once, whether or not ``tck`` runs, and the TAP leaves
+Test-Logic-Reset only on ``tck`` edges after the release. While a domain is in
+reset its ready outputs are low, so you may keep offering transfers.
 
-At power-up, start the three clocks, assert the three resets together for
-four cycles of the slowest clock (80 ns of ``tck``) and release them in any
-order. Wait until ``ing_ready`` and ``crd_ready`` rise (``STATUS.init_done``
+At power-up, start ``clk`` and ``ring_clk``, assert the three resets together
+for four cycles of ``ring_clk`` (40 ns) and release them in any order.
+``tck`` may be left idle until the first TAP access. Wait until ``ing_ready`` and ``crd_ready`` rise (``STATUS.init_done``
 on the ring), return one credit for each free parent buffer, load the jobs
 over the ring, and then send traffic.
 

@@ -979,7 +979,8 @@ Resets
      - ``ring_in_ready`` rises two ``ring_clk`` cycles after the release, and
        the first frame offered then is taken.
    * - ``trst_n``
-     - TAP state (Test-Logic-Reset), IR set to IDCODE
+     - TAP state (Test-Logic-Reset), IR set to IDCODE, ``tdo`` (to 0), at
+       once and whether or not ``tck`` runs
      - An MBIST run in progress continues.
      - The TAP stays in Test-Logic-Reset for up to four ``tck`` cycles after
        the release. Hold ``tms`` high for five cycles before the first
@@ -1000,7 +1001,9 @@ credit counters and ``TICK_PERIOD``. Each slice keeps ``acc_ready`` low until
 its engine has finished. When every engine has finished, the top runs INIT
 again, so every job must be reloaded after MBIST. ``bist_done`` and
 ``bist_fail`` hold until the next start or reset. An Update-DR of
-``MBIST_CTRL`` with 1 during a run restarts the run. The start crosses from
+``MBIST_CTRL`` with 1 during a run restarts the run, and one during INIT is
+taken as in normal running, with INIT run in full after the engines. Nothing
+else starts MBIST, a core reset included. The start crosses from
 ``tck`` to ``clk`` as a level, so the ``tck`` period must be at least two
 ``clk`` periods.
 

@@ -551,9 +551,12 @@ Resets
 
 Each domain has its own reset port (``rst_n``, ``ring_rst_n``, ``trst_n``,
 active low). A reset is asserted asynchronously and released synchronously by
-one ``acm_reset_sync`` per domain at each level. Every other flop takes the
-synchronized reset synchronously, because the ASAP7 scan flops have no
-asynchronous reset. In test mode the synchronizer passes the reset port
+one ``acm_reset_sync`` per domain at each level. Every other flop of the
+``clk`` and ``ring_clk`` domains takes the synchronized reset synchronously,
+because the ASAP7 scan flops have no asynchronous reset. The TAP's flops are
+off the scan chains and clear asynchronously from the synchronized
+``trst_n``, so that ``trst_n`` resets the TAP with ``tck`` stopped (IEEE
+1149.1, the TRST* input). In test mode the synchronizer passes the reset port
 straight through.
 
 Core reset alone
@@ -571,8 +574,8 @@ Ring reset alone
    access already handed to the core completes and its answer is dropped.
 
 TAP reset alone
-   The TAP goes to Test-Logic-Reset with IDCODE in the instruction register.
-   An MBIST run in progress is not stopped.
+   The TAP goes to Test-Logic-Reset with IDCODE in the instruction register at
+   once, whether or not ``tck`` runs. An MBIST run in progress is not stopped.
 
 Modes
 =====

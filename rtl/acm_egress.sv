@@ -319,6 +319,12 @@ module acm_egress
     end
   end
 
+  // Gate the credit ready with the reset
+  // As at ingress, so that no credit is taken at the edge that resets the counters.
+  logic crd_ready_reg;
+
+  assign crd_ready = rst_n & crd_ready_reg;
+
   // Credit counters, saturating at 255
   // Register the returned credit first, to keep the counters off the port.
   logic              return_valid;
@@ -340,10 +346,10 @@ module acm_egress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit    <= '0;
-      crd_ready <= 1'b0;
+      credit        <= '0;
+      crd_ready_reg <= 1'b0;
     end else begin
-      crd_ready <= running;
+      crd_ready_reg <= running;
       for (int p = 0; p < N_PORTS; p++) begin
         if (credit_return & (return_port == PORT_W'(p)) & ~credit_taken[p]) begin
           if (credit[p] != 8'hff) begin

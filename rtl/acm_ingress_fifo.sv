@@ -98,6 +98,12 @@ module acm_ingress_fifo
   logic                 head_is_last;
   logic                 fifo_empty;
 
+  // Gate ready with the reset
+  // The reset synchronizer asserts at once, but the ready register clears only at the next edge,
+  // which would take a beat at the edge that resets the FIFO.
+  logic ready_reg;
+
+  assign ing_ready = rst_n & ready_reg;
   assign push = ing_valid & ing_ready;
   assign fifo_empty = (count == 3'd0);
 
@@ -177,13 +183,13 @@ module acm_ingress_fifo
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;
-      ing_ready     <= 1'b0;
+      ready_reg     <= 1'b0;
       write_slot    <= '0;
     end else begin
       write_pointer <= write_pointer_next;
       read_pointer  <= read_pointer_next;
       count     <= count_next;
-      ing_ready <= running & (count_next < 3'(DEPTH));
+      ready_reg <= running & (count_next < 3'(DEPTH));
       for (int i = 0; i < DEPTH; i++) begin
         write_slot[i] <= running & (count_next < 3'(DEPTH)) & (write_pointer_next == 3'(i));
       end

@@ -143,7 +143,10 @@ module acm_lookup
       case (mode)
         MODE_INIT: begin
           init_count <= init_count + 9'd1;
-          if (init_last) begin
+          if (bist_start) begin
+            mode      <= MODE_BIST;
+            bist_wait <= '0;
+          end else if (init_last) begin
             mode      <= MODE_RUN;
             init_done <= 1'b1;
           end
@@ -157,7 +160,10 @@ module acm_lookup
         end
         default: begin
           // ignore the done levels of the previous run for a few cycles
-          if (bist_wait != '1) begin
+          // A new start restarts the engines, and so the wait.
+          if (bist_start) begin
+            bist_wait <= '0;
+          end else if (bist_wait != '1) begin
             bist_wait <= bist_wait + 4'd1;
           end else if (bist_complete) begin
             mode       <= MODE_INIT;

@@ -25,23 +25,29 @@ module acm_mbist_control
   logic start_clk;
   logic start_clk_last;
 
+  // Follow the start level through core resets
+  // The synchronizer and the edge detector take no reset, so that a start level left high (tck
+  // stopped right after Update-DR) gives no new start when a core reset ends. A start is only
+  // ever the level's rising edge.
   acm_sync #(
     .WIDTH  (1),
     .STAGES (2)
   ) u_start_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (tap_start),
     .q     (start_clk)
   );
 
   always_ff @(posedge clk) begin
+    start_clk_last <= start_clk;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_clk_last <= 1'b0;
-      bist_start     <= 1'b0;
+      bist_start <= 1'b0;
     end else begin
-      start_clk_last <= start_clk;
-      bist_start     <= start_clk & ~start_clk_last;
+      bist_start <= start_clk & ~start_clk_last;
     end
   end
 

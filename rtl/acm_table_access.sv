@@ -55,6 +55,9 @@ module acm_table_access
     STATE_FREE_CLEAR,
     STATE_RING_READ,
     STATE_RING_WAIT,
+    STATE_COMMIT_READ,
+    STATE_COMMIT_WAIT,
+    STATE_COMMIT_KEEP,
     STATE_RING_WRITE
   } state_t;
 
@@ -162,9 +165,20 @@ module acm_table_access
   logic [CHUNK_W-1:0]  advanced_base;
   logic [31:0]         advanced_done;
 
+  logic                job_enabled;
+  logic [CHUNK_W-1:0]  commit_lag;
+  logic                commit_keeps;
+
   assign window_offset = access_chunk - window_base;
   assign advanced_base = window_base + CHUNK_W'(done_run);
   assign advanced_done = (done_run == 6'd32) ? 32'd0 : (window_done >> done_run[4:0]);
+
+  // Commit of a running job
+  // A commit that leaves an enabled job enabled keeps the job's window when the written base lies
+  // at or up to 31 chunks below the job's base, since the base read over the ring may have moved
+  // on before the write lands. Any other commit sets the written base with a clear done map.
+  assign commit_lag = window_base - access_entry_b[CHUNK_W-1:0];
+  assign commit_keeps = job_enabled & access_entry_a[52] & (commit_lag < CHUNK_W'(32));
 
   // Count the done chunks at the bottom of the window
   always_comb begin
@@ -193,7 +207,7 @@ module acm_table_access
             state         <= STATE_FREE_READ;
             free_priority <= free_pick;
           end else if (job_request & ~job_ack) begin
-            state <= job_write ? STATE_RING_WRITE : STATE_RING_READ;
+            state <= job_write ? STATE_COMMIT_READ : STATE_RING_READ;
           end
         end
 
@@ -242,6 +256,22 @@ module acm_table_access
           end
         end
 
+        STATE_COMMIT_READ: begin
+          if (access_grant) begin
+            state <= STATE_COMMIT_WAIT;
+          end
+        end
+
+        STATE_COMMIT_WAIT: begin
+          if (job_read_valid) begin
+            state <= STATE_COMMIT_KEEP;
+          end
+        end
+
+        STATE_COMMIT_KEEP: begin
+          state <= STATE_RING_WRITE;
+        end
+
         STATE_RING_WRITE: begin
           if (access_grant) begin
             state   <= STATE_IDLE;
@@ -274,9 +304,17 @@ module acm_table_access
         end
       end
 
-      STATE_FREE_WAIT: begin
+      STATE_FREE_WAIT, STATE_COMMIT_WAIT: begin
         window_base <= job_read_b[15:0];
         window_done <= job_read_b[47:16];
+        job_enabled <= job_read_a[52];
+      end
+
+      // keep the window of a running job
+      STATE_COMMIT_KEEP: begin
+        if (commit_keeps) begin
+          access_entry_b <= {16'd0, window_done, window_base};
+        end
       end
 
       // mark the chunk done in the window
@@ -319,7 +357,7 @@ module acm_table_access
         access_request = 1'b1;
         access_op      = ACCESS_CLEAR_DIR;
       end
-      STATE_RING_READ: begin
+      STATE_RING_READ, STATE_COMMIT_READ: begin
         access_request = 1'b1;
         access_op      = ACCESS_READ_JOB;
       end

@@ -41,7 +41,10 @@ module acm_tap (
   logic [7:0] status_sync;
   logic       tdo_next;
 
-  // Synchronize TAP reset
+  // Synchronize the release of the TAP reset
+  // The synchronizer asserts at once, and the TAP's own flops clear asynchronously from it, so
+  // trst_n resets the TAP with tck stopped (IEEE 1149.1, TRST*). The TAP is off the scan chains,
+  // so these flops need no scan twin.
   acm_reset_sync u_reset_sync (
     .clk         (tck),
     .rst_async_n (trst_n),
@@ -95,7 +98,7 @@ module acm_tap (
     endcase
   end
 
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge tap_reset_n) begin
     if (!tap_reset_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
@@ -104,7 +107,7 @@ module acm_tap (
   end
 
   // Instruction register
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge tap_reset_n) begin
     if (!tap_reset_n) begin
       ir_shift <= IR_IDCODE;
       instruction <= IR_IDCODE;
@@ -120,7 +123,7 @@ module acm_tap (
   end
 
   // Data registers share one shift register
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge tap_reset_n) begin
     if (!tap_reset_n) begin
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin
@@ -139,7 +142,7 @@ module acm_tap (
   end
 
   // Start MBIST for one tck cycle
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge tap_reset_n) begin
     if (!tap_reset_n) begin
       mbist_start_tck <= 1'b0;
     end else begin
@@ -156,7 +159,7 @@ module acm_tap (
     endcase
   end
 
-  always_ff @(negedge tck) begin
+  always_ff @(negedge tck or negedge tap_reset_n) begin
     if (!tap_reset_n) begin
       tdo <= 1'b0;
     end else begin
