@@ -319,7 +319,7 @@ module acm_egress
     end
   end
 
-  // Gate the credit ready with the reset
+  // Gate the credit ready port with the reset
   // As at ingress, so that no credit is taken at the edge that resets the counters.
   logic crd_ready_reg;
 
@@ -334,7 +334,7 @@ module acm_egress
     if (!rst_n) begin
       return_valid <= 1'b0;
     end else begin
-      return_valid <= crd_valid & crd_ready;
+      return_valid <= crd_valid & crd_ready_reg;
     end
   end
 

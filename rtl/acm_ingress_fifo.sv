@@ -98,13 +98,14 @@ module acm_ingress_fifo
   logic                 head_is_last;
   logic                 fifo_empty;
 
-  // Gate ready with the reset
+  // Gate the ready port with the reset
   // The reset synchronizer asserts at once, but the ready register clears only at the next edge,
-  // which would take a beat at the edge that resets the FIFO.
+  // which would take a beat at the edge that resets the FIFO. Inside, the reset overrides a push
+  // at that edge, so the FIFO takes the register and keeps the gate off its input paths.
   logic ready_reg;
 
   assign ing_ready = rst_n & ready_reg;
-  assign push = ing_valid & ing_ready;
+  assign push = ing_valid & ready_reg;
   assign fifo_empty = (count == 3'd0);
 
   // Head beat
@@ -237,7 +238,7 @@ module acm_ingress_fifo
   end
 
   always_ff @(posedge clk) begin
-    if (expect_first & ing_ready) begin
+    if (expect_first & ready_reg) begin
       request_job   <= ing_job;
       request_chunk <= ing_chunk;
       request_src   <= ing_src;
