@@ -1876,6 +1876,19 @@ module acm_tb;
     egress_event_t record;
     longint latency;
 
+    // Disable the last round's jobs
+    // A reload of an enabled job at its own base would keep its done map, and with it the chunks
+    // of the last round.
+    if (round > 0) begin
+      for (int set = 0; set < 32; set++) begin
+        int low;
+        low = (set % 4 == 0) ? 0 : (set % 4 == 2) ? 1 : set % 4;
+        load_job(128 + 4 * set + low, 32'd0, 30, 300, 1'b0, 0);
+      end
+      for (int filler = 0; filler < 3; filler++)
+        load_job(96 + filler, 32'd0, 30, 300, 1'b0, 0);
+    end
+
     // Load one target job per set
     for (int set = 0; set < 32; set++) begin
       int low;
