@@ -82,7 +82,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
-      "+test=lookup,window,resets",
+      "+test=lookup,window,resets,reset_edge",
       "+test=overflow",
       "+test=prune",
       "+test=contexts",

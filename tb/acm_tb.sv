@@ -239,6 +239,9 @@ module acm_tb;
   int credit_queue[$];
   int credits_returned;
 
+  // Core reset timing
+  bit reset_monitor_on = 1'b0;
+
   // Ring driver
   AcmRingAccess ring_send_queue[$];
   AcmRingAccess ring_wait_queue[$];
@@ -542,6 +545,16 @@ module acm_tb;
   always @(posedge clk) begin
     for (int s = 0; s < 4; s++)
       egr_ready[s] <= (egress_ready_percent >= 100 || random == null) ? 1'b1 : random.chance(egress_ready_percent);
+  end
+
+  // No ingress beat or credit taken at an edge in core reset
+  // The engine's own rst_n is judged, so a fall between two edges counts from the next edge.
+  always @(posedge clk) begin
+    if (reset_monitor_on && dut_rst_n !== 1'b1
+        && ((dut_ing_valid & ing_ready) != 4'h0 || (dut_crd_valid === 1'b1 && crd_ready === 1'b1)))
+      fail($sformatf("transfer at cycle %0d with rst_n low: ingress beats on streams %b (ing_valid %b ing_ready %b), credit %0d (crd_valid %b crd_ready %b)",
+                     cycle, dut_ing_valid & ing_ready, dut_ing_valid, ing_ready, dut_crd_valid & crd_ready, dut_crd_valid,
+                     crd_ready));
   end
 
   // Ring driver
@@ -1008,6 +1021,7 @@ module acm_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = 20'd0;
+    reset_monitor_on = 1'b1;
     #100;
     check_known("power-on reset");
     if (ing_ready !== 4'h0 || crd_ready !== 1'b0 || ring_in_ready !== 1'b0)
@@ -2975,6 +2989,90 @@ module acm_tb;
     pass("mbist_fault: the top and slice STATUS registers give the same result");
   endtask
 
+  // Core resets that fall between two clock edges with every port offering
+
+  task automatic test_reset_edge();
+    int job;
+    int parent;
+    int resets;
+    int offers;
+    int waited;
+    real delay;
+
+    job = 20;
+    parent = 24;
+    resets = 20;
+    void'($value$plusargs("resets=%d", resets));
+    offers = 0;
+    for (int n = 0; n < resets; n++) begin
+      // Load the job, then offer credits and send on every stream
+      // Stream s sends child s of chunk k + 3 - s in its k-th packet, so that the four streams
+      // feed four slices and their FIFOs take a beat every cycle for a while. The chunks at either
+      // end stay open without all their children until the reset clears them.
+      load_job(job, 32'h0000000f, parent, 0, 1'b1, 0);
+      ring_flush();
+      give_credits(parent, 48);
+      for (int k = 0; k < 6; k++)
+        for (int s = 0; s < 4; s++)
+          send(s, make_packet(job, k + 3 - s, s));
+      wait_cycles(random.range(0, 8));
+
+      // Find an edge that takes a beat on every stream and a credit
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+        if (waited > 64)
+          fail($sformatf("reset_edge: no edge took a beat on every stream and a credit before core reset %0d (ing_valid %b ing_ready %b crd_valid %b crd_ready %b)",
+                         n + 1, dut_ing_valid, ing_ready, dut_crd_valid, crd_ready));
+      end while (dut_ing_valid !== 4'hf || ing_ready !== 4'hf || dut_crd_valid !== 1'b1 || crd_ready !== 1'b1);
+
+      // Drop rst_n between this edge and the next
+      delay = period_ns * real'(random.range(10, 75)) / 100.0;
+      #(delay);
+      rst_n = 1'b0;
+      drivers_paused = 1'b1;
+      core_reset_count++;
+      credit_queue.delete();
+      foreach (stream_queue[s])
+        stream_queue[s].delete();
+      @(posedge clk);
+      if (dut_rst_n !== 1'b0)
+        fail($sformatf("reset_edge: rst_n fell %0.3f ns after an edge and had not reached the engine by the next", delay));
+      if (dut_ing_valid === 4'hf && dut_crd_valid === 1'b1)
+        offers++;
+
+      // Hold the reset, then wait for INIT
+      wait_cycles(7);
+      model.core_reset();
+      while (!streams_idle())
+        @(posedge clk);
+      drivers_paused = 1'b0;
+      @(posedge clk);
+      rst_n <= 1'b1;
+      wait_engine_ready($sformatf("reset_edge: core reset %0d, %0.3f ns after an edge", n + 1, delay));
+    end
+    $display("reset_edge: every stream and a credit offered at the first edge of %0d of %0d core resets", offers, resets);
+    if (offers < resets)
+      fail($sformatf("reset_edge: every stream and a credit offered at the first edge of only %0d of %0d core resets",
+                     offers, resets));
+    pass($sformatf("reset_edge: no beat or credit taken at the first edge of %0d core resets with every port offering", resets));
+
+    // Traffic after the last reset
+    load_job(job, 32'h0000000f, parent, 0, 1'b1, 0);
+    ring_flush();
+    give_credits(parent, 8);
+    for (int chunk = 0; chunk < 8; chunk++)
+      for (int s = 0; s < 4; s++)
+        send(s, make_packet(job, chunk, (s + chunk) % 4));
+    wait_idle(4000, "reset_edge");
+    wait_credits();
+    wait_cycles(4);
+    expect_register(0, CREDIT_BASE + 16'(parent), model.credits[parent], 32'h000000ff, "reset_edge: CREDIT after the traffic");
+    check_counters("reset_edge", 1'b0);
+    pass("reset_edge: traffic after the resets matches the model");
+  endtask
+
   // Test processes
   // Each test has a process of its own that starts once main has powered on the engine. With
   // every test called from main, the simulator's compiler got one function of 5 MB and took
@@ -3114,6 +3212,17 @@ module acm_tb;
     end
   end
 
+  initial begin : run_reset_edge
+    forever begin
+      wait (test_started);
+      if (test_name == "reset_edge") begin
+        test_reset_edge();
+        test_ended = 1'b1;
+      end
+      wait (!test_started);
+    end
+  end
+
   // Test selection
   // +test= takes one test or a comma-separated list, run in order in one simulation.
   string test_list[$];
@@ -3189,7 +3298,7 @@ module acm_tb;
     // Check every name before the first test starts
     foreach (test_list[i])
       if (!(test_list[i] inside {"workload", "random", "lookup", "overflow", "window", "prune", "contexts", "egress",
-                                 "ring", "resets", "tap", "mbist_fault"}))
+                                 "ring", "resets", "tap", "mbist_fault", "reset_edge"}))
         fail($sformatf("unknown test \"%s\" in +test=%s", test_list[i], tests));
     start_bench();
 
