@@ -87,7 +87,7 @@
       "+test=prune",
       "+test=contexts",
       "+test=egress",
-      "+test=ring",
+      "+test=ring,commit",
       "+test=tap",
       "+test=mbist_fault +sram_fault=u_slice1.u_accumulate.g_bank[0].g_macro[3]:201:5:0",
       "+test=mbist_fault +sram_fault=u_lookup.u_job_table_b:173:58:1",

@@ -3073,6 +3073,132 @@ module acm_tb;
     pass("reset_edge: traffic after the resets matches the model");
   endtask
 
+  // Commits of running jobs
+
+  // Write words 0 to 2 and follow the commit in the model once it is answered
+  task automatic commit_job(int job, bit [31:0] child_mask, int parent, bit enable, bit [15:0] base);
+    bit [15:0] address;
+    address = JOB_BASE + 16'(4 * job);
+    ring_write(0, address, child_mask);
+    ring_write(0, address + 16'd1, {enable, 11'd0, 15'd0, 5'(parent)});
+    ring_write(0, address + 16'd2, {16'd0, base});
+    ring_flush();
+    model.load_job(job, child_mask, 5'(parent), 15'd0, enable, base);
+  endtask
+
+  task automatic expect_window(int job, bit [15:0] base, bit [31:0] done, string label);
+    if (model.jobs[job].base != base || model.jobs[job].done_map() != done)
+      fail($sformatf("%s: the model holds base %0d and done map %08h for job %0d, the test expects %0d and %08h", label,
+                     model.jobs[job].base, model.jobs[job].done_map(), job, base, done));
+    expect_register(0, JOB_BASE + 16'(4 * job + 2), {16'd0, base}, 32'h0000ffff, $sformatf("%s: JOB[%0d].W2", label, job));
+    expect_register(0, JOB_BASE + 16'(4 * job + 3), done, 32'hffffffff, $sformatf("%s: JOB[%0d].W3", label, job));
+  endtask
+
+  // Send a chunk from children 1 and 2 and wait until it leaves
+  task automatic send_both_children(int job, bit [15:0] chunk);
+    egress_event_t record;
+    send(int'(chunk[1:0]), make_packet(job, chunk, 1));
+    send(int'(chunk[1:0] + 2'd1), make_packet(job, chunk, 2));
+    wait_egress(job, chunk, 2000, record);
+  endtask
+
+  task automatic test_commit();
+    int job;
+    bit [15:0] base;
+    bit [15:0] top;
+    bit [15:0] read_base;
+    bit [31:0] value;
+    AcmPacket first;
+    egress_event_t record;
+
+    give_credits(6, 16);
+    wait_credits();
+    egress_auto_credit = 1'b1;
+
+    // Chunk B open with child 1, chunks B+1 and B+2 done
+    job = 12;
+    base = 16'd1000;
+    load_job(job, 32'h00000006, 6, 0, 1'b1, base);
+    ring_flush();
+    first = make_packet(job, base, 1);
+    send(0, first);
+    wait_packet(first, 500);
+    send_both_children(job, base + 16'd1);
+    send_both_children(job, base + 16'd2);
+    expect_window(job, base, 32'h00000006, "commit: chunk B open, B+1 and B+2 done");
+
+    // Commit with the base read from W2
+    ring_read(0, JOB_BASE + 16'(4 * job + 2), value);
+    read_base = value[15:0];
+    commit_job(job, 32'h00000006, 6, 1'b1, read_base);
+    expect_window(job, base, 32'h00000006, "commit: after a commit with the job's own base");
+
+    // Chunk B, then B+3 to B+40 one at a time
+    send(1, make_packet(job, base, 2));
+    wait_egress(job, base, 2000, record);
+    expect_window(job, base + 16'd3, 32'h00000000, "commit: after chunk B left");
+    for (int offset = 3; offset <= 40; offset++)
+      send_both_children(job, base + 16'(offset));
+    expect_window(job, base + 16'd41, 32'h00000000, "commit: after chunk B+40");
+    expect_register(0, PROTO_ERR_COUNT, 0, 32'hffffffff, "commit: PROTO_ERR_COUNT after chunks B to B+40");
+    pass("commit: a running job committed with the base read from W2 keeps its done map, chunks B to B+40 all leave");
+
+    // The base moves on between the read of W2 and the write, across chunk 0
+    job = 13;
+    base = 16'hfffe;
+    load_job(job, 32'h00000006, 6, 0, 1'b1, base);
+    ring_flush();
+    first = make_packet(job, base, 1);
+    send(0, first);
+    wait_packet(first, 500);
+    send_both_children(job, base + 16'd1);
+    send_both_children(job, base + 16'd2);
+    ring_read(0, JOB_BASE + 16'(4 * job + 2), value);
+    read_base = value[15:0];
+    if (read_base != base)
+      fail($sformatf("commit: JOB[%0d].W2 reads %04h with chunk %04h open, expected %04h", job, read_base, base, base));
+    send(1, make_packet(job, base, 2));
+    wait_egress(job, base, 2000, record);
+    first = make_packet(job, base + 16'd3, 1);
+    send(0, first);
+    wait_packet(first, 500);
+    send_both_children(job, base + 16'd4);
+    expect_window(job, base + 16'd3, 32'h00000002, "commit: base 3 chunks past the one read");
+    commit_job(job, 32'h00000006, 6, 1'b1, read_base);
+    expect_window(job, base + 16'd3, 32'h00000002, "commit: after a commit with a base 3 chunks below the job's, across chunk 0");
+    send(1, make_packet(job, base + 16'd3, 2));
+    wait_egress(job, base + 16'd3, 2000, record);
+    for (int offset = 5; offset <= 40; offset++)
+      send_both_children(job, base + 16'(offset));
+    expect_window(job, base + 16'd41, 32'h00000000, "commit: after chunk B+40 of the moved base");
+    expect_register(0, PROTO_ERR_COUNT, 0, 32'hffffffff, "commit: PROTO_ERR_COUNT after the moved base");
+    pass("commit: a commit with a base that the window has moved past by 3 chunks keeps the base and done map");
+
+    // Commits at the bound of the rule and outside it
+    top = base + 16'd41;
+    send_both_children(job, top + 16'd1);
+    commit_job(job, 32'h00000006, 6, 1'b1, top - 16'd31);
+    expect_window(job, top, 32'h00000002, "commit: after a commit with a base 31 chunks below the job's");
+    commit_job(job, 32'h00000006, 6, 1'b1, top + 16'd8);
+    expect_window(job, top + 16'd8, 32'h00000000, "commit: after a commit with a base above the job's");
+    top = top + 16'd8;
+    send_both_children(job, top + 16'd1);
+    commit_job(job, 32'h00000006, 6, 1'b1, top - 16'd32);
+    expect_window(job, top - 16'd32, 32'h00000000, "commit: after a commit with a base 32 chunks below the job's");
+    top = top + 16'd16;
+    commit_job(job, 32'h00000006, 6, 1'b1, top);
+    send_both_children(job, top + 16'd1);
+    commit_job(job, 32'h00000006, 6, 1'b0, top);
+    expect_window(job, top, 32'h00000000, "commit: after a commit that disables the job");
+    expect_register(0, JOB_BASE + 16'(4 * job + 1), 32'h0, 32'h80000000, "commit: JOB W1 enable after the disabling commit");
+    commit_job(job, 32'h00000006, 6, 1'b1, top);
+    expect_window(job, top, 32'h00000000, "commit: after a commit that enables the job again");
+    pass("commit: 31 chunks below keeps the window, a base above, 32 chunks below or a disabled job clears it");
+
+    egress_auto_credit = 1'b0;
+    check_counters("commit", 1'b0);
+  endtask
+
   // Test processes
   // Each test has a process of its own that starts once main has powered on the engine. With
   // every test called from main, the simulator's compiler got one function of 5 MB and took
@@ -3223,6 +3349,17 @@ module acm_tb;
     end
   end
 
+  initial begin : run_commit
+    forever begin
+      wait (test_started);
+      if (test_name == "commit") begin
+        test_commit();
+        test_ended = 1'b1;
+      end
+      wait (!test_started);
+    end
+  end
+
   // Test selection
   // +test= takes one test or a comma-separated list, run in order in one simulation.
   string test_list[$];
@@ -3298,7 +3435,7 @@ module acm_tb;
     // Check every name before the first test starts
     foreach (test_list[i])
       if (!(test_list[i] inside {"workload", "random", "lookup", "overflow", "window", "prune", "contexts", "egress",
-                                 "ring", "resets", "tap", "mbist_fault", "reset_edge"}))
+                                 "ring", "resets", "tap", "mbist_fault", "reset_edge", "commit"}))
         fail($sformatf("unknown test \"%s\" in +test=%s", test_list[i], tests));
     start_bench();
 
