@@ -241,6 +241,10 @@ module acm_tb;
 
   // Core reset timing
   bit reset_monitor_on = 1'b0;
+  bit tck_idle_at_power_on = 1'b0;
+  longint reset_release_cycle = 0;
+  longint ready_rise_cycle = 0;
+  bit readies_high = 1'b0;
 
   // Ring driver
   AcmRingAccess ring_send_queue[$];
@@ -298,10 +302,17 @@ module acm_tb;
   end
 
   // TAP clock, 50 MHz
+  // A test can stop it low, as a JTAG master parks. The phase is kept while it stands.
+  bit tck_running = 1'b1;
+
   initial begin : tap_clock
     tck = 1'b0;
     #3.7;
-    forever #10.0 tck = ~tck;
+    forever begin
+      #10.0;
+      if (tck || tck_running)
+        tck = ~tck;
+    end
   end
 
   // Count cycles and run the watchdog
@@ -555,6 +566,17 @@ module acm_tb;
       fail($sformatf("transfer at cycle %0d with rst_n low: ingress beats on streams %b (ing_valid %b ing_ready %b), credit %0d (crd_valid %b crd_ready %b)",
                      cycle, dut_ing_valid & ing_ready, dut_ing_valid, ing_ready, dut_crd_valid & crd_ready, dut_crd_valid,
                      crd_ready));
+  end
+
+  // Record the last rise of every ready
+  always @(posedge clk) begin
+    if (ing_ready === 4'hf && crd_ready === 1'b1) begin
+      if (!readies_high)
+        ready_rise_cycle = cycle;
+      readies_high = 1'b1;
+    end else begin
+      readies_high = 1'b0;
+    end
   end
 
   // Ring driver
@@ -1022,16 +1044,22 @@ module acm_tb;
     test_mode = 1'b0;
     scan_in = 20'd0;
     reset_monitor_on = 1'b1;
+    tck_running = !tck_idle_at_power_on;
     #100;
     check_known("power-on reset");
     if (ing_ready !== 4'h0 || crd_ready !== 1'b0 || ring_in_ready !== 1'b0)
       fail($sformatf("ready high in reset: ing_ready %b crd_ready %b ring_in_ready %b", ing_ready, crd_ready, ring_in_ready));
-    @(negedge tck);
-    trst_n = 1'b1;
+
+    // Keep the TAP in reset while tck stands
+    if (tck_running) begin
+      @(negedge tck);
+      trst_n = 1'b1;
+    end
     @(posedge ring_clk);
     ring_rst_n <= 1'b1;
     @(posedge clk);
     rst_n <= 1'b1;
+    reset_release_cycle = cycle;
     repeat (4)
       @(posedge clk);
     check_known("after reset release");
@@ -3199,6 +3227,190 @@ module acm_tb;
     check_counters("commit", 1'b0);
   endtask
 
+  // TAP reset and MBIST starts
+
+  // Stop tck low, or let it run again
+  task automatic tck_stop();
+    tck_running = 1'b0;
+    if (tck)
+      @(negedge tck);
+  endtask
+
+  task automatic tck_start();
+    tck_running = 1'b1;
+  endtask
+
+  task automatic wait_mbist_start(string label);
+    int waited;
+    waited = 0;
+    while (ing_ready !== 4'h0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200)
+        fail($sformatf("%s: ing_ready stayed high after the MBIST start", label));
+    end
+  endtask
+
+  // Pulse rst_n with the streams idle
+  task automatic pulse_core_reset();
+    @(posedge clk);
+    rst_n <= 1'b0;
+    core_reset_count++;
+    model.core_reset();
+    wait_cycles(8);
+    rst_n <= 1'b1;
+    reset_release_cycle = cycle;
+  endtask
+
+  // After a core reset with no MBIST start: INIT alone, then jobs that keep their entries and carry
+  // traffic, and STATUS init_done alone once a whole MBIST run would have ended
+  task automatic expect_init_only(string label);
+    int job_ids[$];
+    int counts[$];
+    int unused_job;
+    longint ready_after;
+
+    // Ready after INIT alone
+    while (ing_ready !== 4'hf || crd_ready !== 1'b1) begin
+      @(posedge clk);
+      if (cycle - reset_release_cycle > MARCH_CYCLES + INIT_CYCLES + 500)
+        fail($sformatf("%s: engine not ready %0d cycles after the core reset", label, cycle - reset_release_cycle));
+    end
+    @(posedge clk);
+    ready_after = ready_rise_cycle - reset_release_cycle;
+    $display("%s: ing_ready and crd_ready rose %0d cycles after the core reset", label, ready_after);
+    if (ready_after > INIT_CYCLES + 64)
+      fail($sformatf("%s: ing_ready and crd_ready rose %0d cycles after the core reset, expected INIT alone (at most %0d), so MBIST ran without a start",
+                     label, ready_after, INIT_CYCLES + 64));
+
+    // Load jobs at once and read them back
+    counts = '{2, 3};
+    load_random_jobs(job_ids, 2, 0, 23, 24, 31, 0, counts);
+    foreach (job_ids[i])
+      expect_register(0, JOB_BASE + 16'(4 * job_ids[i]), model.jobs[job_ids[i]].child_mask, 32'hffffffff,
+                      $sformatf("%s: JOB[%0d].W0 just after its load", label, job_ids[i]));
+
+    // Traffic through them
+    credits_for_jobs(job_ids, 8);
+    start_traffic(job_ids, 6, 0);
+    wait_cycles(800);
+    stop_traffic();
+    wait_idle(4000, label);
+
+    // Status once a whole MBIST run would have ended
+    while (cycle - reset_release_cycle < MARCH_CYCLES + INIT_CYCLES + 200)
+      @(posedge clk);
+    expect_register(0, TOP_STATUS, 32'h1, 32'hffffffff, $sformatf("%s: STATUS %0d cycles after the core reset", label,
+                                                                  MARCH_CYCLES + INIT_CYCLES + 200));
+    for (int s = 1; s <= 4; s++)
+      expect_register(s, SLICE_STATUS, 0, 32'h3, $sformatf("%s: slice %0d STATUS bist_done and bist_fail", label, s - 1));
+    foreach (job_ids[i])
+      expect_register(0, JOB_BASE + 16'(4 * job_ids[i]), model.jobs[job_ids[i]].child_mask, 32'hffffffff,
+                      $sformatf("%s: JOB[%0d].W0 after the traffic", label, job_ids[i]));
+    unused_job = 0;
+    while (unused_job == job_ids[0] || unused_job == job_ids[1])
+      unused_job++;
+    for (int word = 0; word < 4; word++)
+      expect_register(0, JOB_BASE + 16'(4 * unused_job + word), 0, 32'hffffffff,
+                      $sformatf("%s: JOB[%0d].W%0d, never loaded", label, unused_job, word));
+    check_counters(label, 1'b0);
+  endtask
+
+  // A start held by a TAP parked with tck stopped
+  task automatic test_tap_park();
+    bit [3:0] captured_ir;
+    bit [63:0] captured;
+    int waited;
+
+    // Start MBIST and park in Run-Test/Idle
+    tap_idle(2);
+    tap_shift_ir(IR_MBIST_CTRL, captured_ir);
+    tap_shift_dr(1, 64'd1, captured);
+    tck_stop();
+    $display("tap_park: MBIST started, tck stopped in Run-Test/Idle at cycle %0d", cycle);
+    wait_mbist_start("tap_park");
+    wait_engine_ready("tap_park: MBIST and INIT");
+    expect_register(0, TOP_STATUS, 32'h3, 32'hffffffff, "tap_park: STATUS after MBIST and INIT");
+
+    // Core reset with the TAP parked
+    pulse_core_reset();
+    expect_init_only("tap_park: core reset with tck stopped after an MBIST start");
+    pass("tap_park: a core reset after a start with tck stopped runs INIT alone, STATUS reads init_done only");
+
+    // Let tck run again
+    tck_start();
+    tap_idle(4);
+    tap_shift_ir(IR_MBIST_STATUS, captured_ir);
+    tap_shift_dr(8, 64'd0, captured);
+    if (captured[7:0] !== 8'h00)
+      fail($sformatf("tap_park: MBIST_STATUS %08b after the core reset, expected 00000000", captured[7:0]));
+    for (waited = 0; waited < 200; waited++) begin
+      @(posedge clk);
+      if (ing_ready !== 4'hf)
+        fail($sformatf("tap_park: ing_ready %b after tck started again, an MBIST ran without a start", ing_ready));
+    end
+    tap_reset_by_tms();
+    tap_check_idcode("tap_park: IDCODE at the end");
+    pass("tap_park: tck running again starts nothing");
+  endtask
+
+  // trst_n with tck stopped
+  task automatic test_tap_trst();
+    bit [3:0] captured_ir;
+    bit [63:0] captured;
+    bit out;
+
+    // Power-up with trst_n held low and tck stopped
+    expect_init_only("tap_trst: power-up with trst_n low and tck stopped");
+    pass("tap_trst: power-up with trst_n low and tck stopped runs INIT alone");
+    tck_start();
+    repeat (5)
+      @(negedge tck);
+    trst_n = 1'b1;
+    tap_reset_by_tms();
+    tap_check_idcode("tap_trst: IDCODE after the power-up");
+
+    // Stop tck in Shift-DR of IDCODE, where tdo gives bit 0
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tck_stop();
+    #1;
+    if (tdo !== 1'b1)
+      fail($sformatf("tap_trst: tdo %b in Shift-DR of IDCODE, expected bit 0 of 0ace0001", tdo));
+
+    // Assert and release trst_n with tck standing
+    trst_n = 1'b0;
+    #40;
+    if (tdo !== 1'b0)
+      fail($sformatf("tap_trst: tdo %b 40 ns after trst_n fell with tck stopped in Shift-DR, expected 0 in Test-Logic-Reset",
+                     tdo));
+    trst_n = 1'b1;
+    #40;
+    tck_start();
+    tap_reset_by_tms();
+    tap_check_idcode("tap_trst: IDCODE after trst_n with tck stopped");
+    pass("tap_trst: trst_n with tck stopped in Shift-DR drives tdo to 0 at once");
+
+    // A start held by a stopped tck, then trst_n and a core reset
+    tap_shift_ir(IR_MBIST_CTRL, captured_ir);
+    tap_shift_dr(1, 64'd1, captured);
+    tck_stop();
+    wait_mbist_start("tap_trst");
+    wait_engine_ready("tap_trst: MBIST and INIT");
+    trst_n = 1'b0;
+    #100;
+    pulse_core_reset();
+    expect_init_only("tap_trst: core reset with trst_n low after an MBIST start with tck stopped");
+    tck_start();
+    repeat (5)
+      @(negedge tck);
+    trst_n = 1'b1;
+    tap_reset_by_tms();
+    tap_check_idcode("tap_trst: IDCODE at the end");
+    pass("tap_trst: trst_n with tck stopped clears a held MBIST start, a core reset then runs INIT alone");
+  endtask
+
   // Test processes
   // Each test has a process of its own that starts once main has powered on the engine. With
   // every test called from main, the simulator's compiler got one function of 5 MB and took
@@ -3360,6 +3572,28 @@ module acm_tb;
     end
   end
 
+  initial begin : run_tap_park
+    forever begin
+      wait (test_started);
+      if (test_name == "tap_park") begin
+        test_tap_park();
+        test_ended = 1'b1;
+      end
+      wait (!test_started);
+    end
+  end
+
+  initial begin : run_tap_trst
+    forever begin
+      wait (test_started);
+      if (test_name == "tap_trst") begin
+        test_tap_trst();
+        test_ended = 1'b1;
+      end
+      wait (!test_started);
+    end
+  end
+
   // Test selection
   // +test= takes one test or a comma-separated list, run in order in one simulation.
   string test_list[$];
@@ -3435,7 +3669,8 @@ module acm_tb;
     // Check every name before the first test starts
     foreach (test_list[i])
       if (!(test_list[i] inside {"workload", "random", "lookup", "overflow", "window", "prune", "contexts", "egress",
-                                 "ring", "resets", "tap", "mbist_fault", "reset_edge", "commit"}))
+                                 "ring", "resets", "tap", "mbist_fault", "reset_edge", "commit", "tap_park",
+                                 "tap_trst"}))
         fail($sformatf("unknown test \"%s\" in +test=%s", test_list[i], tests));
     start_bench();
 
@@ -3453,6 +3688,8 @@ module acm_tb;
                test_list.size(), cycle, seed, period_ns);
 
       // Reset the engine through every reset port
+      // The trst_n test powers up with tck stopped and leaves trst_n low.
+      tck_idle_at_power_on = test_name == "tap_trst";
       power_on();
 
       // Run the test
