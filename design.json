@@ -84,7 +84,7 @@
       "+test=random",
       "+test=lookup,window,resets,reset_edge",
       "+test=overflow",
-      "+test=prune",
+      "+test=prune,mbist_init",
       "+test=contexts",
       "+test=egress",
       "+test=ring,commit",

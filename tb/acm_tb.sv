@@ -3411,6 +3411,91 @@ module acm_tb;
     pass("tap_trst: trst_n with tck stopped clears a held MBIST start, a core reset then runs INIT alone");
   endtask
 
+  // MBIST started during INIT
+  task automatic test_mbist_init();
+    bit [3:0] captured_ir;
+    bit [63:0] captured;
+    bit out;
+    int delay;
+    int lead;
+    longint start_cycle;
+    longint ready_after;
+    int job_ids[$];
+    int counts[$];
+    int sample_jobs[3] = '{0, 100, 255};
+
+    // Shift a 1 into MBIST_CTRL and wait in Pause-DR
+    tap_idle(2);
+    tap_shift_ir(IR_MBIST_CTRL, captured_ir);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b1, out);
+    tap_step(1'b0, 1'b0, out);
+
+    // Core reset, then Exit2-DR and Update-DR during INIT
+    // The edge that leaves Update-DR comes three tck periods after the edge waited for.
+    pulse_core_reset();
+    delay = random.range(90, 120);
+    lead = int'(60.0 / period_ns);
+    do
+      @(posedge tck);
+    while (cycle - reset_release_cycle < delay - lead);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    start_cycle = cycle;
+    $display("mbist_init: MBIST_CTRL updated with 1 %0d cycles after the core reset", start_cycle - reset_release_cycle);
+    if (start_cycle - reset_release_cycle > INIT_CYCLES - 64)
+      fail($sformatf("mbist_init: the start came %0d cycles after the core reset, too late for INIT",
+                     start_cycle - reset_release_cycle));
+
+    // Ready after March C- and INIT, not before
+    while (ing_ready !== 4'hf || crd_ready !== 1'b1) begin
+      @(posedge clk);
+      if (cycle - start_cycle > MARCH_CYCLES + INIT_CYCLES + 500)
+        fail($sformatf("mbist_init: engine not ready %0d cycles after the start", cycle - start_cycle));
+    end
+    @(posedge clk);
+    ready_after = ready_rise_cycle - start_cycle;
+    $display("mbist_init: ing_ready and crd_ready rose %0d cycles after the start", ready_after);
+    if (ready_after < MARCH_CYCLES)
+      fail($sformatf("mbist_init: ing_ready and crd_ready rose %0d cycles after an MBIST start during INIT, expected after March C- and INIT (at least %0d)",
+                     ready_after, MARCH_CYCLES));
+    if (ready_after > MARCH_CYCLES + INIT_CYCLES + 64)
+      fail($sformatf("mbist_init: ing_ready and crd_ready rose %0d cycles after the start, expected at most %0d",
+                     ready_after, MARCH_CYCLES + INIT_CYCLES + 64));
+    pass("mbist_init: ready stays low through March C- and INIT after a start during INIT");
+
+    // Status of the run, and entries cleared by INIT
+    tap_shift_ir(IR_MBIST_STATUS, captured_ir);
+    tap_shift_dr(8, 64'd0, captured);
+    if (captured[7:0] !== 8'h01)
+      fail($sformatf("mbist_init: MBIST_STATUS %08b after the run, expected 00000001", captured[7:0]));
+    expect_register(0, TOP_STATUS, 32'h3, 32'hffffffff, "mbist_init: STATUS after the run, init_done and bist_done");
+    for (int s = 1; s <= 4; s++)
+      expect_register(s, SLICE_STATUS, 32'h1, 32'h3, $sformatf("mbist_init: slice %0d STATUS bist_done", s - 1));
+    foreach (sample_jobs[i])
+      for (int word = 0; word < 4; word++)
+        expect_register(0, JOB_BASE + 16'(4 * sample_jobs[i] + word), 0, 32'hffffffff,
+                        $sformatf("mbist_init: JOB[%0d].W%0d after INIT", sample_jobs[i], word));
+    pass("mbist_init: MBIST_STATUS and STATUS give bist_done, INIT cleared the job entries");
+
+    // Jobs loaded afterwards
+    counts = '{2, 3, 4};
+    load_random_jobs(job_ids, 3, 0, 23, 24, 31, 0, counts);
+    foreach (job_ids[i])
+      expect_register(0, JOB_BASE + 16'(4 * job_ids[i]), model.jobs[job_ids[i]].child_mask, 32'hffffffff,
+                      $sformatf("mbist_init: JOB[%0d].W0 after its load", job_ids[i]));
+    credits_for_jobs(job_ids, 8);
+    start_traffic(job_ids, 8, 0);
+    wait_cycles(1000);
+    stop_traffic();
+    wait_idle(4000, "mbist_init");
+    check_counters("mbist_init", 1'b0);
+    pass("mbist_init: traffic through jobs loaded after the run matches the model");
+  endtask
+
   // Test processes
   // Each test has a process of its own that starts once main has powered on the engine. With
   // every test called from main, the simulator's compiler got one function of 5 MB and took
@@ -3594,6 +3679,17 @@ module acm_tb;
     end
   end
 
+  initial begin : run_mbist_init
+    forever begin
+      wait (test_started);
+      if (test_name == "mbist_init") begin
+        test_mbist_init();
+        test_ended = 1'b1;
+      end
+      wait (!test_started);
+    end
+  end
+
   // Test selection
   // +test= takes one test or a comma-separated list, run in order in one simulation.
   string test_list[$];
@@ -3670,7 +3766,7 @@ module acm_tb;
     foreach (test_list[i])
       if (!(test_list[i] inside {"workload", "random", "lookup", "overflow", "window", "prune", "contexts", "egress",
                                  "ring", "resets", "tap", "mbist_fault", "reset_edge", "commit", "tap_park",
-                                 "tap_trst"}))
+                                 "tap_trst", "mbist_init"}))
         fail($sformatf("unknown test \"%s\" in +test=%s", test_list[i], tests));
     start_bench();
 
