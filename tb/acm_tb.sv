@@ -881,15 +881,27 @@ module acm_tb;
   endtask
 
   task automatic wait_egress(int job, int chunk, int limit, output egress_event_t record);
+    wait_egress_after(job, chunk, -1, limit, record);
+  endtask
+
+  // Wait for a chunk whose first beat leaves after a given cycle
+  task automatic wait_egress_after(int job, int chunk, longint after, int limit, output egress_event_t record);
     int waited;
     int key;
+    bit found;
     key = {8'(job), 16'(chunk)};
     waited = 0;
-    while (!egress_log.exists(key)) begin
-      @(posedge clk);
-      waited++;
-      if (waited > limit)
-        fail($sformatf("job %0d chunk %0d did not leave within %0d cycles", job, chunk, limit));
+    found = 1'b0;
+    while (!found) begin
+      // Read the record only once it exists, because Verilator adds a missing entry on a read
+      if (egress_log.exists(key))
+        found = egress_log[key].t_first > after;
+      if (!found) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit)
+          fail($sformatf("job %0d chunk %0d did not leave within %0d cycles", job, chunk, limit));
+      end
     end
     record = egress_log[key];
   endtask
@@ -1909,14 +1921,29 @@ module acm_tb;
     end
   endfunction
 
+  // Timeouts of the contexts run
+  // A timed-out chunk must start to leave within TIMEOUT_EGRESS_CYCLES of its prune bound or of
+  // the last beat of the chunk ahead of it on its stream, whichever is later. The allowance adds
+  // the 16-cycle completion latency, whose slice and top egress path a drain shares, the four
+  // cycles from beat 0 to the lookup's allocation, and 12 cycles for lookups and drain reads that
+  // wait for table and bank writes. It holds only while the parent has credit and egr_ready is high.
+  localparam int CONTEXT_TICK_PERIOD = 1;
+  localparam int CONTEXT_TIMEOUT = 300;
+  localparam int TIMEOUT_EGRESS_CYCLES = 16 + 4 + 12;
+
   // Open a chunk in every set of slice 0 and let it time out
-  task automatic context_round(int round, ref int worst);
+  task automatic context_round(int round, int timeout, ref longint worst, ref longint closest);
     AcmPacket targets[32];
     AcmPacket fillers[$];
     int target_jobs[32];
     int missing[32];
-    egress_event_t record;
-    longint latency;
+    egress_event_t records[32];
+    int order[$];
+    longint round_start;
+    longint previous_end;
+    longint shortest;
+    longint longest;
+    longint round_closest;
 
     // Disable the last round's jobs
     // A reload of an enabled job at its own base would keep its done map, and with it the chunks
@@ -1925,10 +1952,10 @@ module acm_tb;
       for (int set = 0; set < 32; set++) begin
         int low;
         low = (set % 4 == 0) ? 0 : (set % 4 == 2) ? 1 : set % 4;
-        load_job(128 + 4 * set + low, 32'd0, 30, 300, 1'b0, 0);
+        load_job(128 + 4 * set + low, 32'd0, 30, timeout, 1'b0, 0);
       end
       for (int filler = 0; filler < 3; filler++)
-        load_job(96 + filler, 32'd0, 30, 300, 1'b0, 0);
+        load_job(96 + filler, 32'd0, 30, timeout, 1'b0, 0);
     end
 
     // Load one target job per set
@@ -1939,13 +1966,14 @@ module acm_tb;
       target_jobs[set] = 128 + 4 * set + low;
       missing[set] = (set + 7 + round) % 32;
       present = (missing[set] + 1 + set % 5) % 32;
-      load_job(target_jobs[set], (32'd1 << missing[set]) | (32'd1 << present), 30, 300, 1'b1, 0);
+      load_job(target_jobs[set], (32'd1 << missing[set]) | (32'd1 << present), 30, timeout, 1'b1, 0);
     end
     for (int filler = 0; filler < 3; filler++)
-      load_job(96 + filler, 32'h00000003, 30, 300, 1'b1, 0);
+      load_job(96 + filler, 32'h00000003, 30, timeout, 1'b1, 0);
     ring_flush();
 
     // Fill the ways ahead of way 0, then send the target
+    round_start = cycle;
     for (int set = 0; set < 32; set++) begin
       int stream;
       int ways_ahead;
@@ -1975,24 +2003,65 @@ module acm_tb;
       model.expect_chunk(targets[set].job, targets[set].chunk, 32'd1 << targets[set].src, 1'b1);
     end
 
-    // Check each target left slice 0 by timeout
+    // Take this round's egress of each target
+    // Every round reuses the jobs and chunks of round 0, so only a record that starts after the
+    // round's traffic started counts.
     foreach (targets[set]) begin
-      wait_egress(targets[set].job, targets[set].chunk, 3000, record);
-      latency = record.t_first - targets[set].t_first;
-      if (latency > worst)
-        worst = latency;
-      if (record.stream != 0)
-        fail($sformatf("contexts: set %0d target left slice %0d, expected 0", set, record.stream));
-      if (!record.partial)
+      wait_egress_after(targets[set].job, targets[set].chunk, round_start, 3000, records[set]);
+      if (records[set].stream != 0)
+        fail($sformatf("contexts: set %0d target left slice %0d, expected 0", set, records[set].stream));
+      if (!records[set].partial)
         fail($sformatf("contexts: set %0d target without child %0d left complete", set, missing[set]));
-      if (latency > 300 + 512 + 150)
-        fail($sformatf("contexts: set %0d with a 300-tick timeout left %0d cycles after its first beat", set, latency));
+      order.push_back(set);
     end
+
+    // Check the prune window of each target, in the order the targets left
+    // A timed-out chunk is drained, and the drain of one chunk waits for the chunk ahead of it
+    // on the stream, so a chunk may leave late by the queue but never by its own prune.
+    order.sort with (records[item].t_first);
+    previous_end = -1;
+    shortest = 1 << 30;
+    longest = 0;
+    round_closest = 1 << 30;
+    foreach (order[i]) begin
+      int set;
+      longint latency;
+      longint earliest;
+      longint prune_bound;
+      longint start_bound;
+      set = order[i];
+      latency = records[set].t_first - targets[set].t_first;
+      earliest = targets[set].t_first + (timeout - 1) * CONTEXT_TICK_PERIOD;
+      prune_bound = targets[set].t_first + timeout * CONTEXT_TICK_PERIOD + 512;
+      start_bound = (prune_bound > previous_end ? prune_bound : previous_end) + TIMEOUT_EGRESS_CYCLES;
+      if (records[set].t_first < earliest)
+        fail($sformatf("contexts: set %0d with a %0d-tick timeout left %0d cycles after its first beat, %s",
+                       set, timeout, latency, $sformatf("before the %0d-tick minimum", timeout - 1)));
+      if (records[set].t_first > start_bound)
+        fail($sformatf("contexts: set %0d with a %0d-tick timeout left at cycle %0d, %0d cycles after its first beat %s",
+                       set, timeout, records[set].t_first, latency,
+                       $sformatf("and %0d after its bound (prune by %0d, chunk ahead ended %0d)",
+                                 records[set].t_first - start_bound, prune_bound, previous_end)));
+      if (latency < shortest)
+        shortest = latency;
+      if (latency > longest)
+        longest = latency;
+      if (start_bound - records[set].t_first < round_closest)
+        round_closest = start_bound - records[set].t_first;
+      previous_end = records[set].t_last;
+    end
+    $display("contexts: round %0d, timeouts left %0d to %0d cycles after the first beat, %0d or more inside the bound",
+             round, shortest, longest, round_closest);
+    if (longest > worst)
+      worst = longest;
+    if (round_closest < closest)
+      closest = round_closest;
     wait_idle(4000, $sformatf("contexts round %0d", round));
   endtask
 
   task automatic test_contexts();
-    int worst;
+    longint worst;
+    longint closest;
     int rounds;
     AcmPacket packet;
     int exponent_hits[4][8][8];
@@ -2001,14 +2070,16 @@ module acm_tb;
     // Time out every context of slice 0
     rounds = 4;
     void'($value$plusargs("rounds=%d", rounds));
-    set_tick_period(1);
+    set_tick_period(CONTEXT_TICK_PERIOD);
     give_credits(30, 200);
     wait_credits();
     egress_auto_credit = 1'b1;
     worst = 0;
+    closest = 1 << 30;
     for (int round = 0; round < rounds; round++)
-      context_round(round, worst);
-    $display("contexts: %0d rounds, timeouts left at most %0d cycles after the first beat", rounds, worst);
+      context_round(round, CONTEXT_TIMEOUT, worst, closest);
+    $display("contexts: %0d rounds, timeouts left at most %0d cycles after the first beat, %0d or more inside the bound",
+             rounds, worst, closest);
     check_counters("contexts timeouts", 1'b1);
     pass("contexts: every context of slice 0 times out, each with a different missing child");
 
