@@ -135,8 +135,9 @@ $(foreach level,acm_slice acm_top,$(eval $(call level_stages,$(level))))
 # $(1) is the level. The clock tree and routing sessions load the slow and fast corners
 # together, so that setup and hold are repaired at both.
 # The top's tree meets the mean of the slice's flops, which the slice's own clock report gives.
+# The top's tree stage also stitches its scan chains again, by clock leaf.
 CTS_INPUTS_acm_slice =
-CTS_INPUTS_acm_top = $(SLICE)/clock_balance_SS.txt
+CTS_INPUTS_acm_top = $(SLICE)/clock_balance_SS.txt flow/scan_restitch.tcl flow/scan_clock.tcl
 REPAIR_CORNERS = SS FF
 CELL_GDS = $(foreach flavour,$(LAYOUT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 GDS_acm_slice = $(CELL_GDS)

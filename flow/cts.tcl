@@ -250,6 +250,14 @@ detailed_placement
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Stitch the chains again by clock leaf
+# The chains were stitched by place before the tree existed. Where a shift crosses to a leaf
+# clocked later, hold repair delays it.
+if {[info exists scan_restitch] && $scan_restitch} {
+    source $::env(FLOW_DIR)/scan_restitch.tcl
+    estimate_parasitics -placement
+}
 report_stage 5_cts_tree
 
 # Repair setup, then hold, at every corner

@@ -173,6 +173,20 @@ set sram_clock_advance 30
 # are asked that much later, so that the slices' flops meet the spine's in the routed top.
 set block_clock_allowance {clk 24 ring_clk 4}
 set macro_clock_candidates 16
+# The chains are stitched again once the tree is built, each clock leaf's flops together. Of the
+# next scan_restitch_window leaves on a serpentine of 10 um strips, the cheapest is taken, and a
+# leaf clocked later than the last one costs 10 um of wire and 20 um for each ps more. Arrivals
+# are read at FF, where hold repair binds. The release layout's chains crossed between leaves
+# 4,513 times, and every one of the 266 hold buffers on its shifts sat on such a crossing.
+set scan_restitch 1
+set scan_restitch_corner FF
+set scan_restitch_pitch 10.0
+set scan_restitch_window 6
+set scan_restitch_rise_step 10.0
+set scan_restitch_rise_cost 20.0
+# A new link longer than this gets a buffer for each such length, so that no flop drives it alone.
+set scan_restitch_reach 40.0
+set scan_restitch_buffer BUFx2_ASAP7_75t_R
 # Setup repair aims 50 ps above zero after the tree: global routing takes 30 to 70 ps off the
 # spine's worst paths, which repair on the global routes could not win back from 20. Repair on
 # the global routes aims half as far.
