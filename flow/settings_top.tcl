@@ -176,10 +176,10 @@ set macro_clock_candidates 16
 # The chains are stitched again once the tree is built, each clock leaf's flops together. Of the
 # next scan_restitch_window leaves on a serpentine of 10 um strips, the cheapest is taken, and a
 # leaf clocked later than the last one costs 10 um of wire and 20 um for each ps more. Arrivals
-# are read at FF, where hold repair binds. The release layout's chains crossed between leaves
-# 4,513 times, and every one of the 266 hold buffers on its shifts sat on such a crossing. A
-# window of 3 left 107 hold buffers on the top's own paths and 54,048 cells, one of 6 left 121
-# and 54,709, with setup at SS within 2 ps.
+# are read at FF, where hold repair binds. Stitched by place alone, the chains crossed between
+# leaves 4,513 times, and every hold buffer on a shift sat on such a crossing. A window of 3
+# left 107 hold buffers on the top's own paths and 54,048 cells, one of 6 left 121 and 54,709,
+# with setup at SS within 2 ps (run r39).
 set scan_restitch 1
 set scan_restitch_corner FF
 set scan_restitch_pitch 10.0
