@@ -97,15 +97,19 @@ proc route_and_extract {} {
 }
 route_and_extract
 
-# Repair the last hold misses on the extracted layout
+# Repair the last hold misses and slews on the extracted layout
 # Detailed routing moves hold slack at FF a few ps from the global routes' estimate that the
 # repair above aims at: the top ended at +4.5 ps against its margin of 5 ps, on tdi into the TAP's
 # data register (run r34i). Where the extracted layout misses eco_hold_margin, each such endpoint
 # gets a buffer of eco_hold_cell before its pin, one at a time and timed on the extracted wires,
 # and a buffer that takes the endpoint's setup slack below eco_setup_margin is taken out again.
 # Hold repair by repair_timing on the extracted layout put 617 buffers on 2 endpoints (run r35b).
-# The new cells alone are placed, every other cell held where it stands; the nets of the cells
-# that changed lose their wires, and detailed routing joins them again.
+# Routed wires can also be longer than the global routes: the top's detour of 85 um from a BUFx3
+# beside the slices' pins read 331 ps of slew at sign-off against 320 (run r40). With
+# eco_slew_repair set, the driver of each pin over the layout's slew limit takes the smallest
+# larger size of its cell, up to four times its drive, that brings the pin under the limit, else
+# the largest of them. The new cells alone are placed, every other cell held where it stands; the
+# nets of the cells that changed lose their wires, and detailed routing joins them again.
 proc eco_endpoint_slack {pin min_max} {
     set paths [find_timing_paths -to $pin -path_delay $min_max -group_path_count 1]
     if {![llength $paths]} {
@@ -113,9 +117,53 @@ proc eco_endpoint_slack {pin min_max} {
     }
     return [get_property [lindex $paths 0] slack]
 }
+proc eco_pin_slew {pin} {
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# Find the pins over the slew limit
+proc eco_slew_pins {} {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[string match *VIOLATED* $line]} {
+            error "route: slew report line not read: $line"
+        }
+    }
+    return $pins
+}
+
+# List the larger sizes of a cell, up to four times its drive
+proc eco_larger_cells {master} {
+    global dont_use
+    if {![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> base drive fast flavour]} {
+        return {}
+    }
+    set found {}
+    foreach cell [get_lib_cells */${base}x*_ASAP7_75t_$flavour] {
+        set name [get_name $cell]
+        if {![regexp "^[string map {. \\.} $base]x(\[0-9\]+)(f?)_ASAP7_75t_$flavour\$" $name -> other other_fast]} continue
+        set key [expr {2 * $other + ($other_fast eq "f")}]
+        if {$key <= 2 * $drive + ($fast eq "f") || $other > 4 * $drive} continue
+        set barred 0
+        foreach pattern $dont_use {
+            if {[string match $pattern $name]} { set barred 1 }
+        }
+        if {!$barred} {
+            lappend found [list $key $name]
+        }
+    }
+    return [lmap entry [lsort -unique -integer -index 0 $found] {lindex $entry 1}]
+}
 set eco_worst [worst_slack -min]
-if {$eco_hold_margin ne "" && $eco_worst < $eco_hold_margin} {
-    puts [format "route: hold %.1f ps on the extracted layout, under %.1f ps: repair" $eco_worst $eco_hold_margin]
+set eco_hold [expr {$eco_hold_margin ne "" && $eco_worst < $eco_hold_margin}]
+set eco_slews {}
+if {[info exists eco_slew_repair] && $eco_slew_repair} {
+    set eco_slews [eco_slew_pins]
+}
+if {$eco_hold || [llength $eco_slews]} {
     set block [ord::get_db_block]
     remove_fillers
     set before [dict create]
@@ -123,8 +171,42 @@ if {$eco_hold_margin ne "" && $eco_worst < $eco_hold_margin} {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     global_route -start_incremental
-    set eco_paths [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 1000 \
-        -endpoint_path_count 1]
+
+    # Size up the drivers of pins over the slew limit
+    foreach name $eco_slews {
+        set pin [get_pins $name]
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            puts "route: $name has no single sized driver, left as it is"
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        set original [get_name [get_property $cell liberty_cell]]
+        set slew [eco_pin_slew $pin]
+        set best $original
+        set best_slew $slew
+        foreach size [eco_larger_cells $original] {
+            replace_cell $cell [lindex [get_lib_cells */$size] 0]
+            set best $size
+            set best_slew [eco_pin_slew $pin]
+            if {$best_slew <= $layout_max_slew} break
+        }
+        if {$best eq $original} {
+            puts "route: $name over the slew limit, its driver [get_full_name $cell] ($original) has no larger size"
+            continue
+        }
+        puts [format "route: %s %s to %s, slew at %s %.1f to %.1f ps" [get_full_name $cell] $original $best \
+            $name $slew $best_slew]
+    }
+
+    # Buffer the endpoints under the hold margin
+    if {$eco_hold} {
+        puts [format "route: hold %.1f ps on the extracted layout, under %.1f ps: repair" $eco_worst $eco_hold_margin]
+        set eco_paths [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 1000 \
+            -endpoint_path_count 1]
+    } else {
+        set eco_paths {}
+    }
     foreach path $eco_paths {
         set pin [get_property $path endpoint]
         set name [get_full_name $pin]

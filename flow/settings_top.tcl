@@ -206,6 +206,8 @@ set eco_hold_margin 6
 set eco_setup_margin 20
 set eco_hold_cell BUFx2_ASAP7_75t_R
 set eco_hold_buffers 3
+# After extraction, the driver of each pin over the layout's slew limit is sized up (run r40).
+set eco_slew_repair 1
 
 # Routing
 # Signals stay on M2 to M7, as M8 and M9 carry the grid. Buses to the far slices cross the
