@@ -911,7 +911,7 @@ Sizes and margins
 Figures in this section marked as estimates rest on the first estimate of the
 cell counts or on the typical-only SRAM model. The others come from synthesis
 and layout runs of release 1.2 and earlier. Figures that follow from the
-period are given for release 2.0 (1.000 ns), with release 1.2's (1.111 ns)
+period are given for the 1 GHz grade (1.000 ns), with release 1.2's (1.111 ns)
 beside them.
 
 Planned size
