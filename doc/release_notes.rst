@@ -2,10 +2,143 @@
 Glauconite-ACM release notes
 ============================
 
+Release 2.1
+===========
+
+Release 2.1 is the 1 GHz grade with five repairs of the top. The slice's RTL
+and layout are those of release 2.0; the top's RTL, constraints and layout
+are new, and its scan chains are stitched again once its clock tree is built.
+Both levels were built from a clean checkout into an empty build folder and
+signed off with ``--release`` in run r40, and every target of release 2.0,
+the project's own included, is met. Release 2.0 is replaced: it has the
+defects below.
+
+What changed
+------------
+
+* **Readies in a core reset.** ``ing_ready`` and ``crd_ready`` are low from
+  the moment ``rst_n`` is asserted, so no beat or credit is taken at the edge
+  that resets the FIFOs and the credit path. Release 2.0 took one at the first
+  edge of a core reset.
+* **Commit of a running job.** A ``W2`` commit that leaves an enabled job
+  enabled keeps the job's base and done map when the written base lies at or
+  up to 31 chunks below the job's base; every other commit sets the written
+  base with a clear done map. Release 2.0 cleared the map on every commit, so
+  the documented commit of a running job with its current base lost its later
+  chunks.
+* **TAP reset.** ``trst_n`` resets the TAP, ``tdo`` and the MBIST start at
+  once, whether or not ``tck`` runs, as IEEE 1149.1 requires of TRST*. A start
+  level left high by a parked ``tck`` no longer starts MBIST again after a core
+  reset. In release 2.0, with ``tck`` idle, MBIST could start by itself after
+  every core reset.
+* **MBIST start during INIT.** It is taken as in normal running: the readies
+  stay low until MBIST and then INIT are done. In release 2.0 the readies
+  rose while the engines still owned the SRAMs.
+* **MBIST status crossing.** The constraints bound every ``clk``-to-``tck``
+  status path to half a ``clk`` period, so that the fail flags keep their
+  one-period lead over ``done`` at the TAP.
+* **Scan chains of the top.** The chains are stitched by place at placement
+  and again by clock leaf after the tree, which takes most of the hold buffers
+  off the top's scan shifts (run r39).
+* **Bench.** Six new tests cover the repairs (run r39), each seen to fail on
+  release 2.0's RTL.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (2.0: run r38; 2.1: run r40)
+     - Slice 2.0
+     - Slice 2.1
+     - Top 2.0
+     - Top 2.1
+   * - Setup at SS (goal +20 ps)
+     - +41.6 ps
+     - +41.6 ps
+     - +58.5 ps
+     - +44.1 ps
+   * - Hold at FF (goal +5 ps)
+     - +9.2 ps
+     - +9.2 ps
+     - +5.6 ps
+     - +10.8 ps
+   * - Flat timing, setup SS and hold FF (goals +15 and +5 ps)
+     - \-
+     - \-
+     - +34.3, +9.2 ps
+     - +34.3, +9.2 ps
+   * - Insertion at SS (sign-off), skew between flops
+     - 183.6 ps, 28.5 ps
+     - 183.6 ps, 28.5 ps
+     - 379.1 ps, 57.6 ps in the clock report
+     - 366.8 ps, 50.9 ps in the clock report
+   * - Slice ``clk`` pins at SS (target at most 212.9 ps)
+     - \-
+     - \-
+     - 201.3 to 214.4 ps
+     - 195.4 to 209.0 ps
+   * - Port skew, worst corner
+     - 12.9 ps
+     - 12.9 ps
+     - 12.6 ps
+     - 11.8 ps
+   * - Hold buffers: slice all; top own paths and slices, ports
+     - 2,471
+     - 2,471
+     - 342; 1,011
+     - 43; 1,332
+   * - Cells routed
+     - 35,296
+     - 35,296
+     - 54,095
+     - 58,364
+   * - SLVT share, the clock trees alone
+     - 1.3%
+     - 1.3%
+     - 0.9%
+     - 0.8%
+   * - Power at the TT workload (goals 37.96 and 192.5 mW); clock network
+     - 36.216 mW; 2.282 mW
+     - 36.182 mW; 2.279 mW
+     - 184.16 mW; 6.563 mW
+     - 184.15 mW; 6.356 mW
+   * - Both levels at 1.25 times the workload, VDD and VSS (limit 3%)
+     - \-
+     - \-
+     - 1.99%, 2.17%
+     - 2.03%, 2.13%
+   * - Sustained rate, completion latency
+     - 15.915 per cycle, 14 cycles
+     - 15.907 per cycle, 14 cycles
+     - same
+     - same
+
+The slice's layout is release 2.0's; its power and rate move with the bench's
+workload run, which now passes through the repaired top.
+
+Known limits
+------------
+
+* **Congestion beside the slice pins.** The incremental global route after
+  the repair leaves overflow at the top (2,540), which the whole pass clears;
+  the route stage sizes up the drivers of long routed wires whose slew exceeds
+  the layout's limit (five in run r40).
+* **Not a drop-in for release 1.2's views.** The top's ``clk`` reaches its
+  port registers 30 ps later at SS and 28 ps later at FF than in release 1.2;
+  a chip re-times its side with release 2.1's views (integration notes,
+  "Release 2.x at the chip"). Inside the block, the 2.1 layouts meet 1.111 ns
+  with release 1.2's constraints.
+* Every known limit of release 1.2 below still holds, but for the power goal,
+  which release 2.0 replaced.
+
+
 Release 2.0
 ===========
 
-Release 2.0 is the 1 GHz speed grade of the same block: ``clk`` at 1.000 ns
+Release 2.0 is replaced by release 2.1, which repairs five defects of its top.
+It is the 1 GHz speed grade of the same block: ``clk`` at 1.000 ns
 in ``func`` and ``mbist``, every other target as in release 1.2. It has the
 same RTL, register map, outline, floorplan, spare groups and bench as release
 1.2. Both levels were built from a clean checkout into an empty build folder
@@ -129,12 +262,11 @@ Known limits
 ------------
 
 * **The top's hold buffers and its tree to one slice pin** miss the target
-  check, as above; the README's section on release 2.0 gives the attempts and
-  causes.
+  check, as above; run r35's record gives the attempts and causes.
 * **Not a drop-in for release 1.2's views.** The top's ``clk`` reaches its
   port registers 44 ps later at SS and 41 ps later at FF than in release 1.2;
   a chip re-times its side with release 2.0's views (integration notes,
-  "Release 2.0 at the chip"). Inside the block, the 2.0 layouts meet 1.111 ns
+  "Release 2.x at the chip"). Inside the block, the 2.0 layouts meet 1.111 ns
   with release 1.2's constraints (run r38).
 * Every known limit of release 1.2 below still holds.
 

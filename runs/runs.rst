@@ -407,6 +407,28 @@ or the figure was not measured in that run.
      - 0 / 0 (sign-off)
      - 35,296 / 54,095
      - \-
+   * - r39
+     - acm_top
+     - routed on the repaired RTL, chains stitched by place (r39a, r39b) and
+       again after the tree (r39c on release 2.0's RTL, r39d)
+     - +28.9, +27.7, +34.4, +41.6
+     - 0
+     - +9.2, +10.2, +7.2, +10.5 (FF)
+     - 345, 779, 1,064, 2,540 after the incremental pass; 0 after the whole
+     - 0
+     - 54,784, 55,908, 54,048, 58,364
+     - \-
+   * - r40
+     - both
+     - release 2.1 from a clean checkout: r40a failed electrical (one pin's
+       slew), r40b SIGNOFF PASS with --record and --release
+     - +41.6 / +44.1 (sign-off)
+     - 0 / 0
+     - +9.2 / +10.8 (FF, sign-off)
+     - 0 / 0
+     - 0 / 0 (sign-off)
+     - 35,296 / 58,364
+     - \-
 
 Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst>`_,
 `r03 top placement <r03_top_place.rst>`_,
@@ -430,5 +452,7 @@ Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst
 `r35 the top's last hold misses <r35_top_hold.rst>`_,
 `r36 the 1 GHz grade from a clean checkout <r36_grade_release.rst>`_,
 `r37 the slice's clock tree with stronger buffers <r37_slice_tree.rst>`_,
-`r38 release 2.0 <r38_release.rst>`_.
+`r38 release 2.0 <r38_release.rst>`_,
+`r39 the top's repairs and its scan chains stitched after the tree <r39_top_repairs.rst>`_,
+`r40 release 2.1 <r40_release.rst>`_.
 From r08 on the slice figure comes first.

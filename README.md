@@ -6,38 +6,42 @@ engine sums each chunk in FP32 across the job's children, and the rounded BF16
 result leaves toward the job's parent port once every live child has arrived
 or been pruned. It is built in ASAP7 as one top level (`acm_top`) with four
 identical hardened slices (`acm_slice`, four FP32 lanes each), 38
-SRAM macros in all. Release 2.0 is the 1 GHz speed grade and release 1.2 the
+SRAM macros in all. Release 2.1 is the 1 GHz speed grade and release 1.2 the
 900 MHz part, each signed off in its own commit.
 
-![Routed top](doc/images/acm_top_routed.png)
+![Routed top](doc/images/release_2_1/acm_top_routed.png)
 
-*The routed top of release 1.2: the spine of top logic and six SRAMs along the
-west edge, and the four slices east of it. The routed slice is in
-[doc/images/acm_slice_routed.png](doc/images/acm_slice_routed.png), beside
-the IR-drop maps of both levels. They were drawn from the release run r31
-(`make doc-pictures`, `make ir-maps IR_SIGNOFF=build/signoff`). The region of
-release 1.1's metal-only change is in
-[doc/images/acm_top_eco_region.png](doc/images/acm_top_eco_region.png). The
-release 2.0 layouts and IR-drop maps of run r38 are in
-[doc/images/release_2_0](doc/images/release_2_0) (`make doc-pictures
-PICTURE_DIR=doc/images/release_2_0`, `make ir-maps IR_SIGNOFF=build/signoff
-IR_MAP_DIR=doc/images/release_2_0`).*
+*The routed top of release 2.1: the spine of top logic and six SRAMs along the
+west edge, and the four slices east of it, drawn from the build of run r40
+(`make doc-pictures PICTURE_DIR=doc/images/release_2_1`), with the IR-drop
+maps of both levels from its sign-off (`make ir-maps IR_SIGNOFF=build/signoff
+IR_MAP_DIR=doc/images/release_2_1`). The slice is release 2.0's, in
+[doc/images/release_2_0](doc/images/release_2_0). Release 1.2's layouts are in
+[doc/images](doc/images), and the region of release 1.1's metal-only change in
+[doc/images/acm_top_eco_region.png](doc/images/acm_top_eco_region.png).*
 
-## Release 2.0, the 1 GHz grade
+## Release 2.1, the 1 GHz grade
 
-Release 2.0 is commit **731b91d**: the same block with `clk` at 1.000 ns in the
-`func` and `mbist` modes, every other target as in release 1.2. The locked
-limits, the constraints and the design descriptions carry the new period, the
-plan's section "Release 2.0: the 1 GHz speed grade" derives the figures that
-follow from it (the boundary split of 0.400 ns outside the slice, 0.030 ns
-uncertainty and 0.570 ns inside; a port skew limit of 50.0 ps), and the goals
-of release 2.0 stand in each level's sign-off configuration and in the target
-check. Release 1.2 (commit 7695e1a, below) remains the 900 MHz part. The
-commits after 731b91d change documents and pictures only.
+Release 2.1 is commit **aa9304b**: the 1 GHz grade of release 2.0 with five
+repairs of the top. `ing_ready` and `crd_ready` are low from the moment a core
+reset is asserted; a commit of a running job keeps its window as the
+interface's job registers say; `trst_n` resets the TAP whether or not `tck`
+runs, and a parked start level starts no MBIST after a core reset; an MBIST
+start during INIT is taken as in normal running; and the MBIST status crossing
+into the TAP is bound to half a `clk` period. The bench has a test for each
+that fails on release 2.0's RTL (run r39). The slice's RTL and layout are
+release 2.0's. The top is laid out again, with its scan chains stitched a
+second time by clock leaf once its tree is built, and the route stage sizes up
+the drivers of the few pins whose routed slew exceeds the layout's limit.
+Release 2.0 (commit 731b91d) is replaced, and release 1.2 (commit 7695e1a,
+below) remains the 900 MHz part. The commits after aa9304b change documents,
+pictures and one planted-fault test case (a5d3a53) only.
 
-Run r38 cloned 2a70821 into an empty folder with an empty build folder and
+Run r40b cloned 90579f3 into an empty folder with an empty build folder and
 renewed `runs/signoff.csv`; the renewed file is the release commit, which the
-same build then signed off with `--release`:
+same build then signed off with `--release`. Run r40a, the same from 98f2c40,
+had failed sign-off's electrical check on one routed pin (331 ps of slew
+against 320), which the route stage's driver sizing in 90579f3 mends:
 
     make THREADS=8 SIGNOFF_THREADS=14 SIGNOFF_OPTIONS=--record signoff
     git commit runs/signoff.csv
@@ -45,78 +49,84 @@ same build then signed off with `--release`:
     make THREADS=8 handoff handoff-test checks-test
 
 With `--release` no sign-off check may fail or stand pending. Both levels are
-signed off at 1.000 ns; the project's own checks passed but for two items of
-the target check, listed below, and `make handoff` wrote and checked every
-hand-off view, with `handoff-test` and `checks-test` finding every planted
-fault (2,914 figures per corner within 1.47 ps of the routed top).
+signed off at 1.000 ns, every one of the project's own checks passed (the
+target check with 11 of 11 items), and `make handoff` wrote and checked every
+hand-off view (2,914 figures per corner within 1.79 ps of the routed top), with
+`handoff-test` finding the planted faults. `checks-test` at the release commit
+stopped at its control-output case, whose planted fault no longer matched the
+TAP's `tdo` flop; commit a5d3a53 mends the test case alone, and
+`checks-test` there, on the same build, found every planted fault.
 
     SIGNOFF PASS acm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS acm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-| Figure, release 2.0 goal (run r38) | acm_slice | acm_top |
+| Figure, release 2.0 goal (run r40) | acm_slice | acm_top |
 |---|---|---|
-| Setup at SS, at least +20 ps (flat +15 ps) | +41.6 ps (flow +34.3 ps) | +58.5 ps (flow +55.5 ps); flat +34.3 ps |
-| Hold at FF, at least +5 ps (flat too) | +9.2 ps (flow +9.2 ps) | +5.6 ps (flow +6.5 ps); flat +9.2 ps |
-| The flow's hold within 2 ps of sign-off's, or pessimistic | +0.0 ps | +0.9 ps |
-| Clock insertion at SS; slice at most 185 ps and 30 ps of skew, top at most 390 ps | 183.6 ps, skew 28.5 ps | 379.1 ps |
-| Power at the TT workload, at most 37.96 and 192.5 mW | 36.216 mW, clock network 2.282 mW | 184.16 mW, the top's own clock network 6.563 mW |
-| Hold buffers by source at FF, slice at most 2,754, top own paths and slices at most 325 (own check) | 2,471 | **342 (missed, pending)**; 1,011 on port paths |
-| The top's tree to the slices' `clk` pins at SS, at most 212.9 ps as in release 1.1 (own check) | \- | **201.3 to 214.4 ps (missed by 1.5 ps on `u_slice0`)** |
-| Port skew, at most 50.0 ps | 12.9 ps | 12.6 ps |
-| SLVT at most 35% of cells, by unit | 1.3% (the clock tree only) | 0.9% (the clock tree only) |
-| IR drop at 1.25 times the 1 GHz workload, 3% per rail (own check) | VDD 0.30%, VSS 0.31% at the workload | VDD 1.30%, VSS 1.43% at the workload; both levels at 1.25x: VDD 1.99%, VSS 2.17% |
-| Cells routed | 35,296 | 54,095 |
-| Sustained rate, at least 90% of 4 x LANES; latency at most 16 cycles | 15.915 elements per cycle (99.5%), 15.9 G elements/s; completion 14 cycles (14 ns) | same |
+| Setup at SS, at least +20 ps (flat +15 ps) | +41.6 ps (flow +34.3 ps) | +44.1 ps (flow +41.8 ps); flat +34.3 ps |
+| Hold at FF, at least +5 ps (flat too) | +9.2 ps (flow +9.2 ps) | +10.8 ps (flow +10.5 ps); flat +9.2 ps |
+| The flow's hold within 2 ps of sign-off's, or pessimistic | +0.0 ps | -0.3 ps |
+| Clock insertion at SS; slice at most 185 ps and 30 ps of skew, top at most 390 ps | 183.6 ps, skew 28.5 ps | 366.8 ps, skew 26.5 ps |
+| Power at the TT workload, at most 37.96 and 192.5 mW | 36.182 mW, clock network 2.279 mW | 184.15 mW, the top's own clock network 6.356 mW |
+| Hold buffers by source at FF, slice at most 2,754, top own paths and slices at most 325 (own check) | 2,471 | 43 (39 from registers, 4 from slice outputs); 1,332 on port paths |
+| The top's tree to the slices' `clk` pins at SS, at most 212.9 ps as in release 1.1 (own check) | \- | 195.4 to 209.0 ps |
+| Port skew, at most 50.0 ps | 12.9 ps | 11.8 ps |
+| SLVT at most 35% of cells, by unit | 1.3% (the clock tree only) | 0.8% (the clock tree only) |
+| IR drop at 1.25 times the 1 GHz workload, 3% per rail (own check) | VDD 0.30%, VSS 0.31% at the workload | VDD 1.33%, VSS 1.39% at the workload; both levels at 1.25x: VDD 2.03%, VSS 2.13% |
+| Cells routed | 35,296 | 58,364 (release 1.2: 52,722) |
+| Sustained rate, at least 90% of 4 x LANES; latency at most 16 cycles | 15.907 elements per cycle (99.4%), 15.9 G elements/s; completion 14 cycles (14 ns) | same |
 | Every other check of sign-off (design, bench, equivalence, electrical, crossings, clocks, DRC, LVS, IR, mutants, coverage, gate-level MBIST) and the own checks (scan shift through all 20 chains, control outputs, flat timing, spares) | pass | pass |
-| The 2.0 layouts at 1.111 ns with release 1.2's constraints (flow's timer) | setup +145.3 ps, hold +9.2 ps | setup +166.3 ps, hold +6.5 ps; flat +145.3 ps, +9.2 ps |
+| The 2.1 layouts at 1.111 ns with release 1.2's constraints (flow's timer) | setup +145.3 ps, hold +9.2 ps | setup +152.7 ps, hold +10.5 ps; flat +145.3 ps, +9.2 ps |
 
-Open for release 2.0:
+Open for release 2.1:
 
-- **The hold buffers on the top's own paths** are 342 against 325 (release
-  1.2: 260), most of them on scan shifts between neighbouring flops on
-  different leaves of the top's tree. Hold margins of 8 and 5 ps and the kit's
-  hold cells in a setup-bounded repair left 360, 374 and 396 (runs r34 and
-  r35), and the release layout on the faster slice tree 342 (run r37);
-  stitching the chains after the tree by clock arrival was not tried. The
-  target check fails on it, and it stands in `signoff/pending` under the
-  project's own key `top_hold_buffers`.
-- **The top's tree reaches `u_slice0`'s `clk` pin at 214.4 ps at SS**, 1.5 ps
-  over the 212.9 ps that the target check holds from release 1.1. The slice's
-  faster tree (run r37) puts its flops 166.3 ps behind the pin instead of
-  181.4 ps, and the top, which meets the slices' flops with its own, asks the
-  pins that much later. The target check fails on it. The slices' flops sit
-  11.9 ps before to 1.1 ps after the spine's. One attempt, not released,
-  asked the pins 20 ps later for routing instead of 24 ps, on run r38's
-  placement: the top's global routing after the repair then ended with
-  overflow (10,856 after the incremental pass, not cleared by the whole pass)
-  at the spine's east edge beside `u_slice2`'s upper pins, x 45 to 49 um, y
-  141 to 154 um, so the item waits on the congestion item below.
 - **The top's congestion beside the slice pins was not fixed at its cause.**
-  The incremental global route after the repair on the global routes still
-  leaves overflow (1,553 in run r38), which the whole pass that follows
-  clears, as in release 1.2. Every 1 GHz top of runs r35 to r38 ended global
-  routing clean and routed with no router violation, but a change that adds
-  buffers beside the slices' upper pins may not.
+  The incremental global route after the repair on the global routes leaves
+  overflow (2,540 in run r40), which the whole pass that follows clears, as in
+  releases 1.2 and 2.0, and the router ends with no violation. The route
+  stage then sized up five drivers of long routed wires, one of them 85 um to
+  a buffer beside `u_slice0`'s pins, which release 2.1's first build left at
+  331 ps of slew against 320 (run r40a).
+- **Routed cells rose** to 58,364 at the top (release 2.0: 54,095; 1.2:
+  52,722). The repair on the global routes of the restitched top adds more
+  buffers than release 2.0's did (2,866, run r39d); their cause was not
+  traced.
 - **The grade is not a drop-in for release 1.2's timing views**: the top's
-  `clk` reaches its port registers 44 ps later at SS and 41 ps later at FF
+  `clk` reaches its port registers 30 ps later at SS and 28 ps later at FF
   than in 1.2 (the integration notes give the table, finding G1).
-- The own checks stop at the target check when it fails, so `make checks`
-  and `make signoff` end with an error; the spare check, which comes after it,
-  ran on its own in the same build and passed.
-- CI: `.ci/run` passed with an empty HOME in 7 min 54 s on commit ec212ea,
-  which holds the release's flow and constraints (15 otherwise idle cores).
+- **The bench's timeout check** in the `contexts` run allows 32 cycles behind
+  the chunk ahead on a stream, of which 12 are a margin that the interface
+  does not state; a prune late by less than about 25 ticks, or late while
+  other drains keep the stream busy, passes it unseen (run r39).
+- **Mutant survivors** in run r40: slice 9, 18 and 90, top 103 and 105. The
+  top's two are the mutants numbered 104 and 106 in release 1.2 (the free
+  pick and an extra SRAM enable in a slice), renumbered because the draw
+  changed with the top's RTL. The SBY proofs in `tb/formal` read only slice
+  RTL, which is unchanged, and were not run again; sign-off counts all five
+  as survivors.
+- CI: `.ci/run` passed with an empty HOME in 7 min 40 s on commit a5d3a53,
+  which holds release 2.1's RTL, bench, flow and constraints (15 otherwise
+  idle cores; the top's mutant check ended last, at 460 s).
 
-Run r36 was an earlier clean-checkout build of the grade, before the slice's
-stronger tree buffers; its slice missed the insertion goal (198.6 ps) and
-neither level passed `--release`. The run records are
-[runs/r32_grade_baseline.rst](runs/r32_grade_baseline.rst) (release 1.2 at 1
-GHz), [runs/r33_slice_grade.rst](runs/r33_slice_grade.rst),
-[runs/r34_grade_layout.rst](runs/r34_grade_layout.rst),
-[runs/r35_top_hold.rst](runs/r35_top_hold.rst),
-[runs/r36_grade_release.rst](runs/r36_grade_release.rst),
-[runs/r37_slice_tree.rst](runs/r37_slice_tree.rst) and
-[runs/r38_release.rst](runs/r38_release.rst); the release notes have a 2.0
-section with the figures before and after.
+The run records are [runs/r39_top_repairs.rst](runs/r39_top_repairs.rst) (the
+repairs, their tests and the top's scan chains) and
+[runs/r40_release.rst](runs/r40_release.rst); the release notes have a 2.1
+section.
+
+## Release 2.0
+
+Release 2.0 is commit **731b91d** (run r38), the first 1 GHz grade: the same
+block as release 1.2 with `clk` at 1.000 ns in the `func` and `mbist` modes,
+every other target as in release 1.2. The plan's section "Release 2.0: the
+1 GHz speed grade" derives its figures (the boundary split of 0.400 ns outside
+the slice, 0.030 ns uncertainty and 0.570 ns inside; a port skew limit of 50.0
+ps), and its goals stand in each level's sign-off configuration and in the
+target check; release 2.1 keeps them. Release 2.0 has the five defects that
+release 2.1 repairs, and two of its own targets were missed: 342 hold buffers
+on the top's own paths against 325, and the top's tree to `u_slice0`'s `clk`
+pin at 214.4 ps against 212.9 ps. Its runs are recorded in
+[runs/r32_grade_baseline.rst](runs/r32_grade_baseline.rst) to
+[runs/r38_release.rst](runs/r38_release.rst), and its figures in the release
+notes.
 
 ## Release 1.2
 
@@ -225,7 +235,7 @@ folder before you start, since a full build takes several gigabytes.
 | `make eco ECO_SCRIPT=... ECO_BASE=...` | a metal-only fix on a released top: the checkout's changed RTL synthesized, the fix mapped onto the spare cells of the top in `ECO_BASE` by its change script, and its nets routed with every other net held, in `build/acm_top_eco` (see the integration notes) |
 | `make slice-routed` | the slice from synthesis to GDS, with its abstract and timing views |
 | `make top-routed` | the top from synthesis to GDS, with the slice's views |
-| `make checks` | the project's own checks: scan shift through every chain, control outputs known after reset, flat timing across the hierarchy, the spare cells of both levels, and the targets that sign-off does not measure, release 2.0's goals among them (`make checks-eco` runs scan shift, control outputs and flat timing on a top after a metal-only fix) |
+| `make checks` | the project's own checks: scan shift through every chain, control outputs known after reset, flat timing across the hierarchy, the spare cells of both levels, and the targets that sign-off does not measure, the 1 GHz grade's goals among them (`make checks-eco` runs scan shift, control outputs and flat timing on a top after a metal-only fix) |
 | `make checks-test` | each own check fed a known fault from `tests/cases`, which it must find |
 | `make handoff` | the hand-off views of the slice and the top in `build/handoff`, with the check of the top's abstract and timing model against the routed top (`make handoff-test` shows the check failing on planted faults; `HANDOFF_TOP=build/acm_top_eco` hands off a top after a metal-only fix) |
 | `make clock-balance` | each level's clock report per corner: insertion, skew, gated and ungated flops, SRAMs, and for the top each slice's flops against the spine |
@@ -244,9 +254,10 @@ gave the same routed DEF files as an earlier build of the same layout inputs.
 - [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking and the derived sizes and margins
 - [doc/interface.rst](doc/interface.rst): ports, registers and the rules at every boundary
 - [doc/integration.rst](doc/integration.rst): integration notes for a chip team, with the hand-off views
-- [doc/release_notes.rst](doc/release_notes.rst): what releases 1.0, 1.1, 1.2 and 2.0 contain and their known limits
+- [doc/release_notes.rst](doc/release_notes.rst): what releases 1.0 to 2.1 contain and their known limits
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [runs/runs.rst](runs/runs.rst): the run table and the record of each run that decided something
+- [eco/release_1_1](eco/release_1_1): release 1.1's metal-only change, kept as it runs at commit 16c2376 and read by no build or CI target
 
 ## Closed in release 1.2
 
