@@ -633,18 +633,20 @@ and answered at once, and then write ``W2``. One set of staging registers
 serves every job, so a write of ``W2`` commits the ``W0`` and ``W1`` last
 written, whichever job they addressed. The write of ``W2`` commits the
 child mask, parent, timeout and enable from the staging registers to the job
-entry, and is answered when the entry is written. It sets the window to the
-base from ``W2`` with a clear done map, unless the job is enabled both before
-and after the commit and the written base lies at or up to 31 chunks below the
-job's base when the entry is written (modulo 2^16). The job then keeps its base
-and done map. To change a running job, write ``W0`` and ``W1`` and then ``W2``
-with the base last read from ``W2``, which may have moved on by up to 31 chunks
-since. A write of ``W3`` is answered and ignored. Reads of
-``W0`` and ``W1`` return the job entry, not the staging registers. To disable
-a job, write ``W1`` with enable 0 and then ``W2``. A timeout of 0 means 32767
-ticks. Ring accesses to the job entries wait until INIT is done. A core reset
-clears the staging registers, so a write of ``W2`` with no ``W0`` and ``W1``
-since the reset commits a disabled job with an empty child mask.
+entry, and is answered when the entry is written. A commit that leaves an
+enabled job enabled keeps the job's base and done map, whatever base ``W2``
+carries, so no chunk that has left is taken back however far the base has
+moved since it was read. Any other commit, one that enables a disabled job,
+disables a job or leaves a job disabled, sets the window to the base from
+``W2`` with a clear done map. To change a running job, write ``W0`` and ``W1``
+with enable 1 and then ``W2``. To disable a job, write ``W1`` with enable 0
+and then ``W2``; to give a job a new base, disable it and then commit it
+enabled with the new base. A write of ``W3`` is answered and ignored. Reads of
+``W0`` and ``W1`` return the job entry, not the staging registers. A timeout of
+0 means 32767 ticks. Ring accesses to the job entries wait until INIT is
+done. A core reset clears the staging registers, so a write of ``W2`` with no
+``W0`` and ``W1`` since the reset commits a disabled job with an empty child
+mask.
 
 Slice registers
 ===============
@@ -937,10 +939,9 @@ Where requests meet
      - Every lookup decided after the commit uses the new entry. A lookup that
        read the old entry and meets the commit in its last stage is repeated.
        Packets already looked up keep the old live mask. A commit that leaves
-       an enabled job enabled keeps the job's base and done map when the
-       written base lies at or up to 31 chunks below the job's base, so every
-       chunk sent under the contract still leaves. Any other commit sets the
-       written base with a clear done map.
+       an enabled job enabled keeps the job's base and done map, whatever
+       base it writes, so every chunk sent under the contract still leaves.
+       Any other commit sets the written base with a clear done map.
    * - Two slices start chunks for one parent port in one cycle
      - The lower-numbered slice takes the credit. The other waits at least one
        cycle.

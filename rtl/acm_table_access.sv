@@ -166,7 +166,6 @@ module acm_table_access
   logic [31:0]         advanced_done;
 
   logic                job_enabled;
-  logic [CHUNK_W-1:0]  commit_lag;
   logic                commit_keeps;
 
   assign window_offset = access_chunk - window_base;
@@ -174,11 +173,11 @@ module acm_table_access
   assign advanced_done = (done_run == 6'd32) ? 32'd0 : (window_done >> done_run[4:0]);
 
   // Commit of a running job
-  // A commit that leaves an enabled job enabled keeps the job's window when the written base lies
-  // at or up to 31 chunks below the job's base, since the base read over the ring may have moved
-  // on before the write lands. Any other commit sets the written base with a clear done map.
-  assign commit_lag = window_base - access_entry_b[CHUNK_W-1:0];
-  assign commit_keeps = job_enabled & access_entry_a[52] & (commit_lag < CHUNK_W'(32));
+  // A commit that leaves an enabled job enabled keeps the job's base and done map, whatever base it
+  // writes: the base read over the ring may lie any number of chunks behind the job's by the time
+  // the write lands. A commit that enables a disabled job, or disables a job, sets the written
+  // base with a clear done map.
+  assign commit_keeps = job_enabled & access_entry_a[52];
 
   // Count the done chunks at the bottom of the window
   always_comb begin
