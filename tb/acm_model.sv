@@ -513,21 +513,16 @@ package acm_model;
       discards = 0;
     endfunction
 
-    // A commit keeps the window of a job that stays enabled when the written base lies at or up
-    // to 31 chunks below the job's base
-    function bit commit_keeps_window(int job, bit enable, bit [15:0] base);
-      bit [15:0] behind;
-      behind = jobs[job].base - base;
-      return jobs[job].enable && enable && behind < 16'(WINDOW);
+    // A commit that leaves an enabled job enabled keeps its window, whatever base it writes
+    function bit commit_keeps_window(int job, bit enable);
+      return jobs[job].enable && enable;
     endfunction
 
     // Job load, as committed by the write of word 2
-    // The rule reads the job's base, so no chunk of a kept job may leave between this call and the
-    // commit.
     function void load_job(int job, bit [31:0] child_mask, bit [4:0] parent, bit [14:0] timeout,
                            bit enable, bit [15:0] base);
       bit keep;
-      keep = commit_keeps_window(job, enable, base);
+      keep = commit_keeps_window(job, enable);
       jobs[job].child_mask = child_mask;
       jobs[job].parent = parent;
       jobs[job].timeout = timeout;

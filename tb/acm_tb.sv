@@ -767,6 +767,8 @@ module acm_tb;
   endfunction
 
   function automatic void send(int stream, AcmPacket packet);
+    if (stream < 0 || stream > 3)
+      fail($sformatf("%s sent to stream %0d, which does not exist", packet.name(), stream));
     stream_queue[stream].push_back(packet);
   endfunction
 
@@ -1523,6 +1525,10 @@ module acm_tb;
     set_tick_period(1024);
 
     // Spares in ways 2 and 3 from frees, one per overflow entry
+    // A commit that leaves a job enabled keeps its window, so jobs 64 to 75 are disabled before
+    // they are given base 32.
+    for (int job = 64; job <= 75; job++)
+      load_job(job, 32'h000000c0, 30, 0, 1'b0, 0);
     for (int job = 64; job <= 75; job++)
       load_job(job, 32'h000000c0, 30, 0, 1'b1, 32);
     load_job(95, 32'h00000020, 30, 0, 1'b1, 0);
@@ -3196,8 +3202,8 @@ module acm_tb;
   // Send a chunk from children 1 and 2 and wait until it leaves
   task automatic send_both_children(int job, bit [15:0] chunk);
     egress_event_t record;
-    send(int'(chunk[1:0]), make_packet(job, chunk, 1));
-    send(int'(chunk[1:0] + 2'd1), make_packet(job, chunk, 2));
+    send(int'(chunk % 16'd4), make_packet(job, chunk, 1));
+    send(int'((chunk + 16'd1) % 16'd4), make_packet(job, chunk, 2));
     wait_egress(job, chunk, 2000, record);
   endtask
 
@@ -3273,26 +3279,42 @@ module acm_tb;
     expect_register(0, PROTO_ERR_COUNT, 0, 32'hffffffff, "commit: PROTO_ERR_COUNT after the moved base");
     pass("commit: a commit with a base that the window has moved past by 3 chunks keeps the base and done map");
 
-    // Commits at the bound of the rule and outside it
+    // Commits of the running job with other bases
     top = base + 16'd41;
     send_both_children(job, top + 16'd1);
     commit_job(job, 32'h00000006, 6, 1'b1, top - 16'd31);
     expect_window(job, top, 32'h00000002, "commit: after a commit with a base 31 chunks below the job's");
-    commit_job(job, 32'h00000006, 6, 1'b1, top + 16'd8);
-    expect_window(job, top + 16'd8, 32'h00000000, "commit: after a commit with a base above the job's");
-    top = top + 16'd8;
-    send_both_children(job, top + 16'd1);
     commit_job(job, 32'h00000006, 6, 1'b1, top - 16'd32);
-    expect_window(job, top - 16'd32, 32'h00000000, "commit: after a commit with a base 32 chunks below the job's");
-    top = top + 16'd16;
-    commit_job(job, 32'h00000006, 6, 1'b1, top);
+    expect_window(job, top, 32'h00000002, "commit: after a commit with a base 32 chunks below the job's");
+    commit_job(job, 32'h00000006, 6, 1'b1, top + 16'd8);
+    expect_window(job, top, 32'h00000002, "commit: after a commit with a base 8 chunks above the job's");
+    commit_job(job, 32'h00000006, 6, 1'b1, top - 16'd20000);
+    expect_window(job, top, 32'h00000002, "commit: after a commit with a base 20000 chunks below the job's");
+    commit_job(job, 32'h00000006, 6, 1'b1, top ^ 16'h8000);
+    expect_window(job, top, 32'h00000002, "commit: after a commit with a base half the chunk space away");
+    send(1, make_packet(job, top, 1));
+    send(2, make_packet(job, top, 2));
+    wait_egress(job, top, 2000, record);
+    expect_window(job, top + 16'd2, 32'h00000000, "commit: after chunk B left behind the kept done chunk B+1");
+    expect_register(0, PROTO_ERR_COUNT, 0, 32'hffffffff, "commit: PROTO_ERR_COUNT after the kept commits");
+    pass("commit: a running job committed enabled keeps its base and done map with a base 31 or 32 below, 8 above or far away");
+
+    // Commits that disable, keep disabled and enable
+    top = top + 16'd2;
     send_both_children(job, top + 16'd1);
-    commit_job(job, 32'h00000006, 6, 1'b0, top);
-    expect_window(job, top, 32'h00000000, "commit: after a commit that disables the job");
+    expect_window(job, top, 32'h00000002, "commit: chunk B+1 done before the disabling commit");
+    commit_job(job, 32'h00000006, 6, 1'b0, top + 16'd100);
+    expect_window(job, top + 16'd100, 32'h00000000, "commit: after a commit that disables the job");
     expect_register(0, JOB_BASE + 16'(4 * job + 1), 32'h0, 32'h80000000, "commit: JOB W1 enable after the disabling commit");
-    commit_job(job, 32'h00000006, 6, 1'b1, top);
-    expect_window(job, top, 32'h00000000, "commit: after a commit that enables the job again");
-    pass("commit: 31 chunks below keeps the window, a base above, 32 chunks below or a disabled job clears it");
+    commit_job(job, 32'h00000006, 6, 1'b0, top + 16'd200);
+    expect_window(job, top + 16'd200, 32'h00000000, "commit: after a commit that leaves the job disabled");
+    commit_job(job, 32'h00000006, 6, 1'b1, top + 16'd300);
+    expect_window(job, top + 16'd300, 32'h00000000, "commit: after a commit that enables the job again");
+    send_both_children(job, top + 16'd301);
+    expect_window(job, top + 16'd300, 32'h00000002, "commit: chunk B+1 of the new base done");
+    send_both_children(job, top + 16'd300);
+    expect_window(job, top + 16'd302, 32'h00000000, "commit: chunks B and B+1 of the new base done");
+    pass("commit: disabling, a commit of a disabled job and enabling set the written base with a clear done map");
 
     egress_auto_credit = 1'b0;
     check_counters("commit", 1'b0);
