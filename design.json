@@ -87,7 +87,7 @@
       "+test=prune,mbist_init",
       "+test=contexts",
       "+test=egress",
-      "+test=ring,commit",
+      "+test=ring,commit,commit_traffic",
       "+test=tap,tap_park,tap_trst",
       "+test=mbist_fault +sram_fault=u_slice1.u_accumulate.g_bank[0].g_macro[3]:201:5:0",
       "+test=mbist_fault +sram_fault=u_lookup.u_job_table_b:173:58:1",

@@ -3320,6 +3320,119 @@ module acm_tb;
     check_counters("commit", 1'b0);
   endtask
 
+  // Count the chunks from first on that have left in order, up to count
+  function automatic int chunks_left(int job, bit [15:0] first, int count);
+    int left;
+    left = 0;
+    while (left < count && egress_log.exists({8'(job), 16'(first + 16'(left))}))
+      left++;
+    return left;
+  endfunction
+
+  // Wait until a number of chunks from first on have left
+  task automatic wait_chunks_left(int job, bit [15:0] first, int count, int limit, string label);
+    int waited;
+    int left;
+    bit [31:0] base;
+    bit [31:0] errors;
+    waited = 0;
+    left = chunks_left(job, first, count);
+    while (left < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        ring_read(0, JOB_BASE + 16'(4 * job + 2), base);
+        ring_read(0, PROTO_ERR_COUNT, errors);
+        fail($sformatf("%s: chunk %0d of job %0d did not leave within %0d cycles, JOB[%0d].W2 reads base %0d, PROTO_ERR_COUNT %0d",
+                       label, first + 16'(left), job, limit, job, base[15:0], errors));
+      end
+      left = chunks_left(job, first, count);
+    end
+  endtask
+
+  // Length of the commit_traffic run
+  localparam int TRAFFIC_CHUNKS = 200;
+
+  task automatic test_commit_traffic();
+    int job;
+    bit [15:0] first;
+    bit [31:0] word0;
+    bit [31:0] word1;
+    bit [31:0] word2;
+    bit [15:0] read_base;
+    bit [15:0] commit_base;
+    longint read_cycle;
+    longint commit_cycle;
+    longint previous_left;
+
+    // Load the job below chunk 0, so that its base wraps during the run
+    job = 14;
+    first = 16'hffc0;
+    load_job(job, 32'h00000006, 6, 0, 1'b1, first);
+    ring_flush();
+    give_credits(6, 16);
+    wait_credits();
+    egress_auto_credit = 1'b1;
+
+    fork
+      // Send chunks in order under the switch contract
+      begin
+        for (int offset = 0; offset < TRAFFIC_CHUNKS; offset++) begin
+          if (offset >= 16)
+            wait_chunks_left(job, first, offset - 15, 4000, "commit_traffic");
+          send(0, make_packet(job, first + 16'(offset), 1));
+          send(1, make_packet(job, first + 16'(offset), 2));
+        end
+        $display("commit_traffic: %0d chunks sent from chunk %0d by cycle %0d", TRAFFIC_CHUNKS, first, cycle);
+      end
+
+      // Change the running job over the ring
+      begin
+        wait_chunks_left(job, first, 16, 4000, "commit_traffic");
+        read_cycle = cycle;
+        ring_read(0, JOB_BASE + 16'(4 * job), word0);
+        ring_read(0, JOB_BASE + 16'(4 * job + 1), word1);
+        ring_read(0, JOB_BASE + 16'(4 * job + 2), word2);
+        read_base = word2[15:0];
+        $display("commit_traffic: W2 read base %0d, %0d cycles after the read of W0", read_base, cycle - read_cycle);
+
+        // Wait for the base to move more than 40 chunks past the one read
+        while (16'(model.jobs[job].base - read_base) <= 16'd40)
+          @(posedge clk);
+        ring_write(0, JOB_BASE + 16'(4 * job), word0);
+        ring_write(0, JOB_BASE + 16'(4 * job + 1), word1);
+        ring_write(0, JOB_BASE + 16'(4 * job + 2), word2);
+        commit_base = model.jobs[job].base;
+        ring_flush();
+        commit_cycle = cycle;
+        model.load_job(job, word0, word1[4:0], word1[19:5], word1[31], read_base);
+        $display("commit_traffic: W2 written with base %0d while the job's base was %0d to %0d, %0d cycles after the read",
+                 read_base, commit_base, model.jobs[job].base, commit_cycle - read_cycle);
+      end
+    join
+
+    // Check the order of egress and the job after the last chunk
+    wait_chunks_left(job, first, TRAFFIC_CHUNKS, 4000, "commit_traffic");
+    previous_left = -1;
+    for (int offset = 0; offset < TRAFFIC_CHUNKS; offset++) begin
+      egress_event_t record;
+      record = egress_log[{8'(job), 16'(first + 16'(offset))}];
+      if (record.t_first <= previous_left)
+        fail($sformatf("commit_traffic: chunk %0d began egress at cycle %0d, not after the chunk before it (cycle %0d)",
+                       first + 16'(offset), record.t_first, previous_left));
+      previous_left = record.t_first;
+    end
+    wait_idle(4000, "commit_traffic");
+    expect_window(job, first + 16'(TRAFFIC_CHUNKS), 32'h00000000, "commit_traffic: after the last chunk");
+    expect_register(0, JOB_BASE + 16'(4 * job), word0, 32'hffffffff, "commit_traffic: JOB W0 after the commit");
+    expect_register(0, JOB_BASE + 16'(4 * job + 1), word1, 32'h800fffff, "commit_traffic: JOB W1 after the commit");
+    expect_register(0, PROTO_ERR_COUNT, 0, 32'hffffffff, "commit_traffic: PROTO_ERR_COUNT");
+    egress_auto_credit = 1'b0;
+    check_counters("commit_traffic", 1'b0);
+    pass($sformatf("commit_traffic: all %0d chunks left in order through a commit with a base %0d or more chunks behind the job's",
+                   TRAFFIC_CHUNKS, 16'(commit_base - read_base)));
+  endtask
+
   // TAP reset and MBIST starts
 
   // Stop tck low, or let it run again
@@ -3750,6 +3863,17 @@ module acm_tb;
     end
   end
 
+  initial begin : run_commit_traffic
+    forever begin
+      wait (test_started);
+      if (test_name == "commit_traffic") begin
+        test_commit_traffic();
+        test_ended = 1'b1;
+      end
+      wait (!test_started);
+    end
+  end
+
   initial begin : run_tap_park
     forever begin
       wait (test_started);
@@ -3858,8 +3982,8 @@ module acm_tb;
     // Check every name before the first test starts
     foreach (test_list[i])
       if (!(test_list[i] inside {"workload", "random", "lookup", "overflow", "window", "prune", "contexts", "egress",
-                                 "ring", "resets", "tap", "mbist_fault", "reset_edge", "commit", "tap_park",
-                                 "tap_trst", "mbist_init"}))
+                                 "ring", "resets", "tap", "mbist_fault", "reset_edge", "commit", "commit_traffic",
+                                 "tap_park", "tap_trst", "mbist_init"}))
         fail($sformatf("unknown test \"%s\" in +test=%s", test_list[i], tests));
     start_bench();
 
