@@ -1116,6 +1116,10 @@ module acm_tb;
       mask = 0;
       for (int c = 0; c < counts[i % counts.size()]; c++)
         mask[pick_port(used, child_low, child_high)] = 1'b1;
+
+      // Disable a job left enabled, which would keep its old window
+      if (model.jobs[job].enable)
+        load_job(job, 32'd0, 0, timeout, 1'b0, 0);
       load_job(job, mask, random.range(parent_low, parent_high), timeout, 1'b1, random.range(0, 65535));
     end
     ring_flush();
