@@ -30,17 +30,17 @@ acm_top,bench_random_elements_per_cycle,10.654
 acm_top,bench_single_job_elements_per_cycle,16
 acm_top,bench_workload_end_ns,21348
 acm_top,bench_workload_start_ns,5348
-acm_top,cell_area_um2,9037.44
-acm_top,core_area_um2,98399.4
-acm_top,die_area_um2,99766.2
+acm_top,cell_area_um2,8902.39
+acm_top,core_area_um2,98249.4
+acm_top,die_area_um2,99615.2
 acm_top,excepted_endpoints,3058
 acm_top,exceptions,17
-acm_top,hold_slack_ns,0.010783
+acm_top,hold_slack_ns,0.006042
 acm_top,lane_efficiency,0.994188
 acm_top,max_delays_ns,36.5
 acm_top,period_ns,1
-acm_top,power_mw,184.154
-acm_top,setup_slack_ns,0.044078
-acm_top,synth_cells,43276
+acm_top,power_mw,183.848
+acm_top,setup_slack_ns,0.031194
+acm_top,synth_cells,43141
 acm_top,timed_endpoints,76996
-acm_top,wire_length_um,766299
+acm_top,wire_length_um,768836
