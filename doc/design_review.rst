@@ -363,12 +363,12 @@ the SRAM read, power, IR drop, the SLVT share and the latency.
        say that a chip takes the grade with its own views and re-times its
        side to them.
      - the table of the port-register arrivals per corner, 1.2 (run r31)
-       against 2.0 and 2.1 (runs r38 and r40, ``make clock-balance``), in
-       the integration notes' section "Release 2.x at the chip": ``clk`` at
-       the top 380, 293 and 246 ps in 2.0 and 366, 280 and 233 ps in 2.1
-       against 336, 251 and 205 ps; and the 2.0 and 2.1 layouts timed at
-       1.111 ns with 1.2's constraints (runs r38 and r40), the block's side
-       only
+       against 2.0, 2.1 and 2.2 (runs r38, r40 and r41, ``make
+       clock-balance``), in the integration notes' section "Release 2.x at
+       the chip": ``clk`` at the top 380, 293 and 246 ps in 2.0, 366, 280
+       and 233 ps in 2.1 and 344, 263 and 219 ps in 2.2 against 336, 251
+       and 205 ps; and the 2.x layouts timed at 1.111 ns with 1.2's
+       constraints (runs r38, r40 and r41), the block's side only
    * - G2
      - Release 1.2's commit holds the 900 MHz limits. With the 1 GHz limits
        locked beside it, its rebuild and any fix on a 1.2 part fail the lock

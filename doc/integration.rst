@@ -59,7 +59,7 @@ Clocks
      - Pin
      - Logic
    * - ``clk``
-     - 1.000 ns (releases 2.0 and 2.1; 1.111 ns in release 1.2), 10 ns in scan
+     - 1.000 ns (releases 2.0 to 2.2; 1.111 ns in release 1.2), 10 ns in scan
        shift
      - west edge, M4, y = 222.444 um
      - datapath, lookup, slices, MBIST, scan
@@ -87,7 +87,7 @@ port budgets count from that arrival. The same holds for the ring controller
 or the neighbouring ring station on ``ring_clk``, and for the chip's TAP chain
 on ``tck``. The block's port registers lie close to the mean arrival (the port
 register spread under Release figures, against a limit of 5% of the period,
-50.0 ps at ``clk`` in releases 2.0 and 2.1 and 55.6 ps in release 1.2).
+50.0 ps at ``clk`` in releases 2.0 to 2.2 and 55.6 ps in release 1.2).
 
 Port budgets
 ============
@@ -514,44 +514,49 @@ Release 2.x at the chip
 The 1 GHz grade is not a drop-in for release 1.2's timing views. Its rebuilt
 clock trees move the mean arrival at the port registers, from which every
 port budget counts. The table gives that arrival for the releases side by
-side: release 1.2 from the release run r31, release 2.0 and 2.1 from
-``make clock-balance`` on the layouts of their clean-checkout builds, runs r38
-and r40.
+side: release 1.2 from the release run r31, releases 2.0, 2.1 and 2.2 from
+``make clock-balance`` on the layouts of their clean-checkout builds, runs r38,
+r40 and r41.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 24 19 19 19 19
 
    * - Mean arrival at the port registers
      - Release 1.2 (r31), SS, TT, FF
      - Release 2.0 (r38), SS, TT, FF
      - Release 2.1 (r40), SS, TT, FF
+     - Release 2.2 (r41), SS, TT, FF
    * - ``clk``, ``acm_top``
      - 336, 251, 205 ps
      - 380, 293, 246 ps
      - 366, 280, 233 ps
+     - 344, 263, 219 ps
    * - ``ring_clk``, ``acm_top``
      - 340, 265, 224 ps
      - 360, 282, 240 ps
      - 345, 263, 218 ps
+     - 322, 257, 222 ps
    * - ``clk``, ``acm_slice``
      - 185, 139, 115 ps
+     - 186, 140, 116 ps
      - 186, 140, 116 ps
      - 186, 140, 116 ps
    * - ``ring_clk``, ``acm_slice``
      - 68, 51, 42 ps
      - 64, 48, 40 ps
      - 64, 48, 40 ps
+     - 64, 48, 40 ps
 
-In release 2.1 the top's ``clk`` reaches the port registers 30 ps later at SS
-and 28 ps later at FF than in release 1.2, and ``ring_clk`` 5 ps later at SS
-and 6 ps earlier at FF. A chip that kept release 1.2's views would see the
-``egr_*`` outputs up to 30 ps later than it expects at SS, and would lose up
-to 28 ps of hold on every ``clk`` input at FF; one that kept release 2.0's
-would see ``clk`` 14 ps earlier at SS and 13 ps earlier at FF. Take release 2.1
-with its own views (``make handoff`` in its commit) and time your side again
+In release 2.2 the top's ``clk`` reaches the port registers 8 ps later at SS
+and 14 ps later at FF than in release 1.2, and ``ring_clk`` 18 ps earlier at
+SS and 2 ps earlier at FF. A chip that kept release 1.2's views would see the
+``egr_*`` outputs up to 8 ps later than it expects at SS, and would lose up to
+14 ps of hold on every ``clk`` input at FF; one that kept release 2.1's would
+see ``clk`` 22 ps earlier at SS and 14 ps earlier at FF. Take release 2.2 with
+its own views (``make handoff`` in its commit) and time your side again
 against them; balance the chip's ``clk`` to the top's pin as to a sink with
-release 2.1's insertion delay. The run at 1.111 ns with release 1.2's
-constraints (``make period-timing PERIOD_SDC_COMMIT=7695e1a``, runs r38 and
-r40) shows only that the inside of the block meets 900 MHz, not that the grade
-fits a 1.2 chip.
+release 2.2's insertion delay. The run at 1.111 ns with release 1.2's
+constraints (``make period-timing PERIOD_SDC_COMMIT=7695e1a``, runs r38, r40
+and r41) shows only that the inside of the block meets 900 MHz, not that the
+grade fits a 1.2 chip.

@@ -36,7 +36,7 @@ carries the chunks of slice ``i``.
      - in
      - 1
      -
-     - core clock, 1.000 ns (releases 2.0 and 2.1; 1.111 ns in release 1.2)
+     - core clock, 1.000 ns (releases 2.0 to 2.2; 1.111 ns in release 1.2)
    * - ``rst_n``
      - in
      - 1

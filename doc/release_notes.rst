@@ -2,10 +2,116 @@
 Glauconite-ACM release notes
 ============================
 
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with the commit of a running job mended. The
+slice's RTL, flow and constraints are those of release 2.0; the top's RTL
+changes in the table access alone, and the top is laid out again from synthesis with
+release 2.1's flow and constraints. Both levels were built from a clean
+checkout into an empty build folder and signed off with ``--release`` in run
+r41, and every target of release 2.0, the project's own included, is met.
+Release 2.1 is replaced: it has the defect below.
+
+What changed
+------------
+
+* **Commit of a running job.** A ``W2`` commit that leaves an enabled job
+  enabled keeps the job's base and done map, whatever base it writes. A
+  commit that enables a disabled job, disables a job or leaves it disabled
+  sets the written base with a clear done map, so a running job gets a new
+  base through a disable. Release 2.1 kept the window only when the written
+  base lay at or up to 31 chunks below the job's base. At rated clocks the
+  ring's read of ``W2`` and the three writes take about 600 ``clk`` cycles,
+  in which a job under traffic can move on by more than 31 chunks; the job
+  then took back its stale base with a clear done map, and every later chunk
+  was consumed as a protocol error.
+* **Bench.** The ``commit`` test checks the new rule, and the new
+  ``commit_traffic`` test commits a running job under traffic with the base
+  read 41 chunks before the write lands; both fail on release 2.1's RTL. The
+  ``overflow`` test and the random job loads disable a job before giving it
+  a new base.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (2.1: run r40; 2.2: run r41)
+     - Slice 2.1 and 2.2
+     - Top 2.1
+     - Top 2.2
+   * - Setup at SS (goal +20 ps)
+     - +41.6 ps
+     - +44.1 ps
+     - +31.2 ps
+   * - Hold at FF (goal +5 ps)
+     - +9.2 ps
+     - +10.8 ps
+     - +6.0 ps
+   * - Flat timing, setup SS and hold FF (goals +15 and +5 ps)
+     - \-
+     - +34.3, +9.2 ps
+     - +30.9, +9.2 ps
+   * - Insertion at SS (sign-off), skew between flops
+     - 183.6 ps, 28.5 ps
+     - 366.8 ps, 50.9 ps in the clock report
+     - 342.9 ps, 32.6 ps (clock report 344.0, 39.6 ps)
+   * - Slice ``clk`` pins at SS (target at most 212.9 ps)
+     - \-
+     - 195.4 to 209.0 ps
+     - 188.1 to 198.6 ps
+   * - Port skew, worst corner
+     - 12.9 ps
+     - 11.8 ps
+     - 19.6 ps
+   * - Hold buffers: slice all; top own paths and slices, ports
+     - 2,471
+     - 43; 1,332
+     - 28; 1,279
+   * - Cells routed
+     - 35,296
+     - 58,364
+     - 57,090
+   * - SLVT share, the clock trees alone
+     - 1.3%
+     - 0.8%
+     - 0.8%
+   * - Power at the TT workload (goals 37.96 and 192.5 mW); clock network
+     - 36.182 mW; 2.279 mW
+     - 184.15 mW; 6.356 mW
+     - 183.85 mW; 6.249 mW
+   * - Both levels at 1.25 times the workload, VDD and VSS (limit 3%)
+     - \-
+     - 2.03%, 2.13%
+     - 1.98%, 2.16%
+   * - Sustained rate, completion latency
+     - 15.907 per cycle, 14 cycles
+     - same
+     - same
+
+Known limits
+------------
+
+* **Thin hold margin at the top.** Hold at FF is +6.0 ps against the goal of
+  +5 ps, on a ``ring_clk`` input path into the ring station.
+* **Congestion beside the slice pins.** The incremental global route after
+  the repair leaves overflow at the top (2,442), which the whole pass clears.
+* **Not a drop-in for release 1.2's views.** The top's ``clk`` reaches its
+  port registers 8 ps later at SS and 14 ps later at FF than in release 1.2,
+  and 22 ps earlier at SS than in release 2.1; a chip re-times its side with
+  release 2.2's views (integration notes, "Release 2.x at the chip"). Inside
+  the block, the 2.2 layouts meet 1.111 ns with release 1.2's constraints.
+* Every known limit of release 1.2 below still holds, but for the power goal,
+  which release 2.0 replaced.
+
+
 Release 2.1
 ===========
 
-Release 2.1 is the 1 GHz grade with five repairs of the top. The slice's RTL
+Release 2.1 is replaced by release 2.2, which mends its commit of a running
+job. It is the 1 GHz grade with five repairs of the top. The slice's RTL
 and layout are those of release 2.0; the top's RTL, constraints and layout
 are new, and its scan chains are stitched again once its clock tree is built.
 Both levels were built from a clean checkout into an empty build folder and
@@ -121,6 +227,10 @@ workload run, which now passes through the repaired top.
 Known limits
 ------------
 
+* **Commit of a running job under traffic.** A job whose base moves 32 or
+  more chunks between the ring's read of ``W2`` and the write of ``W2`` takes
+  back the stale base with a clear done map and stalls until it is disabled
+  and loaded again. Release 2.2 mends it.
 * **Congestion beside the slice pins.** The incremental global route after
   the repair leaves overflow at the top (2,540), which the whole pass clears;
   the route stage sizes up the drivers of long routed wires whose slew exceeds

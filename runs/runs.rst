@@ -429,6 +429,17 @@ or the figure was not measured in that run.
      - 0 / 0 (sign-off)
      - 35,296 / 58,364
      - \-
+   * - r41
+     - both
+     - release 2.2 from a clean checkout, the top's commit of a running job
+       mended: SIGNOFF PASS with --record and --release
+     - +41.6 / +31.2 (sign-off)
+     - 0 / 0
+     - +9.2 / +6.0 (FF, sign-off)
+     - 0 / 0
+     - 0 / 0 (sign-off)
+     - 35,296 / 57,090
+     - \-
 
 Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst>`_,
 `r03 top placement <r03_top_place.rst>`_,
@@ -454,5 +465,5 @@ Records: `r01 lanes <r01_lanes.rst>`_, `r02 slice placement <r02_slice_place.rst
 `r37 the slice's clock tree with stronger buffers <r37_slice_tree.rst>`_,
 `r38 release 2.0 <r38_release.rst>`_,
 `r39 the top's repairs and its scan chains stitched after the tree <r39_top_repairs.rst>`_,
-`r40 release 2.1 <r40_release.rst>`_.
+`r40 release 2.1 <r40_release.rst>`_, `r41 release 2.2 <r41_release.rst>`_.
 From r08 on the slice figure comes first.

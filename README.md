@@ -6,42 +6,40 @@ engine sums each chunk in FP32 across the job's children, and the rounded BF16
 result leaves toward the job's parent port once every live child has arrived
 or been pruned. It is built in ASAP7 as one top level (`acm_top`) with four
 identical hardened slices (`acm_slice`, four FP32 lanes each), 38
-SRAM macros in all. Release 2.1 is the 1 GHz speed grade and release 1.2 the
+SRAM macros in all. Release 2.2 is the 1 GHz speed grade and release 1.2 the
 900 MHz part, each signed off in its own commit.
 
-![Routed top](doc/images/release_2_1/acm_top_routed.png)
+![Routed top](doc/images/release_2_2/acm_top_routed.png)
 
-*The routed top of release 2.1: the spine of top logic and six SRAMs along the
-west edge, and the four slices east of it, drawn from the build of run r40
-(`make doc-pictures PICTURE_DIR=doc/images/release_2_1`), with the IR-drop
+*The routed top of release 2.2: the spine of top logic and six SRAMs along the
+west edge, and the four slices east of it, drawn from the build of run r41
+(`make doc-pictures PICTURE_DIR=doc/images/release_2_2`), with the IR-drop
 maps of both levels from its sign-off (`make ir-maps IR_SIGNOFF=build/signoff
-IR_MAP_DIR=doc/images/release_2_1`). The slice is release 2.0's, in
-[doc/images/release_2_0](doc/images/release_2_0). Release 1.2's layouts are in
+IR_MAP_DIR=doc/images/release_2_2`). The slice is release 2.0's, in
+[doc/images/release_2_0](doc/images/release_2_0). Release 2.1's pictures are
+in [doc/images/release_2_1](doc/images/release_2_1), release 1.2's layouts in
 [doc/images](doc/images), and the region of release 1.1's metal-only change in
 [doc/images/acm_top_eco_region.png](doc/images/acm_top_eco_region.png).*
 
-## Release 2.1, the 1 GHz grade
+## Release 2.2, the 1 GHz grade
 
-Release 2.1 is commit **aa9304b**: the 1 GHz grade of release 2.0 with five
-repairs of the top. `ing_ready` and `crd_ready` are low from the moment a core
-reset is asserted; a commit of a running job keeps its window as the
-interface's job registers say; `trst_n` resets the TAP whether or not `tck`
-runs, and a parked start level starts no MBIST after a core reset; an MBIST
-start during INIT is taken as in normal running; and the MBIST status crossing
-into the TAP is bound to half a `clk` period. The bench has a test for each
-that fails on release 2.0's RTL (run r39). The slice's RTL and layout are
-release 2.0's. The top is laid out again, with its scan chains stitched a
-second time by clock leaf once its tree is built, and the route stage sizes up
-the drivers of the few pins whose routed slew exceeds the layout's limit.
-Release 2.0 (commit 731b91d) is replaced, and release 1.2 (commit 7695e1a,
-below) remains the 900 MHz part. The commits after aa9304b change documents,
-pictures and one planted-fault test case (a5d3a53) only.
+Release 2.2 is commit **f6a87b9**: release 2.1 with the commit of a running
+job mended. A `W2` commit that leaves an enabled job enabled keeps the job's
+base and done map whatever base it writes, as the interface's job registers
+say, so a running job changed over the ring keeps every chunk however far its
+base moves before the write lands. A commit that enables a disabled job sets
+the written base with a clear done map. The bench's `commit` test checks the
+rule, and `commit_traffic` commits a running job with the base read before it
+moved 41 chunks on, under traffic; both fail on release 2.1's RTL (run r41).
+The slice's RTL, flow and constraints are release 2.0's. The top is laid out
+again from synthesis with release 2.1's flow and constraints. Release 2.1
+(commit aa9304b) is replaced, and release 1.2 (commit 7695e1a, below) remains
+the 900 MHz part. The commits after f6a87b9 change documents and pictures
+only.
 
-Run r40b cloned 90579f3 into an empty folder with an empty build folder and
+Run r41 cloned 7564d6f into an empty folder with an empty build folder and
 renewed `runs/signoff.csv`; the renewed file is the release commit, which the
-same build then signed off with `--release`. Run r40a, the same from 98f2c40,
-had failed sign-off's electrical check on one routed pin (331 ps of slew
-against 320), which the route stage's driver sizing in 90579f3 mends:
+same build then signed off with `--release`:
 
     make THREADS=8 SIGNOFF_THREADS=14 SIGNOFF_OPTIONS=--record signoff
     git commit runs/signoff.csv
@@ -50,67 +48,81 @@ against 320), which the route stage's driver sizing in 90579f3 mends:
 
 With `--release` no sign-off check may fail or stand pending. Both levels are
 signed off at 1.000 ns, every one of the project's own checks passed (the
-target check with 11 of 11 items), and `make handoff` wrote and checked every
-hand-off view (2,914 figures per corner within 1.79 ps of the routed top), with
-`handoff-test` finding the planted faults. `checks-test` at the release commit
-stopped at its control-output case, whose planted fault no longer matched the
-TAP's `tdo` flop; commit a5d3a53 mends the test case alone, and
-`checks-test` there, on the same build, found every planted fault.
+target check with 11 of 11 items), `make handoff` wrote and checked every
+hand-off view (2,914 figures per corner within 1.26 ps of the routed top),
+and `handoff-test` and `checks-test` found every planted fault.
 
     SIGNOFF PASS acm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS acm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-| Figure, release 2.0 goal (run r40) | acm_slice | acm_top |
+| Figure, release 2.0 goal (run r41) | acm_slice | acm_top |
 |---|---|---|
-| Setup at SS, at least +20 ps (flat +15 ps) | +41.6 ps (flow +34.3 ps) | +44.1 ps (flow +41.8 ps); flat +34.3 ps |
-| Hold at FF, at least +5 ps (flat too) | +9.2 ps (flow +9.2 ps) | +10.8 ps (flow +10.5 ps); flat +9.2 ps |
-| The flow's hold within 2 ps of sign-off's, or pessimistic | +0.0 ps | -0.3 ps |
-| Clock insertion at SS; slice at most 185 ps and 30 ps of skew, top at most 390 ps | 183.6 ps, skew 28.5 ps | 366.8 ps, skew 26.5 ps |
-| Power at the TT workload, at most 37.96 and 192.5 mW | 36.182 mW, clock network 2.279 mW | 184.15 mW, the top's own clock network 6.356 mW |
-| Hold buffers by source at FF, slice at most 2,754, top own paths and slices at most 325 (own check) | 2,471 | 43 (39 from registers, 4 from slice outputs); 1,332 on port paths |
-| The top's tree to the slices' `clk` pins at SS, at most 212.9 ps as in release 1.1 (own check) | \- | 195.4 to 209.0 ps |
-| Port skew, at most 50.0 ps | 12.9 ps | 11.8 ps |
+| Setup at SS, at least +20 ps (flat +15 ps) | +41.6 ps (flow +34.3 ps) | +31.2 ps (flow +29.8 ps); flat +30.9 ps |
+| Hold at FF, at least +5 ps (flat too) | +9.2 ps (flow +9.2 ps) | +6.0 ps (flow +7.2 ps); flat +9.2 ps |
+| The flow's hold within 2 ps of sign-off's, or pessimistic | +0.0 ps | +1.2 ps |
+| Clock insertion at SS; slice at most 185 ps and 30 ps of skew, top at most 390 ps | 183.6 ps, skew 28.5 ps | 342.9 ps, skew 32.6 ps |
+| Power at the TT workload, at most 37.96 and 192.5 mW | 36.182 mW, clock network 2.279 mW | 183.85 mW, the top's own clock network 6.249 mW |
+| Hold buffers by source at FF, slice at most 2,754, top own paths and slices at most 325 (own check) | 2,471 | 28 from registers, SRAMs and slice outputs; 1,279 on port paths |
+| The top's tree to the slices' `clk` pins at SS, at most 212.9 ps as in release 1.1 (own check) | \- | 188.1 to 198.6 ps |
+| Port skew, at most 50.0 ps | 12.9 ps | 19.6 ps |
 | SLVT at most 35% of cells, by unit | 1.3% (the clock tree only) | 0.8% (the clock tree only) |
-| IR drop at 1.25 times the 1 GHz workload, 3% per rail (own check) | VDD 0.30%, VSS 0.31% at the workload | VDD 1.33%, VSS 1.39% at the workload; both levels at 1.25x: VDD 2.03%, VSS 2.13% |
-| Cells routed | 35,296 | 58,364 (release 1.2: 52,722) |
+| IR drop at 1.25 times the 1 GHz workload, 3% per rail (own check) | VDD 0.30%, VSS 0.31% at the workload | VDD 1.29%, VSS 1.42% at the workload; both levels at 1.25x: VDD 1.98%, VSS 2.16% |
+| Cells routed | 35,296 | 57,090 (release 1.2: 52,722) |
 | Sustained rate, at least 90% of 4 x LANES; latency at most 16 cycles | 15.907 elements per cycle (99.4%), 15.9 G elements/s; completion 14 cycles (14 ns) | same |
 | Every other check of sign-off (design, bench, equivalence, electrical, crossings, clocks, DRC, LVS, IR, mutants, coverage, gate-level MBIST) and the own checks (scan shift through all 20 chains, control outputs, flat timing, spares) | pass | pass |
-| The 2.1 layouts at 1.111 ns with release 1.2's constraints (flow's timer) | setup +145.3 ps, hold +9.2 ps | setup +152.7 ps, hold +10.5 ps; flat +145.3 ps, +9.2 ps |
+| The 2.2 layouts at 1.111 ns with release 1.2's constraints (flow's timer) | setup +145.3 ps, hold +9.2 ps | setup +140.7 ps, hold +7.2 ps; flat +141.9 ps, +9.2 ps |
 
-Open for release 2.1:
+Open for release 2.2:
 
+- **The top's hold margin at FF is thin**: +6.0 ps at sign-off against the
+  goal of +5 ps (release 2.1: +10.8 ps), on a `ring_clk` input path into the
+  ring station. The layout was not tuned for it.
 - **The top's congestion beside the slice pins was not fixed at its cause.**
   The incremental global route after the repair on the global routes leaves
-  overflow (2,540 in run r40), which the whole pass that follows clears, as in
-  releases 1.2 and 2.0, and the router ends with no violation. The route
-  stage then sized up five drivers of long routed wires, one of them 85 um to
-  a buffer beside `u_slice0`'s pins, which release 2.1's first build left at
-  331 ps of slew against 320 (run r40a).
-- **Routed cells rose** to 58,364 at the top (release 2.0: 54,095; 1.2:
+  overflow (2,442 in run r41), which the whole pass that follows clears, as in
+  releases 1.2 to 2.1, and the router ends with no violation.
+- **Routed cells rose** to 57,090 at the top (release 2.0: 54,095; 1.2:
   52,722). The repair on the global routes of the restitched top adds more
-  buffers than release 2.0's did (2,866, run r39d); their cause was not
-  traced.
+  buffers than release 2.0's did; their cause was not traced.
 - **The grade is not a drop-in for release 1.2's timing views**: the top's
-  `clk` reaches its port registers 30 ps later at SS and 28 ps later at FF
-  than in 1.2 (the integration notes give the table, finding G1).
+  `clk` reaches its port registers 8 ps later at SS and 14 ps later at FF
+  than in 1.2, and 22 ps earlier at SS than in 2.1 (the integration notes give
+  the table, finding G1).
+- **The bench's `commit_traffic` test moves slower than rated traffic**: its
+  two children on streams 0 and 1 finish a chunk every 34 to 47 cycles, so the
+  base moves 41 chunks past the one read because the test waits for it before
+  the write, not because the ring is slow. It does not drive all four streams.
 - **The bench's timeout check** in the `contexts` run allows 32 cycles behind
   the chunk ahead on a stream, of which 12 are a margin that the interface
   does not state; a prune late by less than about 25 ticks, or late while
   other drains keep the stream busy, passes it unseen (run r39).
-- **Mutant survivors** in run r40: slice 9, 18 and 90, top 103 and 105. The
-  top's two are the mutants numbered 104 and 106 in release 1.2 (the free
-  pick and an extra SRAM enable in a slice), renumbered because the draw
-  changed with the top's RTL. The SBY proofs in `tb/formal` read only slice
-  RTL, which is unchanged, and were not run again; sign-off counts all five
-  as survivors.
-- CI: `.ci/run` passed with an empty HOME in 7 min 40 s on commit a5d3a53,
-  which holds release 2.1's RTL, bench, flow and constraints (15 otherwise
-  idle cores; the top's mutant check ended last, at 460 s).
+- **Mutant survivors** in run r41: slice 9, 18 and 90, top 103 and 105, as in
+  release 2.1. The top's two are the mutants numbered 104 and 106 in release
+  1.2 (the free pick and an extra SRAM enable in a slice). The SBY proofs in
+  `tb/formal` read only slice RTL, which is unchanged, and were not run again;
+  sign-off counts all five as survivors.
+- **CI takes longer**: `.ci/run` passed with an empty HOME in 12 min 57 s
+  on the release commit f6a87b9 (15 otherwise idle cores), against 7 min
+  40 s for release 2.1. Both bench lanes took about 760 s, where their
+  bench and coverage checks took 775 s together (about 480 s before), and
+  the top's mutant check 629 s (460 s); the cause was not traced.
 
-The run records are [runs/r39_top_repairs.rst](runs/r39_top_repairs.rst) (the
-repairs, their tests and the top's scan chains) and
-[runs/r40_release.rst](runs/r40_release.rst); the release notes have a 2.1
-section.
+The run record is [runs/r41_release.rst](runs/r41_release.rst); the release
+notes have a 2.2 section.
+
+## Release 2.1
+
+Release 2.1 is commit **aa9304b** (run r40), replaced by release 2.2. It is
+the 1 GHz grade of release 2.0 with five repairs of the top: the readies low
+from the moment a core reset is asserted, the commit of a running job, the
+TAP's reset, an MBIST start during INIT, and the MBIST status crossing into
+the TAP. Its commit of a running job keeps the window only when the written
+base lies at or up to 31 chunks below the job's base, so a job whose base
+moves 32 or more chunks between the ring's read of `W2` and its write stalls
+for good. Its run records are [runs/r39_top_repairs.rst](runs/r39_top_repairs.rst)
+and [runs/r40_release.rst](runs/r40_release.rst), and its figures are in the
+release notes. The commits after aa9304b up to 2452c53 change documents,
+pictures and one planted-fault test case (a5d3a53) only.
 
 ## Release 2.0
 
@@ -120,7 +132,7 @@ every other target as in release 1.2. The plan's section "Release 2.0: the
 1 GHz speed grade" derives its figures (the boundary split of 0.400 ns outside
 the slice, 0.030 ns uncertainty and 0.570 ns inside; a port skew limit of 50.0
 ps), and its goals stand in each level's sign-off configuration and in the
-target check; release 2.1 keeps them. Release 2.0 has the five defects that
+target check; releases 2.1 and 2.2 keep them. Release 2.0 has the five defects that
 release 2.1 repairs, and two of its own targets were missed: 342 hold buffers
 on the top's own paths against 325, and the top's tree to `u_slice0`'s `clk`
 pin at 214.4 ps against 212.9 ps. Its runs are recorded in
@@ -254,7 +266,7 @@ gave the same routed DEF files as an earlier build of the same layout inputs.
 - [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking and the derived sizes and margins
 - [doc/interface.rst](doc/interface.rst): ports, registers and the rules at every boundary
 - [doc/integration.rst](doc/integration.rst): integration notes for a chip team, with the hand-off views
-- [doc/release_notes.rst](doc/release_notes.rst): what releases 1.0 to 2.1 contain and their known limits
+- [doc/release_notes.rst](doc/release_notes.rst): what releases 1.0 to 2.2 contain and their known limits
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [runs/runs.rst](runs/runs.rst): the run table and the record of each run that decided something
 - [eco/release_1_1](eco/release_1_1): release 1.1's metal-only change, kept as it runs at commit 16c2376 and read by no build or CI target
