@@ -103,9 +103,10 @@ Open for release 2.2:
   sign-off counts all five as survivors.
 - **CI takes longer**: `.ci/run` passed with an empty HOME in 12 min 57 s
   on the release commit f6a87b9 (15 otherwise idle cores), against 7 min
-  40 s for release 2.1. Both bench lanes took about 760 s, where their
-  bench and coverage checks took 775 s together (about 480 s before), and
-  the top's mutant check 629 s (460 s); the cause was not traced.
+  40 s for release 2.1. The bench lanes took 749 and 777 s (about 480 s
+  before) and the top's mutant check 629 s (460 s), but the lanes that run
+  no bench took longer too (the early checks 544 and 586 s), so the growth
+  is not the bench's alone; its cause was not traced.
 
 The run record is [runs/r41_release.rst](runs/r41_release.rst); the release
 notes have a 2.2 section.
