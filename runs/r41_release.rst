@@ -31,7 +31,7 @@ answered. The revised ``commit`` test fails on release 2.1's RTL at the
 commit 32 chunks below. Two more bench changes follow the rule: ``overflow``
 gave enabled jobs a new base and now disables them first, and the random job
 loads disable a job that an earlier section left enabled (with the bench's
-seed none is). A stream index in the ``commit`` test's helper reached 4 at 32
+seed none is). A stream index in the ``commit`` test's send task reached 4 at 32
 bits; it is now taken modulo 4.
 
 The test's two children finish a chunk every 34 to 47 cycles on streams 0
